@@ -1,0 +1,354 @@
+estampie-zs specification
+=========================
+
+estampie-zs resolves stencil shadow volumes for one shader core of a tile-based
+deferred GPU. It renders one 32x32-pixel tile at 4x MSAA (4,096 samples): opaque
+primitives write depth and a 16-bit tag, shadow-volume primitives then count an 8-bit
+stencil by the depth-fail rule, and a RESOLVE streams every sample's tag and stencil
+to the shader dispatcher. The block is built on ASAP7 at 1.5 GHz (``clk`` of 666 ps)
+and signed off at SS, 0.63 V, 100 C with 5% on-chip variation.
+
+The ports, the command encoding, the arithmetic, the ordering rules, the register ring
+and the reset behaviour are in the interface specification (``interface.rst``). This
+note gives the structure behind them and derives the main sizes and margins.
+
+Names
+-----
+
+============================== ==================================================
+Item                           Name
+============================== ==================================================
+top level                      ``estampie``
+tile level, eight instances    ``lane``, ``u_lane_0`` .. ``u_lane_7``
+clocks                         ``clk`` (666 ps), ``ring_clk`` (5.0 ns),
+                               ``scan_clk`` (10.0 ns)
+modes                          ``func``, ``shift``
+resets                         ``rst_n`` (``clk`` domain), ``ring_rst_n`` (ring)
+test controls                  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+link prefixes                  ``prim_``, ``res_``, ``ring_``
+sizing parameter               ``LANE_SAMPLES`` (samples per lane per clock)
+power workload                 bench run ``+test=virus``
+============================== ==================================================
+
+The period is 666 ps everywhere (1.5015 GHz), since 667 ps would fall below 1.5 GHz.
+In ``shift`` the tile's ``clk`` port carries ``scan_clk``.
+
+Throughput
+----------
+
+Each lane updates one pixel (4 samples) a cycle, so the eight lanes fill
+8 x 4 / 666 ps = 48.05 Gsample/s, against the budget of 48 Gsample/s. The margin is
+0.1%, so a single bubble per primitive would miss the budget. The shadow path must
+therefore take one primitive a cycle at every stage (``prim_``, the distributor, the
+broadcast bus, the lane queue and the setup pipeline) and walk one pixel a cycle with
+no gap between primitives. The bench measures it (see `Verification`_).
+
+OPAQUE pixels go at one every two cycles, because the tag macro has a single port and
+no write mask. Shadow primitives never touch the tags and keep the full rate. Resolve
+also runs at one pixel every two cycles per lane, which is exactly the 16 samples a
+cycle of the ``res_`` link.
+
+``LANE_SAMPLES`` is 4. Below 4 the fill budget is missed. At 6 a lane would walk one
+and a half pixels a cycle: the depth/stencil word of 6 samples needs three 1R1W
+macros and the six tags two single-port macros, so the block would carry 40 macros
+instead of 24. The sizing rule takes 6 only if it comes clearly nearer the planned
+size of about 330,000 cells and 24 macros, and its macro count moves away from that,
+so we keep 4. The cell counts of the first synthesis are recorded in the run records.
+
+Structure
+---------
+
+Top level (``estampie``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``distributor``: the skid buffer on ``prim_``, opcode decode, the lane mask from the
+  box rows, per-lane credit counters, issue of one command a cycle to the broadcast
+  bus, the clear walk after a ``clk`` reset, the status counters and the error flag.
+  It fills the clear values into a RESOLVE as it accepts it.
+- broadcast stages: the 256-bit command bus runs from the spine centre east and west
+  with one register stage per tile column. Each stage feeds the upper and lower lane
+  of its column and carries their credits and resolve entries back.
+- ``resolve``: a FIFO of 16 entries of 48 bits per lane, the assembly of a 384-bit
+  beat from one entry of every lane, and the ``res_`` output register with its skid.
+- ``reg_ring``: the ring node on ``ring_clk`` with the configuration registers and
+  shadow copies of the status, and the two handshakes that cross to ``clk``.
+- wrappers: ``ds_ram`` (fakeregfile_128x64), ``tag_ram`` (fakeram7_128x64),
+  ``clock_gate`` (ICGx1), ``clock_mux``, ``sync_cell`` and ``reset_sync``.
+- all 24 SRAMs, three for each lane.
+
+Tile (``lane``)
+~~~~~~~~~~~~~~~
+
+- ``lane_queue``: 8 commands, one credit back per pop.
+- ``lane_setup``: per primitive, the lane's first row, the start values of the three
+  edges and the depth plane at the first pixel, and the per-sample offsets. It accepts
+  one primitive a cycle.
+- ``interp``: incremental evaluation, one pixel a cycle, of 3 edges x 4 samples and
+  4 depths, with x and row stepping.
+- ``ds_update``: the read-modify-write of depth and stencil with forwarding.
+- ``tag_update``: the read-modify-write of a pixel's four tags.
+- ``lane_resolve``: the RESOLVE and CLEAR walks.
+
+Queue depth
+~~~~~~~~~~~
+
+The distributor issues a command in cycle 0 from its issue register. The outer
+columns see it at the tile input 2 cycles later, the lane returns the credit from a
+register after at most 4 more, and the credit needs 2 cycles to come back. The round
+trip is therefore at most 8 cycles, so a queue of 8 lets a stream of single-pixel
+primitives into one lane at one a cycle. The resolve FIFOs have 16 entries, since
+their credit loop also passes the beat assembly and the lane's read pipeline (about
+10 cycles).
+
+The stencil loop
+----------------
+
+=========== ==================================================================
+Edge        Event
+=========== ==================================================================
+e0          read address leaves the tile's output register
+e1          the 1R1W macros capture it; data is valid about 240 ps later
+e2          read data is captured by the tile's input register
+e3          compare, stencil step and forwarding select; the result is captured
+            by the write-data output register
+e4          the macros write the word
+=========== ==================================================================
+
+The loop from read address to write is 4 cycles, within the limit of 6. A read at e1
+misses the writes of the three pixels ahead of it, which commit at e1, e2 and e3, so
+the update stage selects, newest first, the result of the pixel one, two or three
+ahead when its address matches, and the macro's word otherwise. Address matches are
+computed a cycle early, so the one-cycle loop (one-hot select, 24-bit compare,
+stencil increment or decrement, result select) is the tile's critical path. It is
+about 14 gate levels, which misses 666 ps in RVT at SS and fits in LVT or SLVT.
+
+Depth is forwarded with the stencil, so OPAQUE followed at once by SHADOW on the same
+pixel tests against the new depth. The tag pipeline uses the same scheme at its
+two-cycle pitch: tag reads fall on odd and writes on even cycles, and the one pixel
+ahead is forwarded.
+
+A lane starts a RESOLVE or CLEAR walk only when its depth/stencil and tag pipelines
+are empty, and starts the next command only after the walk's last write has been
+committed.
+
+Arithmetic
+----------
+
+The edge functions of a tile fit in 26 bits: with |a|, |b| < 2^11 and x, y < 2^9,
+each product is below 2^20, and c adds 2^23.
+
+Depth is carried exactly in units of 2^-12. The slopes are 20-bit mantissas with a
+shared exponent zexp of 0 to 12, so a slope reaches 2^19 x 2^12 units of 2^-12 per
+sample unit. Across the 511 sample units of a tile that gives 2^40, and the depth
+accumulators are therefore 42 bits signed. A fixed binary point cannot serve both
+steep shadow walls and ordinary opaque depth: a wall from 0x100000 to 0xF00000 over
+16 pixels needs 57,344 depth units per sample unit, while a slope step of one unit
+would cost up to 511 units of error across the tile. The exponent gives the wall
+zexp = 12 and a flat plane zexp = 0, where the error at the far corner is below 1/8
+of a depth unit.
+
+Memories
+--------
+
+============================ ===== ===================================================
+Macro                        Count Use
+============================ ===== ===================================================
+fakeregfile_128x64 (1R1W)    16    two per lane, two samples of {stencil, depth} each
+fakeram7_128x64 (one port)   8     one per lane, the four tags of a pixel
+============================ ===== ===================================================
+
+The address is the pixel index within the lane (0 to 127). The 1R1W macros are
+written with whole words, since their write mask is tied on. The kit ships no usable
+model of either macro, so the project has its own (``models/``), with the
+read-during-write behaviour of the interface specification.
+
+Clocks
+------
+
+``clk`` enters on the north edge, runs down the central channel to the spine and
+drives the top registers, the 24 SRAM clock pins and the 8 tile clock pins. The tile's
+own insertion delay is expected at 200 to 250 ps at SS and about 0.55 of that at FF.
+The top delivers the tile pins early by the tile's measured insertion at each corner,
+so that top and tile registers see one arrival within 30 ps.
+
+The SRAM clock pins are taken off the macro tree and hung on the register tree at
+least 60 ps early at FF (about 100 ps at SS). That covers the macros' 50 ps hold with
+its 10% derate without hold buffers, and adds the same time to the read path, which
+has slack.
+
+``ring_clk`` clocks only the ring node. ``scan_clk`` exists only in ``shift``, where
+two ``clock_mux`` cells at the roots select it for both domains.
+
+Modes
+~~~~~
+
+========= ===================== =========== ==================================
+Mode      Clocks                test_mode   scan_en
+========= ===================== =========== ==================================
+func      clk, ring_clk         0           0
+shift     scan_clk (both roots) 1           free
+========= ===================== =========== ==================================
+
+``scan_en`` is left free in ``shift``, so that the functional paths, the crossings
+between the ring and ``clk`` registers included, are timed on ``scan_clk`` as the
+capture cycle of a stuck-at test uses them. The ``clk`` registers are clocked about
+one tile insertion later than the ring registers in that cycle, so their hold is
+repaired at both corners.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each pass a ``reset_sync`` (asserted at once, released
+synchronously). Inside, resets are synchronous, because ASAP7 has no scan flop with
+an asynchronous reset, and the ``clk`` reset is pipelined to the tiles so that the
+lanes leave reset after the top. In ``test_mode`` the synchronizers are bypassed by
+the pins.
+
+Since internal flops reset only at a clock edge, ``prim_ready``, ``res_valid`` and
+``ring_out_valid`` are gated by the synchronizer's asynchronously asserted output.
+No transfer completes at the first edge of a reset.
+
+Every clock gate that drives flops with a reset value has the reset in its enable, so
+those flops reset while the gate would otherwise be closed.
+
+A reset of one domain alone is specified in the interface specification. The main
+decisions:
+
+- After a ``clk`` reset the distributor asks for the configuration, waits for one with
+  ENABLE set and runs the clear walk before ``prim_ready`` rises, so no tile is
+  cleared with reset values.
+- After a ring reset the ring side sends nothing until software writes ENABLE = 1
+  again. The ``clk`` side keeps its last configuration. Sending the reset values, or
+  sending the other registers' reset values with the first later write, would change
+  the clear values of a running block.
+- The held data of both handshakes is loaded only while the handshake is idle and is
+  not reset, so a reset of one side never changes data that the other side may be
+  capturing.
+
+The minimum reset width is 32 ``clk`` cycles, which covers the reset pipeline to the
+tiles and the credit return, and 4 ``ring_clk`` cycles.
+
+Test
+----
+
+Every flop but the reset synchronizers is a scan flop. The kit's SDFHx1 has only an
+inverting output, so chains invert. Chains stay inside one clock domain and one
+level and never end on a synchronizer's first stage. Each tile has 4 chains, the top
+passes the 32 tile chains to its pins and adds 6 chains for its ``clk`` registers and
+one for the ring, each at most 1,600 flops long.
+
+Clock gates (ICGx1, test enable on ``scan_en``) sit on the lane pipeline when idle,
+on every queue and FIFO entry, and on the ring registers.
+
+Floorplan
+---------
+
+The plan below comes from the cell estimate. The outlines are set from the measured
+cell area at RTL freeze.
+
+Tile
+~~~~
+
+The tile is 1.5:1 at 72% utilization, with its long edge facing the spine. All signal
+pins lie on that edge: the SRAM ports in front of their macros in one half, the
+command, credit and resolve pins in the other. The tile uses M1 to M6 for signals,
+its grid has M1/M2 rails and M5 and M6 straps, and M7 straps form its supply pins.
+
+Top
+~~~
+
+================================ =====================================================
+Item                             Plan
+================================ =====================================================
+die                              about 2.3:1, two rows of four tiles
+channels                         10 um between tiles, 5 um margin at the die edges
+spine                            between the rows; per column the upper lane's three
+                                 macros in one half and the lower lane's three in the
+                                 other, pins facing a pin channel shared by the pair
+tile orientation                 upper row R0 (lanes 0 to 3), lower row R180
+                                 (lanes 4 to 7), so each tile's SRAM pins sit over its
+                                 own half of the column
+top pins                         ``prim_``, clocks, resets and test controls on the
+                                 north edge over the two middle upper tiles; ``ring_``
+                                 north, left of centre; ``res_`` and ``scan_out`` south
+routing                          up to M7; the top crosses the tiles on M7
+================================ =====================================================
+
+``distributor`` and ``resolve`` sit at the spine centre, and the broadcast and resolve
+stages of each column next to its tile pins.
+
+Power grid and IR drop
+----------------------
+
+M8 and M9 carry power only. The package's bumps form a fixed 50 um VDD/VSS
+checkerboard, with VDD at the die's lower-left bump site. M9 runs VDD and VSS straps
+in pairs under each bump column so that each bump's pad lands on a strap of its own
+net. Those landing points are the feed points given to sign-off.
+
+The limit is 3% per rail at 1.25 times virus power. Static drop is linear in current,
+so this is 2.4% at virus power, which is what sign-off measures. The drops of the
+levels add, so we share it:
+
+======== ============ ================================================================
+Level    Share        Reason
+======== ============ ================================================================
+top      1.44% (10.1 mV) bump to tile pin and the top's cells, on M7 to M9
+tile     0.96% (6.7 mV)  tile pin to cell; every tile strap costs interpolator tracks
+======== ============ ================================================================
+
+The top carries the larger share because its M8 and M9 cost no signal tracks. At
+about 4 W/mm2 of virus power, one feed point per bump leaves the top at 7 to 11 mV,
+so M8 is planned near its width limit and each M9 strap under a bump column about
+15 um wide. The tile keeps unused strap sites for the IR fix stage. The 1R1W macros
+count 3 mW each and the single-port macros 2 mW.
+
+Timing budgets
+--------------
+
+============================== =======================================================
+Item                           Budget
+============================== =======================================================
+``prim_``                      input 270 ps, ``prim_ready`` output 300 ps, against the
+                               mean clock arrival
+``res_``                       output 300 ps, ``res_ready`` input 270 ps
+``ring_``                      input and output 2.5 ns of 5.0 ns
+crossings, asynchronous inputs set_max_delay of at most 1.0 ns
+uncertainty                    20 ps setup, 10 ps hold on every clock
+derates                        5% on cells and nets at every corner, 10% on the SRAMs,
+                               whose views are typical only
+SLVT                           at most 35% of cells at each level
+============================== =======================================================
+
+The tile's port budgets follow from the floorplan and are the project's own; their
+derivation is in the constraints section below.
+
+Power virus
+-----------
+
+The virus is the worst legal traffic for current. After an OPAQUE pass over the whole
+tile, every clock carries one shadow primitive, 1 pixel wide and 8 rows high, fully
+covered and depth-failing, with the face alternating and new random edge and depth
+values. Each lane then takes a new primitive every cycle, so the ``prim_`` bus, the
+distributor, the broadcast bus, all eight queues and setup pipelines switch every
+cycle, the interpolators load new values every cycle, and both ports of every 1R1W
+macro are busy. Full-tile shadow primitives would keep the fill rate but leave the
+bus, queues and setup idle for 127 cycles of 128.
+
+The power window is the shadow phase. Shadow primitives never use the tag macros,
+which count their fixed 2 mW. The project's own IR script also maps an OPAQUE and
+RESOLVE window, where the tag ports are busy, and reports the worse of the two for
+each instance.
+
+Verification
+------------
+
+- A reference model (a SystemVerilog package) is the bench's scoreboard. It applies
+  the arithmetic and ordering rules of the interface specification sample by sample.
+- The self-checking top-level bench drives ``prim_``, ``res_ready`` and the ring at the
+  design's clocks and compares every resolve beat and every ring response.
+- The ``virus`` run measures the fill rate from the first to the last stencil write of
+  the shadow phase and fails when a depth/stencil macro of any lane misses a write in
+  any cycle of that span.
+- Two Murphi models check the command flow with credits and the lane's
+  read-modify-write pipeline (``make model``, see ``model/README.rst``).
+- Mutants run in CI. Coverage joins at RTL freeze.
