@@ -1,0 +1,152 @@
+THREADS       ?= 4
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+BUILD         ?= build
+LANE_FILELIST ?= rtl/lane/lane_files.f
+TOP_FILELIST  ?= rtl/top/top_files.f
+CORNERS       := ss tt ff
+
+include tools/tools.mk
+
+export PLATFORM_DIR
+
+L := $(BUILD)/lane
+E := $(BUILD)/estampie
+
+all: place-lane place-estampie
+
+.DELETE_ON_ERROR:
+.PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie \
+        check-floorplan-fails synth-lane floorplan-lane place-lane abstract-lane \
+        synth-estampie floorplan-estampie place-estampie eqcheck-lane eqcheck-estampie
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes. The stamp is rewritten only then,
+# so a rebuilt input with the same content leaves the later stages alone.
+# $(call refresh,stamp,files,words)
+define refresh
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; for file in $(2); do echo "$$file"; cat "$$file" || exit 1; done; } \
+  | sha256sum > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# Files named by a file list, relative to the checkout or to the list.
+list_files = $(foreach file,$(shell sed -e 's://.*$$::' -e 's:\#.*$$::' -e '/^[[:space:]]*$$/d' \
+  -e '/^[+-]/d' $(1) 2>/dev/null),$(if $(wildcard $(file)),$(file),$(dir $(1))$(file)))
+
+LANE_RTL := $(LANE_FILELIST) $(call list_files,$(LANE_FILELIST))
+TOP_RTL  := $(TOP_FILELIST) $(call list_files,$(TOP_FILELIST))
+TOP_FILES := $(TOP_FILELIST) $(LANE_FILELIST)
+STAGE_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
+LANE_VIEWS := $(L)/lane.lef $(foreach corner,$(CORNERS),$(L)/lane_$(corner).lib)
+
+# LANE SYNTHESIS
+synth-lane: $(L)/1_synth.v
+
+$(L)/stamps/synth.hash: FORCE
+	$(call refresh,$@,$(LANE_RTL) constraints/lane_func.sdc tools/synth.tcl,$(SYNTH_LIBS))
+
+$(L)/1_synth.v: $(L)/stamps/synth.hash
+	$(call synthesize,lane,lane,$(LANE_FILELIST),constraints/lane_func.sdc,,,)
+
+# LANE FLOORPLAN
+floorplan-lane: $(L)/2_floorplan.odb
+
+$(L)/stamps/floorplan.hash: $(L)/1_synth.v FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/floorplan.tcl \
+	  constraints/lane_func.sdc,$(THREADS))
+
+$(L)/2_floorplan.odb $(L)/2_floorplan.def &: $(L)/stamps/floorplan.hash
+	$(call layout_stage,lane,flow/lane/floorplan.tcl,2_floorplan)
+
+# LANE PLACEMENT
+place-lane: $(L)/3_place.odb
+
+$(L)/stamps/place.hash: $(L)/2_floorplan.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/place.tcl constraints/lane_func.sdc \
+	  constraints/lane_shift.sdc,$(THREADS))
+
+$(L)/3_place.odb $(L)/3_place.def $(L)/3_place.v &: $(L)/stamps/place.hash
+	$(call layout_stage,lane,flow/lane/place.tcl,3_place)
+	@grep -h "^wns\|^tns" $(L)/reports/place_timing.rpt
+
+# LANE ABSTRACT
+abstract-lane: $(LANE_VIEWS)
+
+$(L)/stamps/abstract.hash: $(L)/3_place.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/abstract.tcl constraints/lane_func.sdc,$(CORNERS))
+
+$(LANE_VIEWS) &: $(L)/stamps/abstract.hash
+	$(call layout_stage,lane,flow/lane/abstract.tcl,4_abstract)
+
+# TOP SYNTHESIS
+# The lane sources are read only to declare the black box.
+synth-estampie: $(E)/1_synth.v
+
+$(E)/stamps/synth.hash: FORCE
+	$(call refresh,$@,$(TOP_RTL) $(LANE_RTL) constraints/estampie_func.sdc tools/synth.tcl,$(SYNTH_LIBS))
+
+$(E)/1_synth.v: $(E)/stamps/synth.hash
+	$(call synthesize,estampie,estampie,$(TOP_FILES),constraints/estampie_func.sdc,lane,$(L)/reports/synth_cells.rpt,8)
+
+# TOP FLOORPLAN AND PLACEMENT
+floorplan-estampie: $(E)/2_floorplan.odb
+
+$(E)/stamps/floorplan.hash: $(E)/1_synth.v $(LANE_VIEWS) FORCE
+	$(call refresh,$@,$(E)/1_synth.v $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/floorplan.tcl \
+	  constraints/estampie_func.sdc,$(THREADS))
+
+$(E)/2_floorplan.odb $(E)/2_floorplan.def &: $(E)/stamps/floorplan.hash
+	$(call layout_stage,estampie,flow/estampie/floorplan.tcl,2_floorplan)
+
+place-estampie: $(E)/3_place.odb
+
+$(E)/stamps/place.hash: $(E)/2_floorplan.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/place.tcl \
+	  constraints/estampie_func.sdc constraints/estampie_shift.sdc,$(THREADS))
+
+$(E)/3_place.odb $(E)/3_place.def &: $(E)/stamps/place.hash
+	$(call layout_stage,estampie,flow/estampie/place.tcl,3_place)
+
+# EQUIVALENCE
+# The last netlist of the flow is proved against the RTL.
+last_netlist = $(firstword $(wildcard $(1)/3_place.v $(1)/2_floorplan.v $(1)/1_synth.v))
+
+eqcheck-lane: $(L)/1_synth.v
+	$(call equivalence,lane,lane,$(call last_netlist,$(L)),$(LANE_FILELIST),,clk)
+
+eqcheck-estampie: $(E)/1_synth.v
+	$(call equivalence,estampie,estampie,$(call last_netlist,$(E)),$(TOP_FILES),lane,clk ring_clk scan_clk)
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: check-floorplan-lane check-floorplan-estampie
+
+check-floorplan-lane check-floorplan-estampie: check-floorplan-%:
+	@env LEVEL=$* DEF=$(BUILD)/$*/3_place.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/$*/reports/check_floorplan.log 2>&1 \
+	  || { grep "^FAIL\|rror" $(BUILD)/$*/reports/check_floorplan.log; exit 1; }
+	@tail -2 $(BUILD)/$*/reports/check_floorplan.log
+
+# The tile with its clk pin moved to the north edge must fail the check, for that reason.
+check-floorplan-fails: $(L)/3_place.def
+	@mkdir -p $(L)/broken
+	@top=$$(awk '/^DIEAREA/ {print $$8}' $<); \
+	  sed "/^ *- clk + NET clk /,/;/ s/\(FIXED ( [0-9]*\) [0-9]* ) N/\1 $$((top - 42)) ) S/" $< \
+	  > $(L)/broken/3_place.def
+	@if env LEVEL=lane DEF=$(L)/broken/3_place.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(L)/broken/check.log 2>&1; then echo "the check passed a broken layout"; exit 1; fi
+	@grep "^FAIL pin clk " $(L)/broken/check.log
+	@echo "the check rejected the broken layout"
+
+# PICTURES
+pictures:
+	for level in lane estampie; do \
+	  env LEVEL=$$level DEF=$(BUILD)/$$level/3_place.def QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/pictures.tcl || exit 1; \
+	done
+
+clean:
+	rm -rf $(L) $(E)
+
+FORCE:

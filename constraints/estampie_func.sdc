@@ -1,0 +1,82 @@
+# CLOCK CLK
+create_clock -name clk -period 666 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# CLOCK RING_CLK
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+set_clock_uncertainty -setup 20 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# OCV
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM macros have a typical view only, so they carry 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+
+# MODE
+# Functional mode: the clock muxes select clk and ring_clk, and the reset synchronizers are used.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable is held low, so the scan inputs of the flops are not timed.
+set_case_analysis 0 [get_ports scan_en]
+# scan_clk reaches only the deselected inputs of the clock muxes.
+set_case_analysis 0 [get_ports scan_clk]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
+set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# PRIM INTERFACE
+set_input_delay {*}$clk_outside -max 270 [get_ports {prim_valid prim_data[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {prim_valid prim_data[*]}]
+set_output_delay {*}$clk_outside -max 300 [get_ports prim_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports prim_ready]
+
+# RES INTERFACE
+set_input_delay {*}$clk_outside -max 270 [get_ports res_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports res_ready]
+set_output_delay {*}$clk_outside -max 300 [get_ports {res_valid res_data[*] res_last}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {res_valid res_data[*] res_last}]
+
+# SCAN INTERFACE
+# With scan_en at 0 only the last flop of each chain reaches scan_out, and scan_in
+# reaches no flop. Both keep the clk budget of the other links.
+set_input_delay {*}$clk_outside -max 270 [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$clk_outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+
+# RING INTERFACE
+set_input_delay {*}$ring_outside -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max 2500 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# CLOCK CROSSINGS
+# The configuration and status words cross between clk and ring_clk as held data behind
+# a request/acknowledge handshake with two-flop synchronizers. The bound keeps the
+# held data and the first synchronizer stage within one clk period of each other.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The crossings have no hold relation, since the clocks are asynchronous.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ASYNCHRONOUS RESETS
+# rst_n and ring_rst_n clear the reset synchronizers asynchronously, and the handshake
+# outputs are gated by the synchronizer outputs. They carry no input delay, and the
+# bound covers every path from them.
+set asynchronous_inputs {rst_n ring_rst_n}
+set_max_delay 1000 -ignore_clock_latency -from [get_ports $asynchronous_inputs]
+# Assertion may come at any time, so no hold relation exists.
+set_false_path -hold -from [get_ports $asynchronous_inputs]

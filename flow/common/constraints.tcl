@@ -1,0 +1,50 @@
+# CONSTRAINT READING
+# A query in the constraints that finds nothing is an error here, so that a port or
+# pin renamed in the RTL cannot leave an exception or a budget silently unapplied.
+proc read_constraints {file} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::unchecked_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    if {$status} { error "$file: $message" }
+}
+
+# CONSTRAINT CHECK
+# Every input, output and register must be timed. Inputs named in asynchronous_inputs
+# by the constraints are bounded by set_max_delay alone and carry no input delay.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set allowed {}
+    if {[info exists ::asynchronous_inputs]} { set allowed $::asynchronous_inputs }
+    set fh [open $report]
+    set lines [split [read $fh] \n]
+    close $fh
+    set faults {}
+    set section ""
+    foreach line $lines {
+        if {[regexp {^Warning: (.*)$} $line -> section]} {
+            if {![string match "*missing set_input_delay*" $section]} { lappend faults $section }
+            continue
+        }
+        set name [string trim $line]
+        if {$name ne "" && [string match "*missing set_input_delay*" $section] && $name ni $allowed} {
+            lappend faults "input $name has no input delay"
+        }
+    }
+    if {[llength $faults]} {
+        error "constraint check failed ($report): [join $faults {; }]"
+    }
+    puts "constraint check: clean"
+}

@@ -1,0 +1,11 @@
+set stage_corners ss
+source [file dirname [info script]]/setup.tcl
+
+read_db $build/3_place.odb
+read_constraints $root/constraints/${level}_$::env(MODE).sdc
+estimate_parasitics -placement
+check_constraints $build/reports/place_constraints_$::env(MODE).rpt
+set out [open $build/reports/place_timing_$::env(MODE).rpt w]
+puts $out [format "wns %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $out [format "tns %.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+close $out

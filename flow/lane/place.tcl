@@ -1,0 +1,34 @@
+set stage_corners ss
+source [file dirname [info script]]/../common/setup.tcl
+
+# DATABASE
+read_db $build/2_floorplan.odb
+read_constraints $root/constraints/lane_func.sdc
+set_routing_layers -signal M2-[plan top_layer]
+stage_hook place
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density [expr {[plan utilization] + 0.05}]
+
+# REPAIR
+# scan_en is held by case analysis in functional mode, but still needs its buffer tree.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# TIMING AT SS
+estimate_parasitics -placement
+source $flow_dir/common/place_reports.tcl
+check_constraints $build/reports/place_constraints_func.rpt
+
+# OUTPUTS
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
+
+# SHIFT MODE CHECK
+exec env MODE=shift [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
