@@ -31,8 +31,8 @@ ring_rst_n          in    1       reset of the ring domain, active low
 test_mode           in    1       1 selects ``scan_clk`` for both domains and bypasses
                                   the reset synchronizers
 scan_en             in    1       1 shifts the scan chains
-scan_in             in    39      scan chain inputs (see `Scan chains`_)
-scan_out            out   39      scan chain outputs
+scan_in             in    41      scan chain inputs (see `Scan chains`_)
+scan_out            out   41      scan chain outputs
 prim_valid          in    1       a command is offered
 prim_ready          out   1       the command is accepted when valid and ready are 1
 prim_data           in    256     command word (see `Command word`_)
@@ -303,7 +303,9 @@ commands accepted from then on queue behind it. The ring side keeps its register
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, with ``clk`` running. This
 covers the reset pipeline to the tiles and the credit return, so that no credit from
-before the reset arrives after it.
+before the reset arrives after it. The top leaves reset at the third rising edge of
+``clk`` after ``rst_n`` rises, and the lanes up to two cycles later. A command offered
+from the first cycle after the release waits for ``prim_ready``.
 
 Reset of the ring domain
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -315,7 +317,10 @@ keeps the last configuration it received and keeps rendering. No configuration i
 sent after a ring reset until software writes ENABLE = 1.
 
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles, with ``ring_clk``
-running. The first flit may enter in the first ring cycle after the release.
+running. The reset is released through a two-stage synchronizer, so the ring domain
+leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A
+flit that enters at or before that edge is lost. The first flit may enter at the next
+edge.
 
 Lane commands
 -------------
@@ -339,9 +344,11 @@ Bits      Field       Meaning
 Each lane holds a queue of 8 commands. The distributor's credit counter for each lane
 starts at 0 after a reset, and a lane returns 8 credits once it is out of reset, one a
 cycle. The distributor issues a command only when every lane that it is for has a
-credit, and takes one from each. The round trip from issue to the credit's return is
-at most 8 cycles for every lane, so a stream of single-pixel primitives to one lane
-is accepted at one a cycle.
+credit, and takes one from each. Commands reach the lanes of the outer columns (0, 3,
+4 and 7) two cycles after issue and the inner ones one cycle after, while every credit
+comes back through a single register. The round trip from issue to the credit's
+return is therefore at most 8 cycles for every lane, so a stream of single-pixel
+primitives to one lane is accepted at one a cycle.
 
 A lane starts a RESOLVE or CLEAR walk only when its depth/stencil and tag pipelines
 are empty, and starts the next command only after the walk's last write has been
@@ -379,7 +386,7 @@ Scan chains
 -----------
 
 ``scan_in[4*k+3:4*k]`` and ``scan_out[4*k+3:4*k]`` are the four chains of lane k.
-``scan_in[37:32]`` are the top's own ``clk`` chains and ``scan_in[38]`` the ring
+``scan_in[39:32]`` are the top's own ``clk`` chains and ``scan_in[40]`` the ring
 chain. Chains are stitched after placement, so the RTL ties ``scan_out`` low.
 Every flop but the reset synchronizers is a scan flop. The scan flop has only an
 inverting output, so a chain inverts at each flop.

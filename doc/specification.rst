@@ -93,10 +93,11 @@ Queue depth
 ~~~~~~~~~~~
 
 The distributor issues a command in cycle 0 from its issue register. The outer
-columns see it at the tile input 2 cycles later, the lane returns the credit from a
-register after at most 4 more, and the credit needs 2 cycles to come back. The round
-trip is therefore at most 8 cycles, so a queue of 8 lets a stream of single-pixel
-primitives into one lane at one a cycle. The resolve FIFOs have 16 entries, since
+columns see it at the tile input 2 cycles later, and the lane returns the credit from
+its output register 2 cycles after that. Credits come back through a single register
+for every lane, since a second stage would make the outer loop 9 cycles. The round
+trip is 7 cycles for the outer columns, so a queue of 8 lets a stream of
+single-pixel primitives into one lane at one a cycle. The resolve FIFOs have 16 entries, since
 their credit loop also passes the beat assembly and the lane's read pipeline (about
 10 cycles).
 
@@ -234,8 +235,9 @@ Test
 Every flop but the reset synchronizers is a scan flop. The kit's SDFHx1 has only an
 inverting output, so chains invert. Chains stay inside one clock domain and one
 level and never end on a synchronizer's first stage. Each tile has 4 chains, the top
-passes the 32 tile chains to its pins and adds 6 chains for its ``clk`` registers and
-one for the ring, each at most 1,600 flops long.
+passes the 32 tile chains to its pins and adds 8 chains for its ``clk`` registers and
+one for the ring, each at most 1,600 flops long. The top's first synthesis has about
+10,000 ``clk`` registers, so 8 chains hold about 1,250 each.
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the lane pipeline when idle,
 on every queue and FIFO entry, and on the ring registers.

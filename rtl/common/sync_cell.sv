@@ -1,0 +1,15 @@
+// Two-flop synchronizer for one level signal.
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_q;
+
+  always_ff @(posedge clk) begin
+    first_q <= d;
+    q <= first_q;
+  end
+
+endmodule

@@ -1,0 +1,162 @@
+// Resolve FIFOs, beat assembly and the res_ output register.
+module resolve (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_released,   // low at once with the reset pin
+  input  logic         scan_en,
+
+  input  logic [7:0]   entry_valid,
+  input  logic [383:0] entry_data,       // lane k in [48*k+47:48*k]
+  output logic         entry_credit,     // every FIFO frees one entry
+
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [383:0] res_data,
+  output logic         res_last,
+
+  output logic [31:0]  tile_count
+);
+
+  logic [7:0]   fifo_filled;
+  logic [383:0] beat_data;
+  logic         pop;
+
+  logic [7:0]   beat_count_q;
+  logic         beat_last;
+  logic         out_valid_q;
+  logic         out_last_q;
+  logic [383:0] out_data_q;
+  logic         skid_valid_q;
+  logic         skid_last_q;
+  logic [383:0] skid_data_q;
+  logic         take;
+  logic         out_free;
+  logic         out_load;
+  logic         skid_load;
+  logic         out_clk;
+  logic         skid_clk;
+  logic [31:0]  tile_count_q;
+
+  // LANE FIFOS
+  for (genvar k = 0; k < 8; k++) begin : g_fifo
+    logic [47:0] entry_value [16];
+    logic [3:0]  write_pointer_q;
+    logic [3:0]  read_pointer_q;
+    logic [4:0]  count_q;
+    logic [4:0]  count_next;
+    logic        filled_q;
+
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+      logic        entry_clk;
+      logic [47:0] value_q;
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_valid[k] & (write_pointer_q == 4'(e))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value_q <= entry_data[48*k +: 48];
+      end
+
+      assign entry_value[e] = value_q;
+    end
+
+    assign count_next = count_q + {4'd0, entry_valid[k]} - {4'd0, pop};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer_q <= 4'd0;
+        read_pointer_q <= 4'd0;
+        count_q <= 5'd0;
+        filled_q <= 1'b0;
+      end else begin
+        write_pointer_q <= write_pointer_q + {3'd0, entry_valid[k]};
+        read_pointer_q <= read_pointer_q + {3'd0, pop};
+        count_q <= count_next;
+        filled_q <= count_next != 5'd0;
+      end
+    end
+
+    assign fifo_filled[k] = filled_q;
+    assign beat_data[48*k +: 48] = entry_value[read_pointer_q];
+
+    // The lane sends only against its 16 credits. A reset that is still
+    // unknown must not count as released.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_valid[k] |-> count_q != 5'd16);
+  end
+
+  // BEAT ASSEMBLY
+  // res_ready only steers the output and skid registers, so it never reaches
+  // the FIFO pointers.
+  assign take = res_valid & res_ready;
+  assign out_free = !out_valid_q | take;
+  assign pop = (fifo_filled == 8'hFF) & !skid_valid_q;
+  assign out_load = out_free & (skid_valid_q | pop);
+  assign skid_load = pop & !out_free;
+  assign beat_last = beat_count_q == 8'd255;
+  assign entry_credit = pop;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data_q <= skid_valid_q ? skid_data_q : beat_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data_q <= beat_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_count_q <= 8'd0;
+      out_valid_q <= 1'b0;
+      out_last_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      skid_last_q <= 1'b0;
+    end else begin
+      beat_count_q <= beat_count_q + {7'd0, pop};
+      if (out_free) begin
+        out_valid_q <= skid_valid_q | pop;
+      end
+      if (out_load) begin
+        out_last_q <= skid_valid_q ? skid_last_q : beat_last;
+      end
+      if (skid_load) begin
+        skid_last_q <= beat_last;
+      end
+      skid_valid_q <= skid_load | (skid_valid_q & !out_free);
+    end
+  end
+
+  // OUTPUT
+  assign res_valid = out_valid_q & reset_released;
+  assign res_data = out_data_q;
+  assign res_last = out_last_q;
+
+  // TILE COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_count_q <= 32'd0;
+    end else if (take & out_last_q) begin
+      tile_count_q <= tile_count_q + 32'd1;
+    end
+  end
+
+  assign tile_count = tile_count_q;
+
+endmodule
