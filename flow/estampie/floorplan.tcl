@@ -1,0 +1,501 @@
+source flow/common/setup.tcl
+
+set build $::env(BUILD_DIR)
+file mkdir $build/reports
+
+read_verilog $build/1_synth.v
+link_design estampie
+
+set db [ord::get_db]
+set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+
+# PLAN
+set margin 5.0              ;# die edge to tile
+set channel 10.0            ;# between tiles of a row
+set spine 51.0              ;# between the tile rows
+set tile_gap 2.0            ;# macro edge to tile edge
+set ds_channel 12.0         ;# between the two depth/stencil macros of a lane
+set tag_channel 8.0         ;# between the two tag macros of a column
+set back_gap 1.08           ;# between the backs of a depth/stencil and a tag macro
+set mouth 3.0               ;# pin channel keep-out beyond the macro ends
+set logic_band 10.0         ;# least free height beside an SRAM group
+set row_halo {1.08 0.54}    ;# rows to blocks, x and y
+
+set site_w 0.054
+set row_h 0.27
+proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+# BLOCKS BY MASTER
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  if {[$master getName] eq "lane"} {
+    regexp {(\d+)$} [$inst getName] -> lane
+    dict set tiles $lane $inst
+  } else {
+    lappend srams $inst
+  }
+}
+if {[dict size $tiles] != 8 || [llength $srams] != 24} {
+  error "expected 8 tiles and 24 SRAMs, found [dict size $tiles] and [llength $srams]"
+}
+
+# The netlist names of the SRAMs are not relied on: each one is matched to its lane and
+# port group through the net that joins it to a tile pin.
+proc sram_owner {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach peer [$net getITerms] {
+      if {[[[$peer getInst] getMaster] getName] ne "lane"} continue
+      if {[regexp {^(ds0|ds1|tag)_} [[$peer getMTerm] getName] -> group]} {
+        regexp {(\d+)$} [[$peer getInst] getName] -> lane
+        return [list $lane $group]
+      }
+    }
+  }
+  error "[$inst getName] has no net to a tile SRAM port"
+}
+
+set sram_of {}
+foreach inst $srams {
+  dict set sram_of {*}[sram_owner $inst] $inst
+}
+
+# OUTLINE
+set lane_master [$db findMaster lane]
+set tile_w [ord::dbu_to_microns [$lane_master getWidth]]
+set tile_h [snap_up [ord::dbu_to_microns [$lane_master getHeight]] $row_h]
+
+# Tile x positions step by 0.432 um, the common multiple of the site width and the M5
+# pitch, so the tile pins stay on the M5 tracks of the top.
+set tile_step 0.432
+set left [snap_up $margin $tile_step]
+set tile_pitch [snap_up [expr {$tile_w + $channel}] $tile_step]
+set bottom [snap_up $margin $row_h]
+set spine_h [snap_up $spine $row_h]
+set die_w [snap_up [expr {2 * $left + 3 * $tile_pitch + $tile_w}] $site_w]
+set die_h [expr {2 * $bottom + 2 * $tile_h + $spine_h}]
+set spine_y0 [expr {$bottom + $tile_h}]
+set spine_y1 [expr {$spine_y0 + $spine_h}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_w $die_h] \
+  -core_area [list $left $bottom [expr {$die_w - $left}] [expr {$die_h - $bottom}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PLACEMENT ON GRID
+# A block goes on the site and row grid, then steps along it, away from its neighbour
+# (direction 1 or -1), until its first signal pin sits on a routing track.
+proc track_offset {iterm} {
+  set block [ord::get_db_block]
+  set box [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set grid [$block findTrackGrid $layer]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    lassign [$grid getGridPatternX 0] origin count step
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {($centre - $origin) % $step}] [$layer getDirection]]
+}
+
+proc place_block {inst x y orient direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [llength [[$iterm getMTerm] getMPins]]} {
+      set probe $iterm
+      break
+    }
+  }
+  set snap [expr {$direction > 0 ? "snap_up" : "snap_down"}]
+  set x [$snap $x $::site_w]
+  set y [$snap $y $::row_h]
+  for {set step 0} {$step < 16} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -orientation $orient -exact -location [list $x $y]
+    lassign [track_offset $probe] offset layer_direction
+    if {$offset == 0} {
+      return
+    }
+    if {$layer_direction eq "VERTICAL"} {
+      set x [expr {$x + $direction * $::site_w}]
+    } else {
+      set y [expr {$y + $direction * $::row_h}]
+    }
+  }
+  error "no on-track position for [$inst getName] near $x $y"
+}
+
+# TILES
+# Upper row R0 holds lanes 0 to 3 west to east, the lower row R180 holds lane c+4 below
+# lane c, so each tile's SRAM pins face its own half of the column.
+dict for {lane inst} $tiles {
+  set column [expr {$lane % 4}]
+  set x [expr {$left + $column * $tile_pitch}]
+  if {$lane < 4} {
+    place_block $inst $x $spine_y1 R0 1
+  } else {
+    place_block $inst $x $bottom R180 1
+  }
+}
+
+# SRAM FIT CHECK
+set regfile [$db findMaster fakeregfile_128x64]
+set ram [$db findMaster fakeram7_128x64]
+set regfile_w [ord::dbu_to_microns [$regfile getWidth]]
+set regfile_h [ord::dbu_to_microns [$regfile getHeight]]
+set ram_w [ord::dbu_to_microns [$ram getWidth]]
+set ram_h [ord::dbu_to_microns [$ram getHeight]]
+
+proc signal_pins {master {skip {^$}}} {
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && ![regexp $skip [$mterm getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set half [expr {$tile_pitch / 2}]
+set outer [expr {$half - $tag_channel / 2 - $ram_w - $back_gap - 2 * $regfile_w - $ds_channel}]
+set band [expr {$spine_h - $tile_gap - $regfile_h}]
+if {$outer < 0 || $band < $logic_band} {
+  error "SRAM group does not fit: $outer um left in the half column, $band um beside the macros"
+}
+
+# A pin channel carries the SRAM nets north or south on M3, M5 and M7, and half of
+# those tracks is taken as usable. The tied write mask needs none.
+set tracks_per_um 0.0
+foreach layer {M3 M5 M7} {
+  set pitch [ord::dbu_to_microns [[$tech findLayer $layer] getPitch]]
+  set tracks_per_um [expr {$tracks_per_um + 0.5 / $pitch}]
+}
+set ds_channel_min [expr {2 * [signal_pins $regfile {^wmask_in}] / $tracks_per_um}]
+set tag_channel_min [expr {[signal_pins $ram] / $tracks_per_um}]
+if {$ds_channel < $ds_channel_min || $tag_channel < $tag_channel_min} {
+  error "pin channels too narrow: need $ds_channel_min and $tag_channel_min um"
+}
+puts [format "pin channels %.1f and %.1f um, at least %.1f and %.1f um needed" $ds_channel \
+  $tag_channel $ds_channel_min $tag_channel_min]
+
+# SRAMS
+# Each lane's three macros stand upright in its half of the column. The two
+# depth/stencil macros face each other across a pin channel, and the tag macros of the
+# upper and lower lane face each other across the channel at the column centre. The
+# upper lane's macros are flipped in y, so their data pins lie next to the tile above.
+proc bbox {inst} {
+  set box [$inst getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}
+
+set keepouts {}
+for {set column 0} {$column < 4} {incr column} {
+  set centre [expr {$left + $column * $tile_pitch + $tile_w / 2}]
+  set upper_y [expr {$spine_y1 - $tile_gap}]
+  set lower_y [expr {$spine_y0 + $tile_gap}]
+
+  set tag [dict get $sram_of $column tag]
+  set ds1 [dict get $sram_of $column ds1]
+  set ds0 [dict get $sram_of $column ds0]
+  set tag_x [expr {$centre - $tag_channel / 2 - $ram_w}]
+  set ds1_x [expr {$tag_x - $back_gap - $regfile_w}]
+  set ds0_x [expr {$ds1_x - $ds_channel - $regfile_w}]
+  place_block $tag $tag_x [expr {$upper_y - $ram_h}] R180 -1
+  place_block $ds1 $ds1_x [expr {$upper_y - $regfile_h}] MX -1
+  place_block $ds0 $ds0_x [expr {$upper_y - $regfile_h}] R180 -1
+  lassign [bbox $ds0] west y0 x0
+  lassign [bbox $tag] - tag_y0 upper_tag_x1
+  lappend keepouts [list $x0 [expr {$y0 - $mouth}] [lindex [bbox $ds1] 0] $spine_y1]
+  lappend keepouts [list $west [expr {min($y0 + $regfile_h, $tag_y0 + $ram_h)}] \
+    $upper_tag_x1 $spine_y1]
+
+  set tag [dict get $sram_of [expr {$column + 4}] tag]
+  set ds1 [dict get $sram_of [expr {$column + 4}] ds1]
+  set ds0 [dict get $sram_of [expr {$column + 4}] ds0]
+  set tag_x [expr {$centre + $tag_channel / 2}]
+  set ds1_x [expr {$tag_x + $ram_w + $back_gap}]
+  set ds0_x [expr {$ds1_x + $regfile_w + $ds_channel}]
+  place_block $tag $tag_x $lower_y R0 1
+  place_block $ds1 $ds1_x $lower_y MY 1
+  place_block $ds0 $ds0_x $lower_y R0 1
+  lassign [bbox $ds1] - - x0 y1
+  lassign [bbox $ds0] x1 - east
+  lappend keepouts [list $x0 $spine_y0 $x1 [expr {$y1 + $mouth}]]
+  lappend keepouts [list [lindex [bbox $tag] 0] $spine_y0 $east [lindex [bbox $tag] 1]]
+
+  lappend keepouts [list $upper_tag_x1 $spine_y0 [lindex [bbox $tag] 0] $spine_y1]
+}
+
+# PLACEMENT BLOCKAGES
+# The top's cells live in the spine and the channels between tiles. The pin channels,
+# their mouths and the strip between each SRAM group and its tile stay empty for the
+# SRAM wiring.
+proc block_area {x0 y0 x1 y1} {
+  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] \
+    [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+}
+dict for {lane inst} $tiles {
+  block_area {*}[bbox $inst]
+}
+foreach area $keepouts {
+  block_area {*}$area
+}
+
+# ROWS
+# Rows are cut around the blocks, and then out of the keep-out areas, so that no tap
+# or end cap lands under their blockages.
+cut_rows -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
+
+proc cut_rows_out {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set pieces {}
+    if {[$box xMin] < $x0} {
+      lappend pieces ${name}_west [$box xMin] [expr {($x0 - [$box xMin]) / $step}]
+    }
+    if {[$box xMax] > $x1} {
+      set start [expr {[$box xMin] + (($x1 - [$box xMin] + $step - 1) / $step) * $step}]
+      lappend pieces ${name}_east $start [expr {([$box xMax] - $start) / $step}]
+    }
+    set y [$box yMin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    foreach {piece x sites} $pieces {
+      if {$sites > 0} {
+        odb::dbRow_create $block $piece $site $x $y $orient HORIZONTAL $sites $step
+      }
+    }
+  }
+}
+foreach area $keepouts {
+  cut_rows_out {*}$area
+}
+
+# TAPS
+# The tap cell also serves as end cap, so every row piece starts and ends with a tap,
+# including the pieces under 14 um between tiles that tapcell would otherwise skip.
+set tap_master TAPCELL_ASAP7_75t_R
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
+
+set tapped_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    dict set tapped_rows [[$inst getBBox] yMin] [[$inst getBBox] xMin] 1
+  }
+}
+set untapped 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set found 0
+  if {[dict exists $tapped_rows [$box yMin]]} {
+    foreach x [dict keys [dict get $tapped_rows [$box yMin]]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    incr untapped
+  }
+}
+if {$untapped} {
+  error "$untapped rows have no tap"
+}
+
+# TOP PINS
+# Pins sit on M7, which the top uses to cross the tiles. A group is spread evenly over
+# its stretch of the edge, in the order given.
+set m7 [$tech findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+lassign [lmap value [$m7_grid getGridPatternX 0] {ord::dbu_to_microns $value}] m7_origin - m7_pitch
+
+proc place_pin_group {names edge x0 x1} {
+  set step [expr {($x1 - $x0) / [llength $names]}]
+  set y [expr {$edge eq "north" ? $::die_h - 0.08 : 0.08}]
+  set x [expr {$x0 + $step / 2}]
+  foreach name $names {
+    set track [expr {$::m7_origin + round(($x - $::m7_origin) / $::m7_pitch) * $::m7_pitch}]
+    place_pin -pin_name $name -layer M7 -location [list $track $y] -pin_size {0.032 0.16}
+    set x [expr {$x + $step}]
+  }
+}
+proc bits {name width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+set tile_x [lmap column {0 1 2 3} {expr {$left + $column * $tile_pitch}}]
+set middle_x0 [lindex $tile_x 1]
+set middle_x1 [expr {[lindex $tile_x 1] + $tile_w}]
+set middle_x2 [lindex $tile_x 2]
+set middle_x3 [expr {[lindex $tile_x 2] + $tile_w}]
+
+place_pin_group [list prim_valid prim_ready {*}[bits prim_data 128]] north $middle_x0 $middle_x1
+place_pin_group {clk scan_clk ring_clk rst_n ring_rst_n test_mode scan_en} north $middle_x1 $middle_x2
+place_pin_group [concat [lrange [bits prim_data 256] 128 end] [bits scan_in 39]] north \
+  $middle_x2 $middle_x3
+place_pin_group [list ring_in_valid {*}[bits ring_in_data 48] ring_out_valid \
+  {*}[bits ring_out_data 48]] north [lindex $tile_x 0] [expr {[lindex $tile_x 0] + $tile_w}]
+
+place_pin_group [list res_valid res_ready res_last {*}[lrange [bits res_data 384] 0 191]] south \
+  $middle_x0 $middle_x1
+place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 39]] south \
+  $middle_x2 $middle_x3
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+
+# Bumps sit on a 50 um checkerboard centred on the die, VDD at the lower-left site.
+# Under each bump column M9 runs a VDD strap on the west and a VSS strap on the east,
+# each 15 um wide. M9 allows 2 um at most, so a strap is four 2 um wires. pdngen
+# dropped wires at gaps of 1.25 and 1.5 um, hence the wider gaps.
+set bump_pitch 50.0
+set strap_w 15.0
+set wire_w 2.0
+set wires 4
+set wire_pitch [expr {($strap_w - $wire_w) / ($wires - 1)}]
+set strap_gap 2.5
+set pad_radius 8.0          ;# 16 um bump pad
+set columns [expr {int(($die_w - 2 * $left - 2 * $strap_w - $strap_gap) / $bump_pitch) + 1}]
+set rows [expr {int(($die_h - 2 * $pad_radius) / $bump_pitch) + 1}]
+set bump_x0 [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
+
+for {set wire 0} {$wire < $wires} {incr wire} {
+  set offset [expr {$strap_gap / 2 + $wire_w / 2 + $wire * $wire_pitch}]
+  foreach net {VDD VSS} x [list [expr {$bump_x0 - $offset}] [expr {$bump_x0 + $offset}]] {
+    add_pdn_stripe -grid top -layer M9 -width $wire_w -pitch $bump_pitch -nets $net \
+      -offset [expr {$x - $left}] -number_of_straps $columns -extend_to_boundary
+  }
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# The default via arrays above M6 break the kit's cut spacing, hence the cut pitches.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -macro -name sram -cells {fakeregfile_128x64 fakeram7_128x64} \
+  -voltage_domains CORE -halo {0.5 0.5}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+define_pdn_grid -macro -name tile -cells lane -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M7 M8}
+
+# The tiles obstruct only M1 to M6, so pdngen would run the top's M7 straps over them
+# where the tile pins of the same net lie. Temporary M7 obstructions keep the straps to
+# the spine and channels, which leaves M7 over the tiles to the top's signals.
+set tile_keepouts [dict values [dict map {lane inst} $tiles {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]]
+pdngen
+foreach keepout $tile_keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+
+# BUMP FEED POINTS
+# A bump lands on every M9 wire of its own net under its pad. The wires are read back
+# from the grid, so a strap that pdngen dropped gives no feed point.
+set feed [open $build/bump_sources.toml w]
+puts $feed "\[power.sources\]"
+foreach net {VDD VSS} {
+  set wires_of_net {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend wires_of_net [lmap value [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+          [$box yMin] [$box yMax]] {ord::dbu_to_microns $value}]
+      }
+    }
+  }
+  set points {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set bump_net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+      if {$bump_net ne $net} continue
+      set x [expr {$bump_x0 + $column * $bump_pitch}]
+      set y [expr {$bump_y0 + $row * $bump_pitch}]
+      set landed 0
+      foreach wire $wires_of_net {
+        lassign $wire wire_x y0 y1
+        if {abs($wire_x - $x) <= $pad_radius && $y >= $y0 && $y <= $y1} {
+          lappend points [format {["M9", %.3f, %.3f]} $wire_x $y]
+          incr landed
+        }
+      }
+      if {!$landed} {
+        error "$net bump at $x $y lands on no M9 wire"
+      }
+    }
+  }
+  puts $feed "$net = \[\n  [join $points ",\n  "],\n\]"
+}
+close $feed
+
+# REPORTS
+set report [open $build/reports/floorplan_macros.rpt w]
+puts $report [format "%-24s %-20s %4s %-4s %10s %10s %6s" instance master lane port x y orient]
+foreach lane [lsort -integer [dict keys $sram_of]] {
+  foreach group {ds0 ds1 tag} {
+    set inst [dict get $sram_of $lane $group]
+    set box [$inst getBBox]
+    puts $report [format "%-24s %-20s %4d %-4s %10.3f %10.3f %6s" [$inst getName] \
+      [[$inst getMaster] getName] $lane $group [ord::dbu_to_microns [$box xMin]] \
+      [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
+  }
+}
+dict for {lane inst} $tiles {
+  set box [$inst getBBox]
+  puts $report [format "%-24s %-20s %4d %-4s %10.3f %10.3f %6s" [$inst getName] lane $lane - \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
+}
+close $report
+
+set report [open $build/reports/floorplan_outline.rpt w]
+puts $report [format "die %.3f x %.3f um, spine %.3f um, tile pitch %.3f um" $die_w $die_h \
+  $spine_h $tile_pitch]
+puts $report [format "bumps %d x %d from (%.3f, %.3f), pitch %.1f um" $columns $rows $bump_x0 \
+  $bump_y0 $bump_pitch]
+puts $report "rows [llength [$block getRows]]"
+close $report
+report_design_area
+
+check_power_grid -net VDD -floorplanning -error_file $build/reports/floorplan_grid_vdd.rpt
+check_power_grid -net VSS -floorplanning -error_file $build/reports/floorplan_grid_vss.rpt
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
