@@ -13,10 +13,11 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM macros have a typical view only, so they carry 10% in place of 5%.
+# The SRAM macros have a typical view only, so they carry 10% in place of 5%. Their
+# setup and hold checks both grow by it, since a smaller hold check would help.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 
 # MODE

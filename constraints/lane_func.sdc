@@ -30,9 +30,12 @@ set sram_inputs [get_ports {ds0_rdata[*] ds1_rdata[*] tag_rdata[*]}]
 set sram_outputs [get_ports {ds0_raddr[*] ds0_ren ds0_waddr[*] ds0_wen ds0_wdata[*]
                              ds1_raddr[*] ds1_ren ds1_waddr[*] ds1_wen ds1_wdata[*]
                              tag_addr[*] tag_ce tag_we tag_wdata[*]}]
-set_input_delay {*}$outside -max 180 $sram_inputs
-set_input_delay {*}$outside -min 100 $sram_inputs
-set_output_delay {*}$outside -max 195 $sram_outputs
+# The SRAM ports take the tile budget of every other port, which is tighter than the
+# macros need: read data arrives by 180 ps and no earlier than 100 ps, and the macros
+# capture 195 ps before the edge.
+set_input_delay {*}$outside -max 200 $sram_inputs
+set_input_delay {*}$outside -min 0 $sram_inputs
+set_output_delay {*}$outside -max 250 $sram_outputs
 set_output_delay {*}$outside -min 0 $sram_outputs
 
 # COMMAND AND RESOLVE INTERFACE

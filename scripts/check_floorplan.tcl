@@ -49,7 +49,9 @@ if {$utilization < $low || $utilization > $high} {
 
 # MACROS
 # Each SRAM must keep its halo free of cells and have its pin edge face the pin edge of
-# a neighbour across a shared channel, which the planned orientations give.
+# a neighbour across a shared channel, which the planned orientations give. The two tag
+# macros of a column face each other across their channel at different heights, so
+# the neighbour need not overlap in y.
 proc pin_side {inst} {
     set master [$inst getMaster]
     set sum 0.0
@@ -77,7 +79,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $macros]} {
     set halo [expr {round([plan macro_halo] * $dbu)}]
-    set channel [expr {round([plan channel_max] * $dbu)}]
+    set channel [expr {round(max([spine ds_channel], [spine tag_channel]) * $dbu)}]
     foreach macro $macros {
         set box [$macro getBBox]
         set side [pin_side $macro]
@@ -89,7 +91,6 @@ if {[llength $macros]} {
         foreach other $macros {
             if {$other eq $macro} continue
             set other_box [$other getBBox]
-            if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
             set other_side [pin_side $other]
             if {$side eq "west" && $other_side eq "east"} {
                 set gap [expr {[$box xMin] - [$other_box xMax]}]

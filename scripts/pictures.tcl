@@ -13,4 +13,9 @@ if {$env(LEVEL) eq "estampie"} {
 read_def $env(DEF)
 
 file mkdir $reports
-save_image -resolution 0.05 $reports/place.png
+# The supply straps would hide the cells, so the picture leaves them out. It is about
+# 2,000 pixels across at either level.
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max(0.02, [ord::dbu_to_microns [$die dx]] / 2000.0)}]
+save_image -resolution $resolution -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $reports/place.png

@@ -24,27 +24,43 @@ proc read_constraints {file} {
 # CONSTRAINT CHECK
 # Every input, output and register must be timed. Inputs named in asynchronous_inputs
 # by the constraints are bounded by set_max_delay alone and carry no input delay.
+# Outputs that the plan lists as unstitched are fed by scan chains that are stitched
+# after placement, and have no timed path until then.
 proc check_constraints {report} {
     check_setup -verbose > $report
     set allowed {}
     if {[info exists ::asynchronous_inputs]} { set allowed $::asynchronous_inputs }
+    set unstitched {}
+    if {[dict exists $::plan($::env(LEVEL)) unstitched_outputs]} { set unstitched [plan unstitched_outputs] }
     set fh [open $report]
     set lines [split [read $fh] \n]
     close $fh
     set faults {}
     set section ""
+    set skipped 0
     foreach line $lines {
         if {[regexp {^Warning: (.*)$} $line -> section]} {
-            if {![string match "*missing set_input_delay*" $section]} { lappend faults $section }
+            if {![string match "*missing set_input_delay*" $section]
+                && ![string match "*unconstrained endpoint*" $section]} {
+                lappend faults $section
+            }
             continue
         }
         set name [string trim $line]
-        if {$name ne "" && [string match "*missing set_input_delay*" $section] && $name ni $allowed} {
+        if {$name eq ""} continue
+        if {[string match "*missing set_input_delay*" $section] && $name ni $allowed} {
             lappend faults "input $name has no input delay"
+        }
+        if {[string match "*unconstrained endpoint*" $section]} {
+            set listed 0
+            foreach pattern $unstitched {
+                if {[string match $pattern $name]} { set listed 1 }
+            }
+            if {$listed} { incr skipped } else { lappend faults "endpoint $name is unconstrained" }
         }
     }
     if {[llength $faults]} {
         error "constraint check failed ($report): [join $faults {; }]"
     }
-    puts "constraint check: clean"
+    puts "constraint check: clean, $skipped unstitched scan outputs"
 }

@@ -21,9 +21,47 @@ set plan(estampie) [dict create \
                     ring_rst_n north test_mode north scan_en north scan_in* north
                     ring_* north res_* south scan_out* south} \
     tap_distance   20 \
-    scan_exempt    {*rst_sync*} \
+    scan_exempt    {u_reset_sync.* u_ring_reset_sync.*} \
+    unstitched_outputs {scan_out?[0-9]? scan_out?[12][0-9]? scan_out?3[01]?} \
 ]
 
 proc plan {key} {
     dict get $::plan($::env(LEVEL)) $key
+}
+
+# SRAM SPINE
+# The tile's SRAM pins and the top's macros are both placed from these numbers, so the
+# pins stay in front of their macros when either level changes.
+set plan(spine) [dict create \
+    margin         5.0 \
+    channel        10.0 \
+    height         51.0 \
+    tile_gap       2.0 \
+    ds_channel     12.0 \
+    tag_channel    8.0 \
+    back_gap       1.08 \
+    sram_pin_pitch 0.096 \
+]
+
+proc spine {key} {
+    dict get $::plan(spine) $key
+}
+
+# Pin channels of one column, in the frame of an R0 tile of the given width. The column
+# centre is the tile centre. The upper lane's tag macro sits west of the tag channel,
+# its ds1 macro west of that, back to back, and ds0 across the ds channel from ds1. The
+# lower lane's macros are the mirror image, which the R180 tile sees in the same frame.
+proc sram_channels {tile_width} {
+    set db [ord::get_db]
+    set regfile_w [ord::dbu_to_microns [[$db findMaster fakeregfile_128x64] getWidth]]
+    set ram_w [ord::dbu_to_microns [[$db findMaster fakeram7_128x64] getWidth]]
+    set centre [expr {$tile_width / 2.0}]
+    set tag_x0 [expr {$centre - [spine tag_channel] / 2}]
+    set tag_x1 [expr {$centre + [spine tag_channel] / 2}]
+    set ds_x1 [expr {$tag_x0 - $ram_w - [spine back_gap] - $regfile_w}]
+    set ds_x0 [expr {$ds_x1 - [spine ds_channel]}]
+    if {$ds_x0 - $regfile_w < 0} {
+        error "SRAM group does not fit in a tile of $tile_width um"
+    }
+    dict create ds [list $ds_x0 $ds_x1] tag [list $tag_x0 $tag_x1]
 }

@@ -55,7 +55,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # STAGE HOOKS
-# Settings of the router that are not OpenROAD's own stand in an optional hook.
+# Settings of the router that are not OpenROAD's own stand in an optional hook, which
+# may also add options to the repair.
+set repair_design_options {}
 proc stage_hook {stage} {
     if {![info exists ::env(STAGE_HOOKS)]} return
     set hook $::env(STAGE_HOOKS)/$stage.tcl

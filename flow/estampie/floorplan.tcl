@@ -1,26 +1,27 @@
-source flow/common/setup.tcl
-
-set build $::env(BUILD_DIR)
+set stage_corners ss
+source [file dirname [info script]]/../common/setup.tcl
 file mkdir $build/reports
 
 read_verilog $build/1_synth.v
 link_design estampie
+stage_hook floorplan
 
 set db [ord::get_db]
 set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 
+# SCAN FLOPS
+source $flow_dir/common/scan_swap.tcl
+
 # PLAN
-set margin 5.0              ;# die edge to tile
-set channel 10.0            ;# between tiles of a row
-set spine 51.0              ;# between the tile rows
-set tile_gap 2.0            ;# macro edge to tile edge
-set ds_channel 12.0         ;# between the two depth/stencil macros of a lane
-set tag_channel 8.0         ;# between the two tag macros of a column
-set back_gap 1.08           ;# between the backs of a depth/stencil and a tag macro
-set mouth 3.0               ;# pin channel keep-out beyond the macro ends
-set logic_band 10.0         ;# least free height beside an SRAM group
-set row_halo {1.08 0.54}    ;# rows to blocks, x and y
+set margin [spine margin]           ;# die edge to tile
+set channel [spine channel]         ;# between tiles of a row, at most
+set spine_height [spine height]     ;# between the tile rows
+set tile_gap [spine tile_gap]       ;# macro edge to tile edge
+set mouth 3.0                       ;# pin channel keep-out beyond the macro ends
+set logic_band 10.0                 ;# least free height beside an SRAM group
+set row_halo {1.08 0.54}            ;# rows to blocks, x and y
+set core_edge 1.08                  ;# die edge to the first row, clear of the pins
 
 set site_w 0.054
 set row_h 0.27
@@ -72,21 +73,29 @@ set tile_w [ord::dbu_to_microns [$lane_master getWidth]]
 set tile_h [snap_up [ord::dbu_to_microns [$lane_master getHeight]] $row_h]
 
 # Tile x positions step by 0.432 um, the common multiple of the site width and the M5
-# pitch, so the tile pins stay on the M5 tracks of the top.
+# pitch, so the tile pins stay on the M5 tracks of the top. The pitch is rounded down,
+# which keeps the channels at most their planned width.
 set tile_step 0.432
 set left [snap_up $margin $tile_step]
-set tile_pitch [snap_up [expr {$tile_w + $channel}] $tile_step]
+set tile_pitch [snap_down [expr {$tile_w + $channel}] $tile_step]
+set channel_w [expr {$tile_pitch - $tile_w}]
+if {$channel_w < 0.5 * $channel} {
+  error [format "channel of %.3f um between tiles" $channel_w]
+}
 set bottom [snap_up $margin $row_h]
-set spine_h [snap_up $spine $row_h]
+set spine_h [snap_up $spine_height $row_h]
 set die_w [snap_up [expr {2 * $left + 3 * $tile_pitch + $tile_w}] $site_w]
 set die_h [expr {2 * $bottom + 2 * $tile_h + $spine_h}]
 set spine_y0 [expr {$bottom + $tile_h}]
 set spine_y1 [expr {$spine_y0 + $spine_h}]
 
+# The margins hold rows too. The res_ and prim_ port registers stand there, next to
+# their pins, because no buffer can stand on the tiles that their wires cross.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
-  -core_area [list $left $bottom [expr {$die_w - $left}] [expr {$die_h - $bottom}]]
-source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  -core_area [list $core_edge $core_edge [expr {$die_w - $core_edge}] [expr {$die_h - $core_edge}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-[plan top_layer]
 
 # PLACEMENT ON GRID
 # A block goes on the site and row grid, then steps along it, away from its neighbour
@@ -163,11 +172,12 @@ proc signal_pins {master {skip {^$}}} {
   return $count
 }
 
-set half [expr {$tile_pitch / 2}]
-set outer [expr {$half - $tag_channel / 2 - $ram_w - $back_gap - 2 * $regfile_w - $ds_channel}]
+set ds_channel [spine ds_channel]
+set tag_channel [spine tag_channel]
+set channels [sram_channels $tile_w]
 set band [expr {$spine_h - $tile_gap - $regfile_h}]
-if {$outer < 0 || $band < $logic_band} {
-  error "SRAM group does not fit: $outer um left in the half column, $band um beside the macros"
+if {$band < $logic_band} {
+  error "SRAM group leaves $band um beside the macros"
 }
 
 # A pin channel carries the SRAM nets north or south on M3, M5 and M7, and half of
@@ -190,48 +200,96 @@ puts [format "pin channels %.1f and %.1f um, at least %.1f and %.1f um needed" $
 # depth/stencil macros face each other across a pin channel, and the tag macros of the
 # upper and lower lane face each other across the channel at the column centre. The
 # upper lane's macros are flipped in y, so their data pins lie next to the tile above.
+# The channels are taken in the tile frame, and the lower row, being R180, takes their
+# mirror image.
 proc bbox {inst} {
   set box [$inst getBBox]
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
 }
 
+lassign [dict get $channels ds] ds_x0 ds_x1
+lassign [dict get $channels tag] tag_x0 tag_x1
+
 set keepouts {}
 for {set column 0} {$column < 4} {incr column} {
-  set centre [expr {$left + $column * $tile_pitch + $tile_w / 2}]
+  set x0 [expr {$left + $column * $tile_pitch}]
+  set x1 [expr {$x0 + $tile_w}]
   set upper_y [expr {$spine_y1 - $tile_gap}]
   set lower_y [expr {$spine_y0 + $tile_gap}]
 
   set tag [dict get $sram_of $column tag]
   set ds1 [dict get $sram_of $column ds1]
   set ds0 [dict get $sram_of $column ds0]
-  set tag_x [expr {$centre - $tag_channel / 2 - $ram_w}]
-  set ds1_x [expr {$tag_x - $back_gap - $regfile_w}]
-  set ds0_x [expr {$ds1_x - $ds_channel - $regfile_w}]
-  place_block $tag $tag_x [expr {$upper_y - $ram_h}] R180 -1
-  place_block $ds1 $ds1_x [expr {$upper_y - $regfile_h}] MX -1
-  place_block $ds0 $ds0_x [expr {$upper_y - $regfile_h}] R180 -1
-  lassign [bbox $ds0] west y0 x0
+  place_block $tag [expr {$x0 + $tag_x0 - $ram_w}] [expr {$upper_y - $ram_h}] R180 -1
+  place_block $ds1 [expr {$x0 + $ds_x1}] [expr {$upper_y - $regfile_h}] MX -1
+  place_block $ds0 [expr {$x0 + $ds_x0 - $regfile_w}] [expr {$upper_y - $regfile_h}] R180 -1
+  lassign [bbox $ds0] west y0 ds0_x1
   lassign [bbox $tag] - tag_y0 upper_tag_x1
-  lappend keepouts [list $x0 [expr {$y0 - $mouth}] [lindex [bbox $ds1] 0] $spine_y1]
+  lappend keepouts [list $ds0_x1 [expr {$y0 - $mouth}] [lindex [bbox $ds1] 0] $spine_y1]
   lappend keepouts [list $west [expr {min($y0 + $regfile_h, $tag_y0 + $ram_h)}] \
     $upper_tag_x1 $spine_y1]
 
   set tag [dict get $sram_of [expr {$column + 4}] tag]
   set ds1 [dict get $sram_of [expr {$column + 4}] ds1]
   set ds0 [dict get $sram_of [expr {$column + 4}] ds0]
-  set tag_x [expr {$centre + $tag_channel / 2}]
-  set ds1_x [expr {$tag_x + $ram_w + $back_gap}]
-  set ds0_x [expr {$ds1_x + $regfile_w + $ds_channel}]
-  place_block $tag $tag_x $lower_y R0 1
-  place_block $ds1 $ds1_x $lower_y MY 1
-  place_block $ds0 $ds0_x $lower_y R0 1
-  lassign [bbox $ds1] - - x0 y1
-  lassign [bbox $ds0] x1 - east
-  lappend keepouts [list $x0 $spine_y0 $x1 [expr {$y1 + $mouth}]]
+  place_block $tag [expr {$x1 - $tag_x0}] $lower_y R0 1
+  place_block $ds1 [expr {$x1 - $ds_x1 - $regfile_w}] $lower_y MY 1
+  place_block $ds0 [expr {$x1 - $ds_x0}] $lower_y R0 1
+  lassign [bbox $ds1] - - ds1_x1 y1
+  lassign [bbox $ds0] ds0_x0 - east
+  lappend keepouts [list $ds1_x1 $spine_y0 $ds0_x0 [expr {$y1 + $mouth}]]
   lappend keepouts [list [lindex [bbox $tag] 0] $spine_y0 $east [lindex [bbox $tag] 1]]
 
   lappend keepouts [list $upper_tag_x1 $spine_y0 [lindex [bbox $tag] 0] $spine_y1]
 }
+
+# Each SRAM keeps a halo free of cells.
+set halo [plan macro_halo]
+dict for {lane groups} $sram_of {
+  dict for {group inst} $groups {
+    lassign [bbox $inst] x0 y0 x1 y1
+    lappend keepouts [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+}
+
+# SRAM PIN CHECK
+# In both rows the centre of each group of tile pins must lie in the pin channel of
+# its own macros.
+proc pin_centre {inst pattern} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  ord::dbu_to_microns [expr {round($sum / $count)}]
+}
+
+set pin_report [open $build/reports/floorplan_sram_pins.rpt w]
+puts $pin_report [format "%-10s %-6s %10s %10s %10s" tile group pins_x channel_x0 channel_x1]
+dict for {lane inst} $tiles {
+  set ds0_box [bbox [dict get $sram_of $lane ds0]]
+  set ds1_box [bbox [dict get $sram_of $lane ds1]]
+  set upper_tag [bbox [dict get $sram_of [expr {$lane % 4}] tag]]
+  set lower_tag [bbox [dict get $sram_of [expr {$lane % 4 + 4}] tag]]
+  set groups [dict create \
+    ds [list ds?_* [expr {min([lindex $ds0_box 2], [lindex $ds1_box 2])}] \
+      [expr {max([lindex $ds0_box 0], [lindex $ds1_box 0])}]] \
+    tag [list tag_* [lindex $upper_tag 2] [lindex $lower_tag 0]]]
+  dict for {group figures} $groups {
+    lassign $figures pattern channel_x0 channel_x1
+    set x [pin_centre $inst $pattern]
+    puts $pin_report [format "%-10s %-6s %10.3f %10.3f %10.3f" [$inst getName] $group $x \
+      $channel_x0 $channel_x1]
+    if {$x < $channel_x0 || $x > $channel_x1} {
+      error [format "[$inst getName] $group pins centre at %.3f um, outside the channel %.3f to %.3f" \
+        $x $channel_x0 $channel_x1]
+    }
+  }
+}
+close $pin_report
 
 # PLACEMENT BLOCKAGES
 # The top's cells live in the spine and the channels between tiles. The pin channels,
@@ -352,15 +410,184 @@ set middle_x3 [expr {[lindex $tile_x 2] + $tile_w}]
 
 place_pin_group [list prim_valid prim_ready {*}[bits prim_data 128]] north $middle_x0 $middle_x1
 place_pin_group {clk scan_clk ring_clk rst_n ring_rst_n test_mode scan_en} north $middle_x1 $middle_x2
-place_pin_group [concat [lrange [bits prim_data 256] 128 end] [bits scan_in 39]] north \
+place_pin_group [concat [lrange [bits prim_data 256] 128 end] [bits scan_in 41]] north \
   $middle_x2 $middle_x3
 place_pin_group [list ring_in_valid {*}[bits ring_in_data 48] ring_out_valid \
   {*}[bits ring_out_data 48]] north [lindex $tile_x 0] [expr {[lindex $tile_x 0] + $tile_w}]
 
 place_pin_group [list res_valid res_ready res_last {*}[lrange [bits res_data 384] 0 191]] south \
   $middle_x0 $middle_x1
-place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 39]] south \
+place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 41]] south \
   $middle_x2 $middle_x3
+
+# PORT REGISTERS
+# The register behind each res_ and prim_ port, reached directly or through one cell,
+# is fixed in the margin rows next to its pin. The wire between them then stays off the
+# tiles, where no buffer can stand. An output register also takes along the registers
+# that feed it through at most two cells and feed nothing else (the skid buffer), so
+# that the wire over the tile starts at a driver that can be sized. Each register takes
+# the free spot nearest to its pin, nearest rows first, with a gap of one site to each
+# neighbour.
+proc port_registers {bterm} {
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set nets [list [$bterm getNet]]
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal] != $output || [[[$iterm getInst] getMaster] isBlock]} continue
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] != $output && [$other getNet] ne "NULL"} {
+        lappend nets [$other getNet]
+      }
+    }
+  }
+  set registers {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {($output && $pin eq "QN") || (!$output && $pin eq "D")} {
+        lappend registers $inst
+      }
+    }
+  }
+  if {!$output} { return $registers }
+
+  foreach register $registers {
+    set cells [list [driver_of [[$register findITerm D] getNet]]]
+    foreach iterm [[lindex $cells 0] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [driver_of [$iterm getNet]]
+        if {$source ne "" && [llength [input_nets $source]] == 1} {
+          lappend cells $source
+        }
+      }
+    }
+    foreach cell $cells {
+      if {$cell eq ""} continue
+      foreach net [input_nets $cell] {
+        set source [driver_of $net]
+        if {$source ne "" && $source ni $registers && [regexp {^SDF} [[$source getMaster] getName]]
+            && [fanout $net] == 1} {
+          lappend registers $source
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Scan inputs are left out, since each flop holds its own output on SI until stitching.
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { incr count }
+  }
+  return $count
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+proc free_spot {row_key x width} {
+  set best ""
+  set gap_x0 [dict get $::strip_rows $row_key x0]
+  foreach used [concat [dict get $::strip_rows $row_key used] [list [list [dict get $::strip_rows $row_key x1] {}]]] {
+    set gap_x1 [lindex $used 0]
+    set low [expr {$gap_x0 + $::spot_pad}]
+    set high [expr {$gap_x1 - $::spot_pad - $width}]
+    if {$high >= $low} {
+      set spot [expr {min(max($x, $low), $high)}]
+      set spot [expr {$low + (($spot - $low) / $::site_dbu) * $::site_dbu}]
+      if {$best eq "" || abs($spot - $x) < abs($best - $x)} { set best $spot }
+    }
+    if {[lindex $used 1] ne ""} { set gap_x0 [expr {max($gap_x0, [lindex $used 1])}] }
+  }
+  return $best
+}
+
+set site_dbu [ord::microns_to_dbu $site_w]
+set spot_pad $site_dbu
+set row_dbu [ord::microns_to_dbu $row_h]
+set centre_y [ord::microns_to_dbu [expr {$die_h / 2}]]
+set strip_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [$box yMin]
+  if {$y < [ord::microns_to_dbu $bottom] || $y >= [ord::microns_to_dbu [expr {$die_h - $bottom}]]
+      || abs($y - $centre_y) < [ord::microns_to_dbu $margin]} {
+    dict set strip_rows [$row getName] [dict create row $row x0 [$box xMin] x1 [$box xMax] y $y \
+      orient [$row getOrient] used {}]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![$inst isPlaced]} continue
+  dict for {key row} $strip_rows {
+    if {[$box yMin] == [dict get $row y] && [$box xMin] < [dict get $row x1] && [$box xMax] > [dict get $row x0]} {
+      dict set strip_rows $key used [concat [dict get $strip_rows $key used] \
+        [list [list [$box xMin] [$box xMax]]]]
+    }
+  }
+}
+dict for {key row} $strip_rows {
+  dict set strip_rows $key used [lsort -integer -index 0 [dict get $row used]]
+}
+
+set targets {}
+foreach bterm [$block getBTerms] {
+  if {![string match res_* [$bterm getName]] && ![string match prim_* [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  foreach register [port_registers $bterm] {
+    lappend targets [list $register [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
+  }
+}
+
+# The reset synchronizers go to the middle of the spine, from where the released
+# resets fan out to the four columns and to both margins at equal reach.
+foreach inst [$block getInsts] {
+  foreach pattern [plan scan_exempt] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend targets [list $inst [ord::microns_to_dbu [expr {$die_w / 2}]] $centre_y]
+    }
+  }
+}
+
+set fixed {}
+foreach target [lsort -integer -index 1 $targets] {
+  lassign $target inst pin_x pin_y
+  if {$inst in $fixed} continue
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$pin_x - $width / 2}]
+  set best ""
+  dict for {key row} $strip_rows {
+    if {abs([dict get $row y] - $pin_y) > [ord::microns_to_dbu $margin]} continue
+    set spot [free_spot $key $x $width]
+    if {$spot eq ""} continue
+    set cost [expr {abs($spot - $x) + abs([dict get $row y] - $pin_y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $key $spot] }
+  }
+  if {$best eq ""} { error "no margin row has room for [$inst getName]" }
+  lassign $best - key spot
+  $inst setOrient [dict get $strip_rows $key orient]
+  $inst setLocation $spot [dict get $strip_rows $key y]
+  $inst setPlacementStatus FIRM
+  dict set strip_rows $key used [lsort -integer -index 0 [concat [dict get $strip_rows $key used] \
+    [list [list $spot [expr {$spot + $width}]]]]]
+  lappend fixed $inst
+}
+puts "port registers and reset synchronizers: [llength $fixed] fixed"
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

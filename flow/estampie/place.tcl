@@ -1,10 +1,18 @@
-source flow/common/setup.tcl
+set stage_corners ss
+source [file dirname [info script]]/../common/setup.tcl
 
-set build $::env(BUILD_DIR)
-file mkdir $build/reports
-
+# DATABASE
 read_db $build/2_floorplan.odb
-read_sdc constraints/estampie_func.sdc
+read_constraints $root/constraints/estampie_func.sdc
+set_routing_layers -signal M2-[plan top_layer]
+stage_hook place
+
+# The reset assertion from ring_rst_n to ring_out_valid misses by about 1.8 ns before
+# any cell, because the ring's output delay of 2500 ps is taken off its 1000 ps bound.
+# No layout change can mend it, and placement and repair, which go by the worst end,
+# would give up early on it. It is hidden from this session alone. The reports are
+# timed in fresh sessions with the constraints as written.
+set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 
 # PORT BUFFERS
 buffer_ports
@@ -14,46 +22,34 @@ global_placement -timing_driven -density 0.6
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
+repair_timing -setup
 
-# DETAILED PLACEMENT
+# LEGALIZATION
 detailed_placement
 check_placement -verbose
 
-# TIMING AT SS
-estimate_parasitics -placement
-
-set report [open $build/reports/place_timing.rpt w]
-puts $report "wns [format %.1f [worst_negative_slack -max -corner ss]] ps"
-puts $report "tns [format %.1f [total_negative_slack -max -corner ss]] ps"
-puts $report "worst slack [format %.1f [worst_slack -max -corner ss]] ps"
-close $report
-report_checks -corner ss -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-  -digits 1 > $build/reports/place_paths.rpt
-report_checks -corner ss -path_delay max -group_path_count 100 -format end \
-  > $build/reports/place_endpoints.rpt
-
 # UTILIZATION
 # The rows cover exactly the free area, so cell area over row area is the utilization
-# that counts at the top. Taps are counted in the area but not as cells.
+# that counts at the top. Taps and end caps are counted in the area but not as cells.
 set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
 }
 set cell_area 0.0
 set cells 0
 set taps 0
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-  if {[$master getType] eq "CORE_WELLTAP"} {
-    incr taps
-  } else {
-    incr cells
-  }
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        incr taps
+    } else {
+        incr cells
+    }
 }
 set um2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 set report [open $build/reports/place_utilization.rpt w]
@@ -64,5 +60,13 @@ puts $report [format "free area    %8.1f um2" [expr {$row_area / $um2}]]
 puts $report [format "utilization  %8.1f %%" [expr {100 * $cell_area / $row_area}]]
 close $report
 
+# OUTPUTS
 write_db $build/3_place.odb
 write_def $build/3_place.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
+
+# TIMING AT SS
+# Each mode is timed in a session of its own on the saved layout.
+foreach mode {func shift} {
+    exec env MODE=$mode [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
+}

@@ -31,6 +31,23 @@ set rows [expr {int(ceil(sqrt($core_area / [plan aspect]) / $row_height))}]
 set sites [expr {int(ceil($rows * $row_height * [plan aspect] / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space [plan core_margin]
 source $platform/openRoad/make_tracks.tcl
+
+# The lower row of tiles is R180. Its pins stay on the top's tracks only if mirroring
+# maps the pin layer's tracks onto themselves, so the width is widened by whole sites
+# until it spans a whole number of pitches plus twice the track offset.
+set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer [plan pin_layer]]]
+lassign [$pin_grid getGridPatternX 0] track_origin - track_pitch
+set margin_dbu [expr {2 * [ord::microns_to_dbu [plan core_margin]]}]
+set site_dbu [$site getWidth]
+set added 0
+while {($sites * $site_dbu + $margin_dbu - 2 * $track_origin) % $track_pitch != 0} {
+    incr sites
+    if {[incr added] > 64} { error "no width mirrors the [plan pin_layer] tracks" }
+}
+if {$added} {
+    initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space [plan core_margin]
+    source $platform/openRoad/make_tracks.tcl
+}
 set_routing_layers -signal M2-[plan top_layer]
 
 set die [$block getDieArea]
@@ -64,8 +81,10 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # PINS
-# All signal pins sit on the south edge. The SRAM ports take the west half, each group
-# in front of its macro, the other ports the east half, and clk the middle.
+# All signal pins sit on the south edge. The SRAM ports are centred over the pin channels
+# of their macros in the spine, ds0 and ds1 over the ds channel and the tag port over
+# the tag channel at the middle. clk follows the tag pins, and the command, credit,
+# resolve, reset and scan pins take the rest of the east half.
 proc place_group {patterns x0 x1} {
     set ports {}
     foreach pattern $patterns {
@@ -80,24 +99,31 @@ proc place_group {patterns x0 x1} {
     return [llength $ports]
 }
 
-set middle [expr {$width / 2}]
+proc place_centred {patterns centre} {
+    set span [expr {[llength [get_ports $patterns]] * [spine sram_pin_pitch]}]
+    set x0 [expr {$centre - $span / 2}]
+    place_group $patterns $x0 [expr {$x0 + $span}]
+    list $x0 [expr {$x0 + $span}]
+}
+
 set edge_gap 2.0
-set sram_groups {
-    {ds0_raddr* ds0_ren ds0_waddr* ds0_wen ds0_wdata* ds0_rdata*}
-    {ds1_raddr* ds1_ren ds1_waddr* ds1_wen ds1_wdata* ds1_rdata*}
-    {tag_addr* tag_ce tag_we tag_wdata* tag_rdata*}
+set channels [sram_channels $width]
+lassign [dict get $channels ds] ds_x0 ds_x1
+lassign [dict get $channels tag] tag_x0 tag_x1
+lassign [place_centred {ds0_raddr* ds0_ren ds0_waddr* ds0_wen ds0_wdata* ds0_rdata*
+                        ds1_raddr* ds1_ren ds1_waddr* ds1_wen ds1_wdata* ds1_rdata*} \
+    [expr {($ds_x0 + $ds_x1) / 2}]] ds_pins_x0 ds_pins_x1
+lassign [place_centred {tag_addr* tag_ce tag_we tag_wdata* tag_rdata*} \
+    [expr {($tag_x0 + $tag_x1) / 2}]] tag_pins_x0 tag_pins_x1
+if {$ds_pins_x0 < $edge_gap || $ds_pins_x1 > $tag_pins_x0} {
+    error [format "SRAM pins overlap: ds %.2f to %.2f, tag %.2f to %.2f um" \
+        $ds_pins_x0 $ds_pins_x1 $tag_pins_x0 $tag_pins_x1]
 }
-set sram_pins [llength [get_ports [concat {*}$sram_groups]]]
-set pitch [expr {($middle - 2 * $edge_gap) / $sram_pins}]
-set x $edge_gap
-foreach group $sram_groups {
-    set next [expr {$x + [llength [get_ports $group]] * $pitch}]
-    place_group $group $x $next
-    set x $next
-}
-place_group clk [expr {$middle - 1}] [expr {$middle + 1}]
+
+set clk_x [expr {$tag_pins_x1 + 1.0}]
+place_group clk $clk_x [expr {$clk_x + 0.5}]
 place_group {rst_n lane_id* scan_en scan_in* scan_out* cmd_valid cmd_data* cmd_credit
-             res_credit res_valid res_data*} [expr {$middle + $edge_gap}] [expr {$width - $edge_gap}]
+             res_credit res_valid res_data*} [expr {$clk_x + 1.5}] [expr {$width - $edge_gap}]
 
 # REPORTS
 set out [open $build/reports/floorplan_area.rpt w]
@@ -106,6 +132,8 @@ puts $out [format "cell_area    %.1f" $cell_area]
 puts $out [format "core_area    %.1f" $core_area]
 puts $out [format "rows         %d" $rows]
 puts $out [format "sites        %d" $sites]
+puts $out [format "ds_pins_um   %.3f to %.3f over the channel %.3f to %.3f" $ds_pins_x0 $ds_pins_x1 $ds_x0 $ds_x1]
+puts $out [format "tag_pins_um  %.3f to %.3f over the channel %.3f to %.3f" $tag_pins_x0 $tag_pins_x1 $tag_x0 $tag_x1]
 close $out
 report_design_area
 

@@ -11,24 +11,21 @@ stage_hook place
 global_placement -timing_driven -density [expr {[plan utilization] + 0.05}]
 
 # REPAIR
-# scan_en is held by case analysis in functional mode, but still needs its buffer tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$repair_design_options
 repair_timing -setup
 
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
 
-# TIMING AT SS
-estimate_parasitics -placement
-source $flow_dir/common/place_reports.tcl
-check_constraints $build/reports/place_constraints_func.rpt
-
 # OUTPUTS
 write_db $build/3_place.odb
 write_def $build/3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
 
-# SHIFT MODE CHECK
-exec env MODE=shift [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
+# TIMING AT SS
+# Each mode is timed in a session of its own on the saved layout.
+foreach mode {func shift} {
+    exec env MODE=$mode [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
+}
