@@ -304,7 +304,7 @@ commands accepted from then on queue behind it. The ring side keeps its register
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, with ``clk`` running. This
 covers the reset pipeline to the tiles and the credit return, so that no credit from
 before the reset arrives after it. The top leaves reset at the third rising edge of
-``clk`` after ``rst_n`` rises, and the lanes up to two cycles later. A command offered
+``clk`` after ``rst_n`` rises, and the lanes up to three cycles later. A command offered
 from the first cycle after the release waits for ``prim_ready``.
 
 Reset of the ring domain

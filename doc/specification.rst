@@ -53,7 +53,12 @@ and a half pixels a cycle: the depth/stencil word of 6 samples needs three 1R1W
 macros and the six tags two single-port macros, so the block would carry 40 macros
 instead of 24. The sizing rule takes 6 only if it comes clearly nearer the planned
 size of about 330,000 cells and 24 macros, and its macro count moves away from that,
-so we keep 4. The cell counts of the first synthesis are recorded in the run records.
+so we keep 4.
+
+The first synthesis gave 24,311 cells a tile and 19,966 at the top, 214,446 in all
+with the eight tiles, against a plan of about 38,000, 30,000 and 330,000. The planned
+counts are corrected to these, not padded. The cell limits of both levels stay twice
+the plan's first estimate.
 
 Structure
 ---------
@@ -69,7 +74,9 @@ Top level (``estampie``)
   with one register stage per tile column. Each stage feeds the upper and lower lane
   of its column and carries their credits and resolve entries back.
 - ``resolve``: a FIFO of 16 entries of 48 bits per lane, the assembly of a 384-bit
-  beat from one entry of every lane, and the ``res_`` output register with its skid.
+  beat from one entry of every lane into a register at the spine, and the ``res_``
+  output register with its skid beside the south pins. The beat register keeps the
+  FIFO read select and the 80 um crossing of the lower tile in separate cycles.
 - ``reg_ring``: the ring node on ``ring_clk`` with the configuration registers and
   shadow copies of the status, and the two handshakes that cross to ``clk``.
 - wrappers: ``ds_ram`` (fakeregfile_128x64), ``tag_ram`` (fakeram7_128x64),
@@ -206,8 +213,14 @@ lanes leave reset after the top. In ``test_mode`` the synchronizers are bypassed
 the pins.
 
 Since internal flops reset only at a clock edge, ``prim_ready``, ``res_valid`` and
-``ring_out_valid`` are gated by the synchronizer's asynchronously asserted output.
-No transfer completes at the first edge of a reset.
+``ring_out_valid`` are gated by the asynchronously asserted output of a reset
+synchronizer. No transfer completes at the first edge of a reset. ``prim_ready`` and
+``res_valid`` each have a synchronizer of their own, placed near their pins, and the
+gate takes its second stage without the test-mode bypass. The reset pin then reaches
+the output only through the synchronizer's asynchronous clear, which is bounded like
+every asynchronous input, and the released reset does not have to cross a tile within
+the 300 ps output budget. The tile registers its ``rst_n`` once before its own fan-out,
+so the tile's reset pin keeps the budget of its other inputs.
 
 Every clock gate that drives flops with a reset value has the reset in its enable, so
 those flops reset while the gate would otherwise be closed.

@@ -557,7 +557,7 @@ foreach bterm [$block getBTerms] {
 # The reset synchronizers go to the middle of the spine, from where the released
 # resets fan out to the four columns and to both margins at equal reach.
 foreach inst [$block getInsts] {
-  foreach pattern [plan scan_exempt] {
+  foreach pattern [plan centre_cells] {
     if {[string match $pattern [$inst getName]]} {
       lappend targets [list $inst [ord::microns_to_dbu [expr {$die_w / 2}]] $centre_y]
     }

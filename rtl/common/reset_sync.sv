@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,       // internal reset, the pin itself in test mode
+  output logic synchronized_n   // second stage alone, for handshake gates
 );
 
   logic first_q;
@@ -20,5 +21,6 @@ module reset_sync (
   end
 
   assign rst_n_out = test_mode ? rst_n_in : second_q;
+  assign synchronized_n = second_q;
 
 endmodule

@@ -255,11 +255,11 @@ module interp (
 
   // ASSERTIONS
   // DR-11: shadow work issues a pixel every clock, across primitives too.
-  shadow_every_clock: assert property (@(posedge clk) disable iff (!rst_n)
+  shadow_every_clock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (current_valid && (current_kind[2:1] != 2'd0)) |-> issue)
     else $error("interp: shadow pixel held back");
 
-  shadow_no_bubble: assert property (@(posedge clk) disable iff (!rst_n)
+  shadow_no_bubble: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (issue && last_pixel && (current_kind[2:1] != 2'd0) && setup_valid && !setup_empty
      && (setup_kind[2:1] != 2'd0)) |=> issue)
     else $error("interp: bubble between shadow primitives");

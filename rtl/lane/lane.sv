@@ -37,6 +37,15 @@ module lane #(
   // Chains are stitched after placement.
   assign scan_out = 4'd0;
 
+  // RESET
+  // The reset pin is registered once, so that its fan-out inside the tile has a
+  // whole cycle and the pin keeps the budget of the other inputs.
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // QUEUE
   logic         head_valid;
   logic [254:0] head_data;
@@ -44,7 +53,7 @@ module lane #(
 
   lane_queue u_queue (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .cmd_valid  (cmd_valid),
     .cmd_data   (cmd_data[254:0]),
@@ -76,7 +85,7 @@ module lane #(
 
   lane_setup u_setup (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n_q),
     .scan_en            (scan_en),
     .lane_id            (lane_id),
     .head_valid         (head_valid),
@@ -118,7 +127,7 @@ module lane #(
 
   interp u_interp (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (reset_n_q),
     .scan_en            (scan_en),
     .setup_valid        (setup_valid),
     .take               (take),
@@ -165,7 +174,7 @@ module lane #(
 
   lane_resolve u_resolve (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n_q),
     .scan_en       (scan_en),
     .walk_request  (walk_request),
     .walk_clear    (walk_clear),
@@ -211,7 +220,7 @@ module lane #(
 
   ds_update u_ds (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n_q),
     .scan_en       (scan_en),
     .pixel_valid   (pixel_valid),
     .pixel_address (pixel_address),
@@ -246,7 +255,7 @@ module lane #(
 
   tag_update u_tag (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n_q),
     .scan_en       (scan_en),
     .pixel_valid   (pixel_valid && (pixel_opaque || walker_valid)),
     .pixel_address (pixel_address),
@@ -268,7 +277,7 @@ module lane #(
   assign pipe_busy = ds_busy || tag_busy;
 
   // ASSERTIONS
-  one_pixel_source: assert property (@(posedge clk) disable iff (!rst_n)
+  one_pixel_source: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
     !(interp_valid && walker_valid))
     else $error("lane: interp and walker issue together");
 

@@ -79,11 +79,11 @@ module lane_queue (
   end
 
   // ASSERTIONS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cmd_valid |-> (count < 4'd8))
     else $error("lane_queue: command arrives with 8 held");
 
-  queue_at_most_eight: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_at_most_eight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= 4'd8)
     else $error("lane_queue: more than 8 commands held");
 

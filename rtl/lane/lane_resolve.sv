@@ -140,11 +140,11 @@ module lane_resolve (
   end
 
   // ASSERTIONS
-  credits_at_most_sixteen: assert property (@(posedge clk) disable iff (!rst_n)
+  credits_at_most_sixteen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     credits <= 5'd16)
     else $error("lane_resolve: more than 16 resolve credits");
 
-  entries_in_order: assert property (@(posedge clk) disable iff (!rst_n)
+  entries_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(resolve_data && second_entry))
     else $error("lane_resolve: entries of two pixels overlap");
 

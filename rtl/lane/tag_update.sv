@@ -188,7 +188,7 @@ module tag_update (
   assign busy = stage0_valid || stage1_valid || stage2_valid || (tag_ce && tag_we);
 
   // ASSERTIONS
-  tag_port_free: assert property (@(posedge clk) disable iff (!rst_n)
+  tag_port_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_now && write_now))
     else $error("tag_update: read and write meet at the tag port");
 

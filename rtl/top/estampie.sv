@@ -30,7 +30,10 @@ module estampie #(
   logic         clk_root;
   logic         ring_clk_root;
   logic         reset_released;
+  logic         prim_released;
+  logic         res_released;
   logic         ring_reset_n;
+  logic         ring_released;
   logic         top_rst_n_q;
   logic         top_rst_n;
 
@@ -117,17 +120,38 @@ module estampie #(
 
   // RESETS
   reset_sync u_reset_sync (
-    .clk       (clk_root),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (reset_released)
+    .clk            (clk_root),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (reset_released),
+    .synchronized_n ()
+  );
+
+  // The handshake outputs are gated by synchronizers of their own, placed near their
+  // pins, so the gate is reached from the pin only through an asynchronous clear and
+  // the released reset does not cross a tile within the output budget.
+  reset_sync u_prim_reset_sync (
+    .clk            (clk_root),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (),
+    .synchronized_n (prim_released)
+  );
+
+  reset_sync u_res_reset_sync (
+    .clk            (clk_root),
+    .rst_n_in       (rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (),
+    .synchronized_n (res_released)
   );
 
   reset_sync u_ring_reset_sync (
-    .clk       (ring_clk_root),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_reset_n)
+    .clk            (ring_clk_root),
+    .rst_n_in       (ring_rst_n),
+    .test_mode      (test_mode),
+    .rst_n_out      (ring_reset_n),
+    .synchronized_n (ring_released)
   );
 
   // The top units leave reset one cycle after the synchronizer, the lanes one
@@ -145,7 +169,7 @@ module estampie #(
   distributor u_distributor (
     .clk            (clk_root),
     .rst_n          (top_rst_n),
-    .reset_released (reset_released),
+    .reset_released (prim_released),
     .scan_en        (scan_en),
     .prim_valid     (prim_valid),
     .prim_ready     (prim_ready),
@@ -254,7 +278,7 @@ module estampie #(
   resolve u_resolve (
     .clk            (clk_root),
     .rst_n          (top_rst_n),
-    .reset_released (reset_released),
+    .reset_released (res_released),
     .scan_en        (scan_en),
     .entry_valid    (entry_valid),
     .entry_data     (entry_data),
@@ -272,6 +296,7 @@ module estampie #(
   ) u_reg_ring (
     .clk            (ring_clk_root),
     .rst_n          (ring_reset_n),
+    .reset_released (ring_released),
     .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),

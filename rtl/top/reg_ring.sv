@@ -4,6 +4,7 @@ module reg_ring #(
 ) (
   input  logic        clk,              // ring clock root
   input  logic        rst_n,            // falls at once with the pin, used synchronously
+  input  logic        reset_released,   // low at once with the pin, gates the output
   input  logic        scan_en,
 
   input  logic        ring_in_valid,
@@ -172,7 +173,7 @@ module reg_ring #(
     end
   end
 
-  assign ring_out_valid = out_valid_q & rst_n;
+  assign ring_out_valid = out_valid_q & reset_released;
   assign ring_out_data = out_data_q;
 
 endmodule

@@ -20,6 +20,11 @@ module resolve (
   logic [7:0]   fifo_filled;
   logic [383:0] beat_data;
   logic         pop;
+  logic         move;
+  logic         beat_clk;
+  logic         beat_valid_q;
+  logic         beat_last_q;
+  logic [383:0] beat_data_q;
 
   logic [7:0]   beat_count_q;
   logic         beat_last;
@@ -89,15 +94,24 @@ module resolve (
   end
 
   // BEAT ASSEMBLY
-  // res_ready only steers the output and skid registers, so it never reaches
-  // the FIFO pointers.
+  // The assembled beat is registered at the spine before it crosses the lower tile to
+  // the output register at the pins. res_ready only steers the output and skid
+  // registers, so it never reaches the FIFO pointers.
   assign take = res_valid & res_ready;
   assign out_free = !out_valid_q | take;
-  assign pop = (fifo_filled == 8'hFF) & !skid_valid_q;
-  assign out_load = out_free & (skid_valid_q | pop);
-  assign skid_load = pop & !out_free;
+  assign move = beat_valid_q & !skid_valid_q;
+  assign pop = (fifo_filled == 8'hFF) & (!beat_valid_q | move);
+  assign out_load = out_free & (skid_valid_q | move);
+  assign skid_load = move & !out_free;
   assign beat_last = beat_count_q == 8'd255;
   assign entry_credit = pop;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
 
   clock_gate u_out_gate (
     .clk         (clk),
@@ -113,31 +127,41 @@ module resolve (
     .gated_clk   (skid_clk)
   );
 
+  always_ff @(posedge beat_clk) begin
+    beat_data_q <= beat_data;
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : beat_data;
+    out_data_q <= skid_valid_q ? skid_data_q : beat_data_q;
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_data_q <= beat_data;
+    skid_data_q <= beat_data_q;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count_q <= 8'd0;
+      beat_valid_q <= 1'b0;
+      beat_last_q <= 1'b0;
       out_valid_q <= 1'b0;
       out_last_q <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q <= 1'b0;
     end else begin
       beat_count_q <= beat_count_q + {7'd0, pop};
+      beat_valid_q <= pop | (beat_valid_q & !move);
+      if (pop) begin
+        beat_last_q <= beat_last;
+      end
       if (out_free) begin
-        out_valid_q <= skid_valid_q | pop;
+        out_valid_q <= skid_valid_q | move;
       end
       if (out_load) begin
-        out_last_q <= skid_valid_q ? skid_last_q : beat_last;
+        out_last_q <= skid_valid_q ? skid_last_q : beat_last_q;
       end
       if (skid_load) begin
-        skid_last_q <= beat_last;
+        skid_last_q <= beat_last_q;
       end
       skid_valid_q <= skid_load | (skid_valid_q & !out_free);
     end
