@@ -29,6 +29,7 @@ lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fas
 
 # PORTS BEYOND THE LOCKED LIMITS
 # Scan pins in func and the functional pins in shift keep the budgets of their links.
+# In shift scan_en is timed like scan_in.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
@@ -66,6 +67,13 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
 
 [[timing.port]]
 name = "*"

@@ -408,8 +408,13 @@ set middle_x1 [expr {[lindex $tile_x 1] + $tile_w}]
 set middle_x2 [lindex $tile_x 2]
 set middle_x3 [expr {[lindex $tile_x 2] + $tile_w}]
 
-place_pin_group [list prim_valid prim_ready {*}[bits prim_data 128]] north $middle_x0 $middle_x1
-place_pin_group {clk scan_clk ring_clk rst_n ring_rst_n test_mode scan_en} north $middle_x1 $middle_x2
+# The handshake pins sit in the central group beside the clock, over the spine centre
+# where the distributor's credit and issue control stands. Over the western tile the
+# command word runs from bit 127 at the west end down to bit 0 next to the centre, so
+# that the opcode and box fields, which the decode reads, also arrive there.
+place_pin_group [lreverse [bits prim_data 128]] north $middle_x0 $middle_x1
+place_pin_group {prim_valid prim_ready clk scan_clk ring_clk rst_n ring_rst_n test_mode scan_en} north \
+  $middle_x1 $middle_x2
 place_pin_group [concat [lrange [bits prim_data 256] 128 end] [bits scan_in 41]] north \
   $middle_x2 $middle_x3
 place_pin_group [list ring_in_valid {*}[bits ring_in_data 48] ring_out_valid \

@@ -7,12 +7,24 @@ read_constraints $root/constraints/estampie_func.sdc
 set_routing_layers -signal M2-[plan top_layer]
 stage_hook place
 
-# The reset assertion from ring_rst_n to ring_out_valid misses by about 1.8 ns before
-# any cell, because the ring's output delay of 2500 ps is taken off its 1000 ps bound.
-# No layout change can mend it, and placement and repair, which go by the worst end,
-# would give up early on it. It is hidden from this session alone. The reports are
-# timed in fresh sessions with the constraints as written.
-set_false_path -setup -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+# SRAM NETS
+# A net that joins a tile pin straight to an SRAM pin runs in the pin channel, where no
+# cell may stand. Repair placed its buffers outside the channel, up to 40 um off, and
+# lengthened the net, so these nets are kept as they are during placement.
+set block [ord::get_db_block]
+set sram_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set ends [lsort -unique [lmap iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        expr {[$master getName] eq "lane" ? "tile" : ([$master isBlock] ? "sram" : "cell")}
+    }]]
+    if {$ends eq {sram tile}} {
+        $net setDoNotTouch 1
+        lappend sram_nets $net
+    }
+}
+puts "tile to SRAM nets kept unbuffered: [llength $sram_nets]"
 
 # PORT BUFFERS
 buffer_ports
@@ -28,6 +40,12 @@ repair_timing -setup
 # LEGALIZATION
 detailed_placement
 check_placement -verbose
+
+# The SRAM nets are released before the database is saved, so that the hold repair
+# after the clock tree may still pad them.
+foreach net $sram_nets {
+    $net setDoNotTouch 0
+}
 
 # UTILIZATION
 # The rows cover exactly the free area, so cell area over row area is the utilization
