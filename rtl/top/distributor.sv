@@ -79,6 +79,7 @@ module distributor (
 
   logic         bbox_error_q;
   logic [31:0]  prim_count_q;
+  logic         low_full_q;     // lower half of the count is all ones
 
   // INPUT SKID BUFFER
   // prim_ready is cut at once when the reset pin falls, because the register
@@ -245,11 +246,18 @@ module distributor (
   assign issue_data = issue_data_q;
 
   // STATUS
+  // The count is split at bit 16. The carry into the upper half comes from a flag that
+  // is set one accept ahead, so the increment is never one 32-bit chain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prim_count_q <= 32'd0;
+      low_full_q <= 1'b0;
     end else if (accept) begin
-      prim_count_q <= prim_count_q + 32'd1;
+      prim_count_q[15:0] <= prim_count_q[15:0] + 16'd1;
+      if (low_full_q) begin
+        prim_count_q[31:16] <= prim_count_q[31:16] + 16'd1;
+      end
+      low_full_q <= prim_count_q[15:0] == 16'hFFFE;
     end
   end
 

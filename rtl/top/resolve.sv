@@ -46,7 +46,7 @@ module resolve (
   for (genvar k = 0; k < 8; k++) begin : g_fifo
     logic [47:0] entry_value [16];
     logic [3:0]  write_pointer_q;
-    logic [3:0]  read_pointer_q;
+    logic [15:0] read_select_q;   // one-hot read pointer
     logic [4:0]  count_q;
     logic [4:0]  count_next;
     logic        filled_q;
@@ -74,19 +74,31 @@ module resolve (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer_q <= 4'd0;
-        read_pointer_q <= 4'd0;
+        read_select_q <= 16'h0001;
         count_q <= 5'd0;
         filled_q <= 1'b0;
       end else begin
         write_pointer_q <= write_pointer_q + {3'd0, entry_valid[k]};
-        read_pointer_q <= read_pointer_q + {3'd0, pop};
+        if (pop) begin
+          read_select_q <= {read_select_q[14:0], read_select_q[15]};
+        end
         count_q <= count_next;
         filled_q <= count_next != 5'd0;
       end
     end
 
     assign fifo_filled[k] = filled_q;
-    assign beat_data[48*k +: 48] = entry_value[read_pointer_q];
+    // The read select is one-hot, so the read mux has no pointer decode in front.
+    logic [47:0] read_value;
+
+    always_comb begin
+      read_value = 48'd0;
+      for (int e = 0; e < 16; e++) begin
+        read_value = read_value | (entry_value[e] & {48{read_select_q[e]}});
+      end
+    end
+
+    assign beat_data[48*k +: 48] = read_value;
 
     // The lane sends only against its 16 credits. A reset that is still
     // unknown must not count as released.
