@@ -150,3 +150,5 @@ clean:
 	rm -rf $(L) $(E)
 
 FORCE:
+
+include mk/ci.mk

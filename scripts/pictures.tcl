@@ -19,3 +19,9 @@ set die [[ord::get_db_block] getDieArea]
 set resolution [expr {max(0.02, [ord::dbu_to_microns [$die dx]] / 2000.0)}]
 save_image -resolution $resolution -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} $reports/place.png
+
+# SMALL PICTURE
+# A copy about 800 pixels across for the README and the run records.
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}]
+save_image -resolution $resolution -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $reports/place_small.png

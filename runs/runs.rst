@@ -1,0 +1,91 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with 5% derates, 10% on the
+SRAMs, the uncertainty and ideal clocks until the clock tree is built. Overflow and
+router DRC count come with routing. The records beside this file give the paths and
+reasons.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - synth-1
+     - both
+     - synthesis
+     - met by estimate (tile)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 4,123 / 11,042 with macros
+     - ``2026-12-22-first-synthesis.rst``
+   * - lane-place-1
+     - lane
+     - placement
+     - -46.9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-lane-placement.rst``
+   * - lane-place-2
+     - lane
+     - placement
+     - +8.4
+     - 0
+     - -10.3
+     - \-
+     - \-
+     - 4,876 (67%)
+     - ``2026-12-22-lane-placement.rst``
+   * - top-place-1
+     - estampie
+     - placement
+     - -2,263.6 (-78.8 without the reset path)
+     - -4,055
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-top-placement.rst``
+   * - top-place-2
+     - estampie
+     - placement
+     - -485.3
+     - -12,522
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-top-placement.rst``
+   * - top-place-3
+     - estampie
+     - placement
+     - -1.7 (seeds 1 to 5: -46.2 to +8.5)
+     - -2.5
+     - +10.4
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-top-placement.rst``
+   * - top-place-4
+     - estampie
+     - placement
+     - -25.3
+     - -40.6
+     - \-
+     - \-
+     - \-
+     - 6,549 cells in 15,666 of rows (41.8%)
+     - ``2026-12-22-top-placement.rst``
