@@ -6,7 +6,7 @@ CI_OUT  := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-flow ci-early ci-equivalence model
 
-ci: ci-function ci-flow ci-early ci-equivalence check-floorplan check-floorplan-fails
+ci: ci-function reset-check reset-check-fails ci-flow ci-early ci-equivalence check-floorplan check-floorplan-fails
 
 ci-function:
 	$(SIGNOFF) run signoff/estampie.toml --only lock,design,bench,mutants -j $(THREADS) \
