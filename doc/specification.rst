@@ -104,7 +104,9 @@ columns see it at the tile input 2 cycles later, and the lane returns the credit
 its output register 2 cycles after that. Credits come back through a single register
 for every lane, since a second stage would make the outer loop 9 cycles. The round
 trip is 7 cycles for the outer columns, so a queue of 8 lets a stream of
-single-pixel primitives into one lane at one a cycle. The resolve FIFOs have 16 entries, since
+single-pixel primitives into one lane at one a cycle. The queue is exactly as deep as the round trip only because a credit can be spent in
+the cycle it arrives and a lane returns its credit in the cycle it pops. A cycle more
+on either side needs a ninth entry. The resolve FIFOs have 16 entries, since
 their credit loop also passes the beat assembly and the lane's read pipeline (about
 10 cycles).
 
@@ -137,7 +139,10 @@ ahead is forwarded.
 
 A lane starts a RESOLVE or CLEAR walk only when its depth/stencil and tag pipelines
 are empty, and starts the next command only after the walk's last write has been
-committed.
+committed. The first rule is needed because a resolve entry is taken from the read
+data register without forwarding. The clear writes pass through the write-data and
+forwarding registers like any update, so the second rule is kept for the interface's
+sake rather than for correctness (the pipeline model passes without it).
 
 Arithmetic
 ----------
@@ -258,39 +263,66 @@ on every queue and FIFO entry, and on the ring registers.
 Floorplan
 ---------
 
-The plan below comes from the cell estimate. The outlines are set from the measured
-cell area at RTL freeze.
+The outlines below come from the first synthesis. They are set exactly at RTL freeze
+from the area measured then.
 
 Tile
 ~~~~
 
-The tile is 1.5:1 at 72% utilization, with its long edge facing the spine. All signal
-pins lie on that edge: the SRAM ports in front of their macros in one half, the
-command, credit and resolve pins in the other. The tile uses M1 to M6 for signals,
-its grid has M1/M2 rails and M5 and M6 straps, and M7 straps form its supply pins.
+The tile is 1.5:1. Its outline is the synthesized cell area, grown by 10% for scan,
+the clock tree and repair, at 72% utilization: 1,940 sites by 266 rows, 106.92 x
+71.82 um. The width is rounded up to whole sites until the tile's pin tracks mirror
+onto themselves, so the R180 row keeps its pins on the top's M5 tracks. At placement
+the tile is 67% full, which leaves the rest for the tree and hold buffers.
+
+All signal pins lie on M5 on the south edge, the long edge facing the spine. In the
+tile's own frame the ``ds0_`` and ``ds1_`` pins lie over the ds pin channel of the
+spine (x from 3.5 to 31.1 um), the ``tag_`` pins over the tag channel (46.9 to
+60.0 um), ``clk`` at 61.3 um, and the command, credit, resolve, reset, ``lane_id`` and
+scan pins in the east half. The tile uses M1 to M6 for signals. Its grid has M1/M2
+rails, M5 and M6 straps at 5.4 um pitch, and M7 straps of 0.544 um at 10.8 um pitch
+as its supply pins, so every other M7 site is left for the IR fix stage.
 
 Top
 ~~~
 
 ================================ =====================================================
-Item                             Plan
+Item                             Value
 ================================ =====================================================
-die                              about 2.3:1, two rows of four tiles
-channels                         10 um between tiles, 5 um margin at the die edges
-spine                            between the rows; per column the upper lane's three
-                                 macros in one half and the lower lane's three in the
-                                 other, pins facing a pin channel shared by the pair
-tile orientation                 upper row R0 (lanes 0 to 3), lower row R180
-                                 (lanes 4 to 7), so each tile's SRAM pins sit over its
-                                 own half of the column
-top pins                         ``prim_``, clocks, resets and test controls on the
-                                 north edge over the two middle upper tiles; ``ring_``
-                                 north, left of centre; ``res_`` and ``scan_out`` south
+die                              467.208 x 204.930 um (2.28:1)
+tiles                            upper row R0 (lanes 0 to 3, west to east), lower row
+                                 R180 (lane c + 4 below lane c), pitch 116.64 um
+channels                         9.72 um between tiles, 5.2 um margins at the edges
+spine                            51.03 um between the rows
+top pins                         on M7; ``prim_``, clocks, resets and test controls on
+                                 the north edge over the two middle upper tiles, with
+                                 ``prim_valid`` and ``prim_ready`` beside ``clk``;
+                                 ``ring_`` north over tile 0; ``res_`` and ``scan_out``
+                                 south over the two middle lower tiles
 routing                          up to M7; the top crosses the tiles on M7
 ================================ =====================================================
 
-``distributor`` and ``resolve`` sit at the spine centre, and the broadcast and resolve
-stages of each column next to its tile pins.
+The plan had the six macros of a column face one shared pin channel. That needs each
+lane's three macros stacked, 33.6 + 33.6 + 21.6 um with gaps, about 95 um of spine,
+so the die would be about 21% taller. We keep the 51 um spine and place the macros
+of a column as three facing pairs instead:
+
+- each lane's ``ds0`` and ``ds1`` macros face each other across a 12 um pin channel
+  in that lane's half of the column;
+- the upper and lower lanes' tag macros face each other across an 8 um channel at
+  the column centre;
+- the upper lane's macros are flipped in y so that their pins lie next to the tile
+  above, and the lower lane's macros are the mirror image.
+
+A regfile has 210 signal pins, 146 of them to the tile, and the RAM 138. Taking half
+of the M3, M5 and M7 tracks as usable (about 32 a micron), the ds channel needs 9.1 um
+and the tag channel 4.3 um. The SRAM pin and channel numbers are kept in one place
+and both the tile's pins and the top's macros are placed from them.
+
+``distributor`` and ``resolve`` sit at the spine centre. The register behind each
+``prim_`` and ``res_`` pin is fixed in the 5 um margin next to its pin, so that the
+wire over a tile, where no buffer can stand, starts at a driver that can be sized.
+The main reset synchronizers sit at the spine centre. The macros keep a 2 um halo.
 
 Power grid and IR drop
 ----------------------
@@ -334,8 +366,23 @@ derates                        5% on cells and nets at every corner, 10% on the 
 SLVT                           at most 35% of cells at each level
 ============================== =======================================================
 
-The tile's port budgets follow from the floorplan and are the project's own; their
-derivation is in the constraints section below.
+The tile's port budgets follow from the floorplan and are the project's own. They
+count from the mean clock arrival at the tile's registers, at SS:
+
+- SRAM read data into the tile: the SRAM clock arrives 100 ps early, the macro's
+  clock-to-output is 218 ps typical and 240 ps with its derate, and the wire and one
+  buffer in the spine take about 40 ps, so the data arrives at -100 + 240 + 40 =
+  180 ps.
+- SRAM address, enables and write data out of the tile: 55 ps of setup with derate,
+  40 ps of wire and the 100 ps early clock give 195 ps.
+- Command, credit, reset and ``lane_id`` into the tile: the top's clock-to-output
+  (about 55 ps), 30 ps of skew and about 70 um of wire with a buffer (60 to 80 ps)
+  give about 165 ps.
+- Credit and resolve out of the tile: wire and buffer (about 80 ps), the top's setup
+  (about 30 ps) and skew (30 ps).
+
+The tile's SDC takes 200 ps on every input and 250 ps on every output, which covers
+each of these with margin and leaves the rest to the top.
 
 Power virus
 -----------
