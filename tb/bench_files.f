@@ -1,0 +1,2 @@
+tb/estampie_ref_pkg.sv
+tb/estampie_tb.sv

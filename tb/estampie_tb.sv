@@ -1,0 +1,1401 @@
+// Self-checking testbench of estampie against the reference model.
+module estampie_tb;
+  import estampie_ref_pkg::*;
+
+  // PINS
+  logic         clk            = 1'b0;
+  logic         ring_clk       = 1'b0;
+  logic         scan_clk       = 1'b0;
+  logic         rst_n          = 1'b1;
+  logic         ring_rst_n     = 1'b1;
+  logic         test_mode      = 1'b0;
+  logic         scan_en        = 1'b0;
+  logic [38:0]  scan_in        = '0;
+  wire  [38:0]  scan_out;
+  logic         prim_valid     = 1'b0;
+  wire          prim_ready;
+  logic [255:0] prim_data      = '0;
+  wire          res_valid;
+  logic         res_ready      = 1'b0;
+  wire  [383:0] res_data;
+  wire          res_last;
+  logic         ring_in_valid  = 1'b0;
+  logic [47:0]  ring_in_data   = '0;
+  wire          ring_out_valid;
+  wire  [47:0]  ring_out_data;
+
+  estampie dut (.*);
+
+  // SETTINGS
+  string test_name        = "random";
+  int    seed             = 1;
+  real   clk_period_ns    = 0.666;
+  real   ring_period_ns   = 5.0;
+  real   ring_phase_ns    = 1.29;
+  real   watchdog_ns      = 30000.0;
+  int    shadow_count     = 3072;
+
+  // BENCH STATE
+  bit              checking         = 1'b0;
+  bit              failed           = 1'b0;
+  tile_model       candidates [$];
+  bit              tile_pending     = 1'b1;
+  bit              config_possible  = 1'b0;
+  int unsigned     prim_count       = 0;
+  int unsigned     tile_count       = 0;
+  bit              running          = 1'b0;
+  bit              bbox_error       = 1'b0;
+  bit              bbox_pending     = 1'b0;
+  int              idle_cycles      = 0;
+  int              beat_index       = 0;
+  int              beats_taken      = 0;
+  real             last_beat_ns     = 0.0;
+  int              accepted_count   = 0;
+  bit              res_held         = 1'b0;
+  logic [383:0]    res_held_data    = '0;
+  logic            res_held_last    = 1'b0;
+  real             clk_reset_start_ns = -1.0e9;
+  real             clk_reset_end_ns   = -1.0e9;
+  real             ring_reset_end_ns  = -1.0e9;
+  ring_node_model  ring_model       = new();
+  config_history   config_log       = new();
+  status_history   status_log       = new();
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic void fail(string reason);
+    if (!failed)
+      $display("BENCH FAIL %s at %0.3f ns", reason, now_ns());
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // CLOCKS
+  initial begin : clock_main
+    real next_edge_ns;
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    next_edge_ns = 0.0;
+    forever begin
+      next_edge_ns += clk_period_ns / 2.0;
+      #((next_edge_ns - now_ns()) * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts at an odd phase so that its edges sweep across
+  // the clk cycle instead of meeting it at a fixed offset.
+  initial begin : clock_ring
+    real next_edge_ns;
+    next_edge_ns = ring_phase_ns;
+    forever begin
+      #((next_edge_ns - now_ns()) * 1ns);
+      ring_clk = ~ring_clk;
+      next_edge_ns += ring_period_ns / 2.0;
+    end
+  end
+
+  // WATCHDOG
+  initial begin : watchdog
+    void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    #(watchdog_ns * 1ns);
+    fail("watchdog timeout");
+  end
+
+  // RESET GATING OF THE LINKS
+  task automatic check_clk_gating(string where);
+    if (prim_ready !== 1'b0)
+      fail($sformatf("prim_ready not 0 while rst_n is low (%s)", where));
+    if (res_valid !== 1'b0)
+      fail($sformatf("res_valid not 0 while rst_n is low (%s)", where));
+  endtask
+
+  task automatic check_ring_gating(string where);
+    if (ring_out_valid !== 1'b0)
+      fail($sformatf("ring_out_valid not 0 while ring_rst_n is low (%s)", where));
+  endtask
+
+  always @(negedge rst_n) begin
+    if (checking) begin
+      clk_reset_start_ns = now_ns();
+      candidates.delete();
+      tile_pending    = 1'b1;
+      config_possible = 1'b0;
+      prim_count      = 0;
+      tile_count      = 0;
+      running         = 1'b0;
+      bbox_error      = 1'b0;
+      bbox_pending    = 1'b0;
+      beat_index      = 0;
+      res_held        = 1'b0;
+      status_log.record(now_ns(), '0);
+      #1ps;
+      if (!rst_n)
+        check_clk_gating("at the falling edge");
+    end
+  end
+
+  always @(posedge rst_n)
+    clk_reset_end_ns = now_ns();
+
+  always @(negedge ring_rst_n) begin
+    if (checking) begin
+      ring_model.reset();
+      #1ps;
+      if (!ring_rst_n)
+        check_ring_gating("at the falling edge");
+    end
+  end
+
+  always @(posedge ring_rst_n)
+    ring_reset_end_ns = now_ns();
+
+  // RESOLVE CHECK
+  function automatic string describe_mismatch(bit [383:0] expected, logic [383:0] actual);
+    int pixel = beat_index / 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int half = 0; half < 2; half++) begin
+        bit   [23:0] want = expected[48 * lane + 24 * half +: 24];
+        logic [23:0] got  = actual[48 * lane + 24 * half +: 24];
+        if (got !== want)
+          return $sformatf("beat %0d lane %0d pixel (%0d,%0d) sample %0d: stencil %02h tag %04h expected, got stencil %02h tag %04h",
+                           beat_index, lane, pixel % TILE_PIXELS, LANES * (pixel / TILE_PIXELS) + lane,
+                           2 * (beat_index % 2) + half, want[7:0], want[23:8], got[7:0], got[23:8]);
+      end
+    end
+    return $sformatf("beat %0d differs", beat_index);
+  endfunction
+
+  function automatic void check_beat();
+    tile_model kept [$];
+    string     reason;
+    reason = "";
+    if (tile_pending || candidates.size() == 0)
+      fail("beat on res_ before the tile was cleared");
+    foreach (candidates[i]) begin
+      if (candidates[i].beats.size() == 0) begin
+        if (reason == "")
+          reason = "beat on res_ with no RESOLVE outstanding";
+      end else if (candidates[i].beats[0] === res_data) begin
+        kept.push_back(candidates[i]);
+      end else if (reason == "") begin
+        reason = describe_mismatch(candidates[i].beats[0], res_data);
+      end
+    end
+    if (kept.size() == 0)
+      fail(reason);
+    foreach (kept[i])
+      void'(kept[i].beats.pop_front());
+    candidates = kept;
+    if (res_last !== (beat_index == BEATS - 1))
+      fail($sformatf("res_last is %b on beat %0d", res_last, beat_index));
+    beat_index  = (beat_index + 1) % BEATS;
+    beats_taken++;
+    last_beat_ns = now_ns();
+    if (res_last)
+      tile_count++;
+  endfunction
+
+  function automatic int beats_outstanding();
+    int most = 0;
+    foreach (candidates[i])
+      if (candidates[i].beats.size() > most)
+        most = candidates[i].beats.size();
+    return most;
+  endfunction
+
+  // COMMAND SCOREBOARD
+  function automatic void clear_tile();
+    clear_values_t choices [$];
+    config_log.candidates(now_ns(), CONFIG_WINDOW_RING * ring_period_ns, choices);
+    if (choices.size() == 0)
+      fail("prim_ready rose with no configuration sent");
+    candidates.delete();
+    foreach (choices[i]) begin
+      tile_model tile = new();
+      tile.clear(choices[i]);
+      candidates.push_back(tile);
+    end
+    tile_pending = 1'b0;
+    running      = 1'b1;
+  endfunction
+
+  function automatic void accept_command(bit [255:0] word);
+    prim_count++;
+    accepted_count++;
+    if (word[1:0] == OP_RESOLVE) begin
+      clear_values_t choices [$];
+      tile_model     next [$];
+      config_log.candidates(now_ns(), CONFIG_WINDOW_RING * ring_period_ns, choices);
+      foreach (candidates[i]) begin
+        for (int j = 0; j < choices.size(); j++) begin
+          tile_model tile = (j == choices.size() - 1) ? candidates[i] : candidates[i].duplicate();
+          tile.resolve(choices[j]);
+          next.push_back(tile);
+        end
+      end
+      candidates = next;
+    end else begin
+      foreach (candidates[i])
+        if (candidates[i].apply(word))
+          bbox_pending = !bbox_error;
+    end
+  endfunction
+
+  // CLK SIDE MONITOR
+  always @(posedge clk) begin
+    if (checking) begin
+      if (!rst_n) begin
+        check_clk_gating("at a clk edge");
+        if (!ring_rst_n)
+          check_ring_gating("at a clk edge");
+      end else begin
+        if ($isunknown(prim_ready) || $isunknown(res_valid))
+          fail("prim_ready or res_valid unknown out of reset");
+        if (!ring_rst_n)
+          check_ring_gating("at a clk edge");
+        if (ring_model.enable)
+          config_possible = 1'b1;
+        if (prim_ready && !config_possible)
+          fail("prim_ready high before a configuration with ENABLE could be sent");
+
+        if (res_held && (res_valid !== 1'b1 || res_data !== res_held_data || res_last !== res_held_last))
+          fail("res_ beat changed or withdrawn before its transfer");
+        if (res_valid && res_ready)
+          check_beat();
+        res_held      = res_valid && !res_ready;
+        res_held_data = res_data;
+        res_held_last = res_last;
+
+        if (tile_pending && prim_ready)
+          clear_tile();
+        idle_cycles++;
+        if (prim_valid && prim_ready) begin
+          accept_command(prim_data);
+          idle_cycles = 0;
+        end
+
+        // A dropped command may set BBOX_ERROR as late as its issue, so
+        // either value is taken until the block has drained.
+        if (bbox_pending && idle_cycles > 64 && beats_outstanding() == 0) begin
+          bbox_pending = 1'b0;
+          bbox_error   = 1'b1;
+        end
+      end
+      status_log.record(now_ns(), '{prim_count: prim_count, tile_count: tile_count, running: running,
+                                    bbox_error: bbox_error, bbox_pending: bbox_pending});
+    end
+  end
+
+  // PRIM DRIVER
+  // Test code changes inputs a fifth of a period after the clk edge, so no
+  // input moves in the same time step as the edge that samples it.
+  realtime aligned_at = -1.0;
+
+  task automatic next_cycle();
+    @(posedge clk);
+    #(clk_period_ns * 0.2ns);
+    aligned_at = $realtime;
+  endtask
+
+  task automatic align();
+    if ($realtime != aligned_at)
+      next_cycle();
+  endtask
+
+  task automatic offer(bit [255:0] word);
+    int target;
+    align();
+    target     = accepted_count + 1;
+    prim_valid = 1'b1;
+    prim_data  = word;
+    while (accepted_count < target)
+      next_cycle();
+    prim_valid = 1'b0;
+  endtask
+
+  task automatic idle(int cycles);
+    align();
+    prim_valid = 1'b0;
+    prim_data  = random_word();
+    repeat (cycles)
+      next_cycle();
+  endtask
+
+  // RES_READY PATTERNS
+  typedef enum {READY_HIGH, READY_LOW, READY_RANDOM, READY_TOGGLE} ready_mode_t;
+  ready_mode_t ready_mode    = READY_HIGH;
+  int          ready_percent = 100;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      READY_HIGH:   res_ready <= 1'b1;
+      READY_LOW:    res_ready <= 1'b0;
+      READY_RANDOM: res_ready <= $urandom_range(99, 0) < ready_percent;
+      READY_TOGGLE: res_ready <= ~res_ready;
+      default:      res_ready <= 1'b1;
+    endcase
+  end
+
+  // RING DRIVER
+  typedef struct {
+    flit_t flit;
+    int    ticket;
+  } ring_request_t;
+
+  ring_request_t ring_requests [$];
+  int            ring_in_ticket      = -1;
+  int            next_ticket         = 0;
+  int            background_percent  = 0;
+  bit   [1:0]    ring_done   [int];
+  flit_t         ring_result [int];
+
+  function automatic flit_t background_flit();
+    flit_t flit = flit_t'({$urandom, $urandom});
+    if ($urandom_range(1, 0) == 1) begin
+      flit.node     = RING_NODE;
+      flit.response = 1'b1;
+    end else if (flit.node == RING_NODE) begin
+      flit.node = ~RING_NODE;
+    end
+    return flit;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n && ring_requests.size() > 0) begin
+      ring_request_t request;
+      request = ring_requests.pop_front();
+      ring_in_valid  <= 1'b1;
+      ring_in_data   <= request.flit;
+      ring_in_ticket <= request.ticket;
+    end else if ($urandom_range(99, 0) < background_percent) begin
+      ring_in_valid  <= 1'b1;
+      ring_in_data   <= background_flit();
+      ring_in_ticket <= -1;
+    end else begin
+      ring_in_valid  <= 1'b0;
+      ring_in_data   <= {$urandom, $urandom};
+      ring_in_ticket <= -1;
+    end
+  end
+
+  task automatic ring_post(bit write, bit [5:0] addr, bit [31:0] data, output int ticket);
+    ticket = next_ticket++;
+    ring_requests.push_back('{flit: '{node: RING_NODE, write: write, response: 1'b0, addr: addr, data: data},
+                              ticket: ticket});
+  endtask
+
+  task automatic ring_wait(int ticket, output flit_t response);
+    int cycles = 0;
+    while (!ring_done.exists(ticket)) begin
+      @(posedge ring_clk);
+      if (++cycles > 400)
+        fail($sformatf("ring request %0d never answered", ticket));
+    end
+    response = ring_result[ticket];
+  endtask
+
+  task automatic ring_access(bit write, bit [5:0] addr, bit [31:0] data, output flit_t response);
+    int ticket;
+    ring_post(write, addr, data, ticket);
+    ring_wait(ticket, response);
+  endtask
+
+  task automatic ring_write(bit [5:0] addr, bit [31:0] data);
+    flit_t response;
+    ring_access(1'b1, addr, data, response);
+  endtask
+
+  task automatic ring_read(bit [5:0] addr, output bit [31:0] data);
+    flit_t response;
+    ring_access(1'b0, addr, data, response);
+    data = response.data;
+  endtask
+
+  task automatic ring_drain();
+    int cycles = 0;
+    while (ring_requests.size() > 0 || ring_done.num() < next_ticket) begin
+      @(posedge ring_clk);
+      if (++cycles > 2000)
+        fail("ring requests not drained");
+    end
+  endtask
+
+  // RING MONITOR
+  bit    ring_expect_valid    = 1'b0;
+  bit    ring_expect_optional = 1'b0;
+  flit_t ring_expect_flit     = '0;
+  bit    ring_expect_copy     = 1'b0;
+  int    ring_expect_ticket   = -1;
+  real   ring_expect_at_ns    = 0.0;
+  bit    ring_reset_seen      = 1'b0;
+
+  function automatic bit copy_value_allowed(bit [5:0] addr, bit [31:0] data, real entered_ns);
+    real from_ns = entered_ns - COPY_AGE_RING * ring_period_ns - 4 * clk_period_ns;
+    real to_ns   = entered_ns + ring_period_ns;
+    if (!rst_n || entered_ns - clk_reset_end_ns < (COPY_AGE_RING + 4) * ring_period_ns)
+      from_ns = clk_reset_start_ns - COPY_AGE_RING * ring_period_ns - 4 * clk_period_ns;
+    if (entered_ns - ring_reset_end_ns < (COPY_AGE_RING + 4) * ring_period_ns && data == 32'd0)
+      return 1'b1;
+    return status_log.seen(from_ns, to_ns, addr, data);
+  endfunction
+
+  function automatic void check_ring_output();
+    flit_t seen;
+    if (ring_expect_optional && ring_out_valid !== 1'b1)
+      return;
+    if (ring_out_valid !== ring_expect_valid)
+      fail($sformatf("ring_out_valid is %b, expected %b", ring_out_valid, ring_expect_valid));
+    if (!ring_expect_valid)
+      return;
+    if ($isunknown(ring_out_data))
+      fail("ring_out_data unknown with ring_out_valid");
+    seen = flit_t'(ring_out_data);
+    if (ring_expect_copy) begin
+      if (seen[47:32] !== ring_expect_flit[47:32] || !copy_value_allowed(seen.addr, seen.data, ring_expect_at_ns))
+        fail($sformatf("ring read of register %02h gave %012h, no such value in the last %0d ring cycles",
+                       seen.addr, ring_out_data, COPY_AGE_RING));
+    end else if (ring_out_data !== ring_expect_flit) begin
+      fail($sformatf("ring_out_data %012h, expected %012h", ring_out_data, ring_expect_flit));
+    end
+    if (ring_expect_ticket >= 0) begin
+      ring_result[ring_expect_ticket] = seen;
+      ring_done[ring_expect_ticket]   = 2'd1;
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    if (checking) begin
+      if (!ring_rst_n) begin
+        check_ring_gating("at a ring edge");
+        if (ring_expect_valid && ring_expect_ticket >= 0)
+          ring_done[ring_expect_ticket] = 2'd2;
+        if (ring_in_valid && ring_in_ticket >= 0)
+          ring_done[ring_in_ticket] = 2'd2;
+        ring_expect_valid = 1'b0;
+        ring_reset_seen   = 1'b1;
+      end else begin
+        check_ring_output();
+
+        // A flit taken at the first edge after the release was driven while
+        // the pin was still low, so the node may drop it.
+        ring_expect_valid    = ring_in_valid;
+        ring_expect_ticket   = ring_in_ticket;
+        ring_expect_at_ns    = now_ns();
+        ring_expect_copy     = 1'b0;
+        ring_expect_optional = 1'b0;
+        if (ring_in_valid) begin
+          bit served;
+          bit config_sent;
+          ring_expect_flit = ring_model.serve(flit_t'(ring_in_data), served, config_sent);
+          ring_expect_copy = served && !ring_in_data[39] && ring_node_model::is_copy(ring_in_data[37:32]);
+          ring_expect_optional = ring_reset_seen && !served;
+          if (config_sent)
+            config_log.add(now_ns(), ring_model.clear_values());
+        end
+        ring_reset_seen = 1'b0;
+      end
+    end
+  end
+
+  // STIMULUS HELPERS
+  function automatic bit [255:0] random_word();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic command_t command_in_box(bit [1:0] op, int x0, int x1, int y0, int y1);
+    command_t command = command_t'(random_word());
+    command.op = op;
+    command.x0 = 5'(x0);
+    command.x1 = 5'(x1);
+    command.y0 = 5'(y0);
+    command.y1 = 5'(y1);
+    return command;
+  endfunction
+
+  function automatic bit [255:0] resolve_word();
+    command_t command = command_t'(random_word());
+    command.op = OP_RESOLVE;
+    return command;
+  endfunction
+
+  function automatic bit [11:0] random_coefficient();
+    bit signed [11:0] value = 12'($urandom);
+    return value >>> $urandom_range(11, 0);
+  endfunction
+
+  // An edge that keeps every sample of the box covered, sometimes with a
+  // sample exactly on it.
+  function automatic edge_t covering_edge(command_t command);
+    edge_t  result;
+    longint lowest = 64'sh7FFFFFFFFFFFFFFF;
+    longint slack;
+    result.a = random_coefficient();
+    result.b = random_coefficient();
+    result.c = '0;
+    for (int py = int'(command.y0); py <= int'(command.y1); py++)
+      for (int px = int'(command.x0); px <= int'(command.x1); px++)
+        for (int s = 0; s < 4; s++) begin
+          longint value = edge_value(result, sample_x(px, s), sample_y(py, s));
+          if (value < lowest)
+            lowest = value;
+        end
+    slack = ($urandom_range(3, 0) == 0) ? 0 : longint'($urandom_range(1023, 0)) << $urandom_range(10, 0);
+    result.c = 24'(slack - lowest);
+    return result;
+  endfunction
+
+  function automatic command_t cover_box(command_t command);
+    for (int i = 0; i < 3; i++)
+      command.edges[i] = covering_edge(command);
+    return command;
+  endfunction
+
+  function automatic longint lowest_depth_fraction(command_t command);
+    longint lowest = 64'sh7FFFFFFFFFFFFFFF;
+    for (int py = int'(command.y0); py <= int'(command.y1); py++)
+      for (int px = int'(command.x0); px <= int'(command.x1); px++)
+        for (int s = 0; s < 4; s++) begin
+          longint value = depth_fraction(command, sample_x(px, s), sample_y(py, s));
+          if (value < lowest)
+            lowest = value;
+        end
+    return lowest;
+  endfunction
+
+  function automatic command_t flat_depth(command_t command, bit [23:0] depth);
+    command.z0   = {depth, 4'($urandom)};
+    command.dzdx = '0;
+    command.dzdy = '0;
+    return command;
+  endfunction
+
+  // Random plane whose every sample in the box lies strictly behind limit.
+  function automatic command_t depth_behind(command_t command, bit [23:0] limit);
+    if (limit == 24'(DEPTH_MAX))
+      fail("no depth lies behind the far plane");
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      bit signed [19:0] dzdx = 20'($urandom);
+      bit signed [19:0] dzdy = 20'($urandom);
+      longint needed;
+      longint z0_lowest;
+      command.zexp = (attempt < 12) ? 5'($urandom) : 5'd0;
+      command.dzdx = dzdx >>> $urandom_range(19, attempt < 12 ? 0 : 10);
+      command.dzdy = dzdy >>> $urandom_range(19, attempt < 12 ? 0 : 10);
+      command.z0   = '0;
+      needed    = (longint'(limit) + 1) * 4096 - lowest_depth_fraction(command);
+      z0_lowest = (needed <= 0) ? 0 : (needed + 255) / 256;
+      if (z0_lowest <= 28'hFFFFFFF) begin
+        longint room = 28'hFFFFFFF - z0_lowest;
+        longint step = longint'($urandom) % (room + 1);
+        command.z0 = 28'(z0_lowest + step);
+        return command;
+      end
+    end
+    return flat_depth(command, limit + 24'd1);
+  endfunction
+
+  // Plane near a depth at the centre of the box, slopes from tiny to steep.
+  function automatic command_t depth_near(command_t command, bit [23:0] centre, int spread);
+    bit signed [19:0] dzdx = 20'($urandom);
+    bit signed [19:0] dzdy = 20'($urandom);
+    int     x = SAMPLE_UNIT * (int'(command.x0) + int'(command.x1) + 1) / 2;
+    int     y = SAMPLE_UNIT * (int'(command.y0) + int'(command.y1) + 1) / 2;
+    longint target;
+    longint z0;
+    command.zexp = ($urandom_range(3, 0) == 0) ? 5'($urandom) : 5'($urandom_range(4, 0));
+    command.dzdx = dzdx >>> $urandom_range(19, 6);
+    command.dzdy = dzdy >>> $urandom_range(19, 6);
+    command.z0   = '0;
+    target = longint'(centre) + longint'($urandom_range(2 * spread, 0)) - spread;
+    z0 = (target * 4096 - depth_fraction(command, x, y)) / 256;
+    if (z0 < 0)
+      z0 = 0;
+    if (z0 > 28'hFFFFFFF)
+      z0 = 28'hFFFFFFF;
+    command.z0 = 28'(z0);
+    return command;
+  endfunction
+
+  // Triangle from three points around the box, inside on the positive side.
+  function automatic command_t triangle(command_t command);
+    int x [3];
+    int y [3];
+    int xlo = SAMPLE_UNIT * int'(command.x0) - 24;
+    int xhi = SAMPLE_UNIT * (int'(command.x1) + 1) + 24;
+    int ylo = SAMPLE_UNIT * int'(command.y0) - 24;
+    int yhi = SAMPLE_UNIT * (int'(command.y1) + 1) + 24;
+    for (int i = 0; i < 3; i++) begin
+      x[i] = $urandom_range(xhi - xlo, 0) + xlo;
+      y[i] = $urandom_range(yhi - ylo, 0) + ylo;
+    end
+    for (int i = 0; i < 3; i++) begin
+      int     j = (i + 1) % 3;
+      int     k = (i + 2) % 3;
+      longint a = y[i] - y[j];
+      longint b = x[j] - x[i];
+      longint c = -(a * x[i] + b * y[i]);
+      if (a * x[k] + b * y[k] + c < 0) begin
+        a = -a;
+        b = -b;
+        c = -c;
+      end
+      if ($urandom_range(2, 0) == 0)
+        c = c - 1;
+      command.edges[i] = '{a: 12'(a), b: 12'(b), c: 24'(c)};
+    end
+    return command;
+  endfunction
+
+  function automatic clear_values_t random_clear_values();
+    clear_values_t values;
+    values.depth   = 24'($urandom_range(24'hFFFFFF, 24'h600000));
+    values.stencil = 8'($urandom);
+    values.tag     = 16'($urandom);
+    return values;
+  endfunction
+
+  function automatic bit [23:0] stored_depth(int px, int py, int s);
+    return candidates[0].depth[sample_index(px, py, s)];
+  endfunction
+
+  function automatic bit [23:0] nearest_in_box(command_t command);
+    bit [23:0] nearest = 24'(DEPTH_MAX);
+    for (int py = int'(command.y0); py <= int'(command.y1); py++)
+      for (int px = int'(command.x0); px <= int'(command.x1); px++)
+        for (int s = 0; s < 4; s++)
+          if (stored_depth(px, py, s) < nearest)
+            nearest = stored_depth(px, py, s);
+    return nearest;
+  endfunction
+
+  function automatic bit [23:0] farthest_in_box(command_t command);
+    bit [23:0] farthest = '0;
+    for (int py = int'(command.y0); py <= int'(command.y1); py++)
+      for (int px = int'(command.x0); px <= int'(command.x1); px++)
+        for (int s = 0; s < 4; s++)
+          if (stored_depth(px, py, s) > farthest)
+            farthest = stored_depth(px, py, s);
+    return farthest;
+  endfunction
+
+  // Random primitive in a random box for the random tiles.
+  function automatic command_t random_primitive(bit [23:0] base, int spread);
+    int       width  = ($urandom_range(9, 0) == 0) ? $urandom_range(32, 1) : $urandom_range(8, 1);
+    int       height = ($urandom_range(9, 0) == 0) ? $urandom_range(32, 1) : $urandom_range(8, 1);
+    int       x0     = $urandom_range(32 - width, 0);
+    int       y0     = $urandom_range(32 - height, 0);
+    int       kind   = $urandom_range(99, 0);
+    bit [1:0] op     = ($urandom_range(9, 0) < 4) ? OP_OPAQUE : 2'($urandom_range(2, 1));
+    command_t command = command_in_box(op, x0, x0 + width - 1, y0, y0 + height - 1);
+    if (kind < 3) begin
+      int first = $urandom_range(31, 1);
+      int last  = $urandom_range(first - 1, 0);
+      if ($urandom_range(1, 0) == 1)
+        return command_in_box(op, first, last, y0, y0 + height - 1);
+      return command_in_box(op, x0, x0 + width - 1, first, last);
+    end
+    if (kind < 8)
+      return command;
+    if (kind < 20)
+      command = cover_box(command);
+    else
+      command = triangle(command);
+    if (op != OP_OPAQUE && $urandom_range(3, 0) == 0 && nearest_in_box(command) != 24'(DEPTH_MAX))
+      return depth_behind(command, nearest_in_box(command));
+    return depth_near(command, base, spread);
+  endfunction
+
+  // START-UP
+  task automatic configure(clear_values_t values);
+    ring_write(ADDR_CLEAR_DEPTH, {8'($urandom), values.depth});
+    ring_write(ADDR_CLEAR_STENCIL, {24'($urandom), values.stencil});
+    ring_write(ADDR_CLEAR_TAG, {16'($urandom), values.tag});
+    ring_write(ADDR_CTRL, {31'($urandom), 1'b1});
+  endtask
+
+  task automatic wait_ready();
+    int cycles = 0;
+    while (prim_ready !== 1'b1) begin
+      next_cycle();
+      if (++cycles > 120 * ring_period_ns / clk_period_ns)
+        fail("prim_ready never rose");
+    end
+  endtask
+
+  task automatic start_up(clear_values_t values);
+    #0.1ns;
+    checking   = 1'b1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (48)
+      next_cycle();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    next_cycle();
+    rst_n = 1'b1;
+    repeat (8)
+      next_cycle();
+    configure(values);
+    wait_ready();
+    next_cycle();
+  endtask
+
+  // DRAINING
+  task automatic wait_resolved();
+    int cycles = 0;
+    int taken  = beats_taken;
+    while (beats_outstanding() > 0) begin
+      next_cycle();
+      if (beats_taken != taken) begin
+        taken  = beats_taken;
+        cycles = 0;
+      end else if (++cycles > 3000) begin
+        fail($sformatf("resolve stalled with %0d beats outstanding", beats_outstanding()));
+      end
+    end
+  endtask
+
+  function automatic int total_writes();
+    int total = 0;
+    foreach (sram_activity_pkg::write_count[name])
+      total += sram_activity_pkg::write_count[name];
+    return total;
+  endfunction
+
+  task automatic wait_writes_quiet(int quiet_cycles, bit first_write);
+    int cycles = 0;
+    int quiet  = 0;
+    int count  = total_writes();
+    while (first_write && total_writes() == count) begin
+      next_cycle();
+      if (++cycles > 2000)
+        fail("no SRAM write after the command");
+    end
+    count = total_writes();
+    while (quiet < quiet_cycles) begin
+      next_cycle();
+      if (total_writes() != count) begin
+        count = total_writes();
+        quiet = 0;
+      end else begin
+        quiet++;
+      end
+      if (++cycles > 20000)
+        fail("SRAM writes never stopped");
+    end
+  endtask
+
+  task automatic read_status_registers();
+    bit [31:0] data;
+    ring_read(ADDR_STATUS, data);
+    ring_read(ADDR_PRIM_COUNT, data);
+    ring_read(ADDR_TILE_COUNT, data);
+  endtask
+
+  task automatic quiet_status_read();
+    idle(64 + int'((COPY_AGE_RING + 4) * ring_period_ns / clk_period_ns));
+    read_status_registers();
+  endtask
+
+  task automatic finish_test();
+    bit [31:0] data;
+    wait_resolved();
+    quiet_status_read();
+    for (int addr = 0; addr < 8; addr++)
+      ring_read(6'(addr), data);
+    ring_drain();
+    if (beats_outstanding() != 0)
+      fail("beats still outstanding at the end");
+    if (!failed) begin
+      $display("accepted %0d commands, %0d beats, %0d tiles", prim_count, beats_taken, tile_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // TEST: VIRUS
+  function automatic bit [255:0] shadow_column(int index, bit [23:0] behind);
+    int       px   = index % TILE_PIXELS;
+    int       band = (index / TILE_PIXELS) % 4;
+    bit [1:0] face = (index % 2 == 0) ? OP_SHADOW_BACK : OP_SHADOW_FRONT;
+    command_t command = command_in_box(face, px, px, LANES * band, LANES * band + LANES - 1);
+    command = cover_box(command);
+    return depth_behind(command, behind);
+  endfunction
+
+  task automatic check_shadow_activity(int primitives);
+    int  macros = 0;
+    int  total  = 0;
+    real first_ns = 1.0e18;
+    real last_ns  = -1.0;
+    real fill;
+    foreach (sram_activity_pkg::write_count[name]) begin
+      real from_ns = sram_activity_pkg::first_write[name] / 1ns;
+      real to_ns   = sram_activity_pkg::last_write[name] / 1ns;
+      int  span    = $rtoi((to_ns - from_ns) / clk_period_ns + 0.5) + 1;
+      if (sram_activity_pkg::write_count[name] != span)
+        fail($sformatf("bubble in %s: %0d writes over %0d cycles", name,
+                       sram_activity_pkg::write_count[name], span));
+      macros++;
+      total += sram_activity_pkg::write_count[name];
+      if (from_ns < first_ns)
+        first_ns = from_ns;
+      if (to_ns > last_ns)
+        last_ns = to_ns;
+    end
+    if (macros != 2 * LANES)
+      fail($sformatf("%0d macros written in the shadow phase, expected %0d", macros, 2 * LANES));
+    fill = 2.0 * total / ((last_ns - first_ns) + clk_period_ns) * 1000.0;
+    $display("shadow phase: %0d primitives, %0d writes", primitives, total);
+    $display("FIGURE shadow_from_ns %0d", $rtoi(first_ns));
+    $display("FIGURE shadow_to_ns %0d", $rtoi(last_ns + 0.999));
+    $display("FIGURE fill_rate_msps %0d", $rtoi(fill));
+  endtask
+
+  task automatic test_virus();
+    clear_values_t values = random_clear_values();
+    command_t      command;
+    bit [23:0]     opaque_far;
+    start_up(values);
+    wait_writes_quiet(16, 1'b0);
+
+    // opaque pass
+    $display("FIGURE opaque_from_ns %0d", $rtoi(now_ns()));
+    command = cover_box(command_in_box(OP_OPAQUE, 0, TILE_PIXELS - 1, 0, TILE_PIXELS - 1));
+    command = flat_depth(command, 24'h000800);
+    command.zexp = 5'd0;
+    command.dzdx = 20'($signed(10'($urandom)));
+    command.dzdy = 20'($signed(10'($urandom)));
+    offer(command);
+    wait_writes_quiet(32, 1'b1);
+    opaque_far = farthest_in_box(command);
+
+    // shadow phase
+    sram_activity_pkg::clear();
+    for (int i = 0; i < shadow_count; i++)
+      offer(shadow_column(i, opaque_far));
+    wait_writes_quiet(32, 1'b1);
+    check_shadow_activity(shadow_count);
+
+    // final resolve
+    offer(resolve_word());
+    wait_resolved();
+    $display("FIGURE resolve_to_ns %0d", $rtoi(last_beat_ns + 0.999));
+    finish_test();
+  endtask
+
+  // TEST: RANDOM TILES
+  task automatic random_tile(int commands, bit [23:0] base, int spread, int gap_percent);
+    for (int i = 0; i < commands; i++) begin
+      offer(random_primitive(base, spread));
+      if ($urandom_range(99, 0) < gap_percent)
+        idle($urandom_range(6, 1));
+    end
+    offer(resolve_word());
+  endtask
+
+  task automatic status_poller();
+    bit [31:0] data;
+    forever begin
+      repeat ($urandom_range(30, 4))
+        @(posedge ring_clk);
+      ring_read(6'($urandom_range(7, 0)), data);
+    end
+  endtask
+
+  task automatic test_random();
+    clear_values_t values = random_clear_values();
+    start_up(values);
+    ready_mode         = READY_RANDOM;
+    background_percent = 20;
+    fork
+      status_poller();
+    join_none
+    for (int tile = 0; tile < 10; tile++) begin
+      bit [23:0] base = 24'($urandom_range(24'hF00000, 24'h100000));
+      ready_percent = $urandom_range(100, 15);
+      random_tile($urandom_range(90, 30), base, $urandom_range(24'h80000, 16), $urandom_range(40, 0));
+      if ($urandom_range(3, 0) == 0)
+        offer(resolve_word());
+    end
+    disable fork;
+    background_percent = 0;
+    ready_mode = READY_HIGH;
+    finish_test();
+  endtask
+
+  // TEST: FORWARDING AND WALK ORDER
+  function automatic command_t single_pixel(bit [1:0] op, int px, int py);
+    command_t command = command_in_box(op, px, px, py, py);
+    if ($urandom_range(3, 0) == 0)
+      return triangle(command);
+    return cover_box(command);
+  endfunction
+
+  function automatic bit [255:0] other_lane_command(int lane);
+    int py = (lane + $urandom_range(LANES - 1, 1)) % LANES + LANES * $urandom_range(3, 0);
+    int px = $urandom_range(TILE_PIXELS - 1, 0);
+    return depth_near(single_pixel(2'($urandom_range(2, 0)), px, py), 24'h780000, 24'h10000);
+  endfunction
+
+  // The second visit gets a depth between the first visit's depth and the
+  // stored one, so a stale read changes the outcome.
+  task automatic revisit(int lane, int distance);
+    int        py     = lane + LANES * $urandom_range(3, 0);
+    int        px     = $urandom_range(TILE_PIXELS - 1, 0);
+    bit [23:0] stored = stored_depth(px, py, 0);
+    bit [23:0] first_depth;
+    bit [23:0] second_depth;
+    bit [1:0]  first_op  = 2'($urandom_range(2, 0));
+    bit [1:0]  second_op = 2'($urandom_range(2, 0));
+    if (stored < 24'h001000 || stored > 24'hFF0000)
+      stored = 24'h800000;
+    if (first_op == OP_OPAQUE)
+      first_depth = stored - 24'($urandom_range(200, 40));
+    else
+      first_depth = stored + 24'($urandom_range(200, 40) - 100);
+    if ($urandom_range(3, 0) == 0)
+      second_depth = first_depth - 24'($urandom_range(30, 1));
+    else
+      second_depth = first_depth + 24'($urandom_range(30, 1));
+    offer(flat_depth(cover_box(command_in_box(first_op, px, px, py, py)), first_depth));
+    for (int i = 1; i < distance; i++) begin
+      int other_px = (px + i) % TILE_PIXELS;
+      if ($urandom_range(2, 0) == 0)
+        offer(other_lane_command(lane));
+      offer(depth_near(single_pixel(2'($urandom_range(2, 0)), other_px, py), first_depth, 64));
+    end
+    offer(flat_depth(cover_box(command_in_box(second_op, px, px, py, py)), second_depth));
+  endtask
+
+  task automatic dr01_cases(clear_values_t values);
+    command_t command;
+
+    // full-tile opaque then resolve
+    command = cover_box(command_in_box(OP_OPAQUE, 0, TILE_PIXELS - 1, 0, TILE_PIXELS - 1));
+    offer(depth_near(command, 24'h000200, 16));
+    offer(resolve_word());
+
+    // shadow on pixel 0 then resolve
+    offer(flat_depth(cover_box(command_in_box(OP_SHADOW_BACK, 0, 0, 0, 0)), values.depth + 24'h1000));
+    offer(resolve_word());
+    offer(flat_depth(cover_box(command_in_box(OP_SHADOW_FRONT, 0, 0, 0, LANES - 1)), values.depth + 24'h1000));
+    offer(resolve_word());
+
+    // resolve then opaque on pixel 127
+    offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 1,
+                                              TILE_PIXELS - LANES, TILE_PIXELS - 1)), 24'h000010));
+    offer(resolve_word());
+    offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 1,
+                                              TILE_PIXELS - 1, TILE_PIXELS - 1)), 24'h000100));
+    offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 1,
+                                              TILE_PIXELS - LANES, TILE_PIXELS - LANES)), 24'h000100));
+    offer(resolve_word());
+  endtask
+
+  task automatic test_forwarding();
+    clear_values_t values = random_clear_values();
+    command_t      command;
+    values.depth = 24'h800000;
+    start_up(values);
+
+    // revisits one to four lane commands later
+    for (int round = 0; round < 16; round++)
+      for (int distance = 1; distance <= 4; distance++)
+        revisit($urandom_range(LANES - 1, 0), distance);
+
+    // one pixel in every command
+    for (int i = 0; i < 24; i++) begin
+      int px = $urandom_range(TILE_PIXELS - 1, 0);
+      int py = $urandom_range(TILE_PIXELS - 1, 0);
+      offer(depth_near(single_pixel(2'($urandom_range(2, 0)), px, py), stored_depth(px, py, 1), 40));
+    end
+
+    // opaque then shadow on one pixel
+    for (int i = 0; i < 16; i++) begin
+      int        px = $urandom_range(TILE_PIXELS - 1, 0);
+      int        py = $urandom_range(TILE_PIXELS - 1, 0);
+      bit [23:0] near = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'd300;
+      offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, px, px, py, py)), near));
+      offer(flat_depth(cover_box(command_in_box(2'($urandom_range(2, 1)), px, px, py, py)), near + 24'd100));
+    end
+    offer(resolve_word());
+
+    // small overlapping primitives
+    for (int i = 0; i < 160; i++) begin
+      int x0 = $urandom_range(5, 0);
+      int y0 = $urandom_range(9, 0);
+      command = command_in_box(2'($urandom_range(2, 0)), x0, x0 + $urandom_range(2, 0),
+                               y0, y0 + $urandom_range(3, 0));
+      command = ($urandom_range(1, 0) == 1) ? triangle(command) : cover_box(command);
+      offer(depth_near(command, 24'h7FFF00, 400));
+    end
+    offer(resolve_word());
+
+    dr01_cases(values);
+    finish_test();
+  endtask
+
+  // TEST: RES_ BACK-PRESSURE
+  task automatic wait_beats(int count);
+    int target = beats_taken + count;
+    while (beats_taken < target)
+      next_cycle();
+  endtask
+
+  task automatic test_backpressure();
+    clear_values_t values = random_clear_values();
+    bit [23:0]     base;
+    start_up(values);
+    base = values.depth - 24'h100000;
+    for (int i = 0; i < 24; i++)
+      offer(random_primitive(base, 24'h40000));
+    offer(resolve_word());
+
+    // long stalls in mid-resolve while the next tiles queue
+    fork
+      begin
+        wait_beats(20);
+        ready_mode = READY_LOW;
+        repeat (400)
+          next_cycle();
+        ready_mode = READY_TOGGLE;
+        repeat (151)
+          next_cycle();
+        ready_mode = READY_LOW;
+        repeat (300)
+          next_cycle();
+        ready_mode = READY_TOGGLE;
+      end
+      begin
+        for (int i = 0; i < 24; i++)
+          offer(random_primitive(base, 24'h40000));
+        offer(resolve_word());
+        for (int i = 0; i < 6; i++)
+          offer(random_primitive(base, 24'h40000));
+        offer(resolve_word());
+      end
+    join
+    wait_resolved();
+
+    // resolve offered while res_ready is low
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 12; i++)
+      offer(random_primitive(base, 24'h40000));
+    offer(resolve_word());
+    repeat (300)
+      next_cycle();
+    ready_mode = READY_HIGH;
+    wait_beats(100);
+    ready_mode = READY_LOW;
+    offer(resolve_word());
+    repeat (200)
+      next_cycle();
+    ready_mode = READY_RANDOM;
+    ready_percent = 10;
+    wait_resolved();
+    finish_test();
+  endtask
+
+  // TEST: RING ACCESSES
+  task automatic wait_ring_cycles(int cycles);
+    repeat (cycles)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic random_primitives(int count);
+    for (int i = 0; i < count; i++)
+      offer(random_primitive(24'h400000, 24'h100000));
+  endtask
+
+  task automatic test_ring();
+    clear_values_t values = random_clear_values();
+    clear_values_t second = random_clear_values();
+    flit_t         response;
+    int            ticket;
+    start_up(values);
+    background_percent = 60;
+
+    // every address read, written and read back
+    for (int addr = 0; addr < 64; addr++)
+      ring_post(1'b0, 6'(addr), $urandom, ticket);
+    for (int addr = 1; addr < 64; addr++)
+      ring_post(1'b1, 6'(addr), $urandom, ticket);
+    ring_post(1'b1, ADDR_CTRL, {31'($urandom), 1'b1}, ticket);
+    for (int addr = 0; addr < 64; addr++)
+      ring_post(1'b0, 6'(addr), $urandom, ticket);
+    ring_drain();
+
+    // clear values written in mid-tile take effect from the next tile
+    random_primitives(10);
+    ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth});
+    ring_write(ADDR_CLEAR_STENCIL, {24'd0, second.stencil});
+    ring_write(ADDR_CLEAR_TAG, {16'd0, second.tag});
+    random_primitives(6);
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    offer(resolve_word());
+    random_primitives(10);
+
+    // a write just before a resolve, either set may clear the next tile
+    ring_post(1'b1, ADDR_CLEAR_STENCIL, {24'd0, 8'($urandom)}, ticket);
+    ring_post(1'b1, ADDR_CLEAR_TAG, {16'd0, 16'($urandom)}, ticket);
+    ring_wait(ticket, response);
+    repeat ($urandom_range(20, 0))
+      next_cycle();
+    offer(resolve_word());
+    random_primitives(10);
+
+    // resolve accepted before the write flit enters keeps the old values
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    offer(resolve_word());
+    ring_write(ADDR_CLEAR_TAG, {16'd0, 16'($urandom)});
+    random_primitives(6);
+    offer(resolve_word());
+    random_primitives(6);
+
+    // no sends while ENABLE is 0, the clk side keeps its values
+    ring_write(ADDR_CTRL, 32'hFFFFFFFE);
+    ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth ^ 24'h0F0F0F});
+    ring_write(ADDR_CLEAR_TAG, {16'd0, 16'($urandom)});
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    offer(resolve_word());
+    random_primitives(6);
+    ring_write(ADDR_CTRL, 32'd1);
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    offer(resolve_word());
+    random_primitives(6);
+    offer(resolve_word());
+
+    // counters after quiet time, then an empty box sets BBOX_ERROR
+    wait_resolved();
+    quiet_status_read();
+    offer(command_in_box(OP_SHADOW_BACK, 3, 2, 0, TILE_PIXELS - 1));
+    quiet_status_read();
+    random_primitives(6);
+    offer(resolve_word());
+    background_percent = 0;
+    finish_test();
+  endtask
+
+  // TEST: CLK RESET ALONE
+  // Asserts rst_n 200 ps before an edge at which both links would transfer.
+  task automatic clk_reset_in_traffic(int cycles, bit [255:0] first_command);
+    int waited = 0;
+    forever begin
+      @(posedge clk);
+      #((clk_period_ns - 0.2) * 1ns);
+      if (prim_valid && prim_ready && res_valid && res_ready)
+        break;
+      if (++waited > 2000)
+        fail("no cycle with transfers in flight on prim_ and res_");
+    end
+    rst_n = 1'b0;
+    #((cycles / 2) * clk_period_ns * 1ns);
+    prim_valid = 1'b0;
+    #((cycles - cycles / 2) * clk_period_ns * 1ns);
+    rst_n      = 1'b1;
+    prim_valid = 1'b1;
+    prim_data  = first_command;
+  endtask
+
+  // Commands of the next tile are held back until the first beat leaves,
+  // so the lane queues have room while the resolve streams.
+  task automatic traffic_then_reset(int cycles, bit [255:0] first_command);
+    int released;
+    random_primitives(20);
+    offer(resolve_word());
+    while (res_valid !== 1'b1)
+      next_cycle();
+    fork
+      forever begin
+        offer(random_primitive(24'h300000, 24'h100000));
+        if ($urandom_range(1, 0) == 0)
+          offer(command_in_box(OP_SHADOW_BACK, 0, 0, 5, 4));
+      end
+      clk_reset_in_traffic(cycles, first_command);
+    join_any
+    disable fork;
+    released = accepted_count;
+    while (accepted_count == released)
+      next_cycle();
+    prim_valid = 1'b0;
+  endtask
+
+  task automatic test_clk_reset();
+    clear_values_t values = random_clear_values();
+    bit [31:0]     data;
+    values.depth = 24'h5A5A5A;
+    start_up(values);
+    background_percent = 30;
+
+    // minimum width, resolve offered at once
+    traffic_then_reset(32, resolve_word());
+    wait_resolved();
+    for (int addr = 0; addr < 8; addr++)
+      ring_read(6'(addr), data);
+
+    // longer reset, a primitive offered at once
+    traffic_then_reset(90, flat_depth(cover_box(command_in_box(OP_SHADOW_FRONT, 4, 9, 2, 12)), 24'h700000));
+    quiet_status_read();
+    offer(command_in_box(OP_OPAQUE, 0, TILE_PIXELS - 1, 20, 3));
+    quiet_status_read();
+    random_primitives(10);
+    offer(resolve_word());
+    wait_resolved();
+
+    // reset while ENABLE is 0 waits for the next ENABLE
+    quiet_status_read();
+    ring_write(ADDR_CTRL, 32'd0);
+    ring_write(ADDR_CLEAR_STENCIL, {24'd0, 8'($urandom)});
+    next_cycle();
+    #(clk_period_ns * 0.3ns);
+    rst_n = 1'b0;
+    repeat (40)
+      next_cycle();
+    rst_n = 1'b1;
+    fork
+      offer(resolve_word());
+      begin
+        wait_ring_cycles(COPY_AGE_RING + 4);
+        read_status_registers();
+        wait_ring_cycles(6);
+        ring_write(ADDR_CTRL, 32'd1);
+      end
+    join
+    random_primitives(10);
+    offer(resolve_word());
+    background_percent = 0;
+    finish_test();
+  endtask
+
+  // TEST: RING RESET ALONE
+  task automatic ring_reset_in_traffic(int cycles);
+    flit_t response;
+    int    ticket;
+    fork
+      begin
+        random_primitives(40);
+        offer(resolve_word());
+      end
+      begin
+        wait_ring_cycles(4);
+        ring_post(1'b0, ADDR_ID, $urandom, ticket);
+        do
+          @(posedge ring_clk);
+        while (ring_in_ticket != ticket);
+        #(ring_period_ns * 0.3ns);
+        ring_rst_n = 1'b0;
+        wait_ring_cycles(cycles);
+        #(ring_period_ns * 0.4ns);
+        ring_post(1'b0, ADDR_CLEAR_DEPTH, $urandom, ticket);
+        ring_rst_n = 1'b1;
+        ring_wait(ticket, response);
+        if (ring_done[ticket] != 2'd1)
+          fail("ring access in the first ring cycle after the release was lost");
+      end
+    join
+  endtask
+
+  task automatic test_ring_reset();
+    clear_values_t values = random_clear_values();
+    clear_values_t second = random_clear_values();
+    bit [31:0]     data;
+    start_up(values);
+    background_percent = 40;
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+
+    // ring reset while primitives stream, registers back at reset values
+    ring_reset_in_traffic(4);
+    for (int addr = 0; addr < 8; addr++)
+      ring_read(6'(addr), data);
+
+    // rendering goes on with the values held before the reset
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    random_primitives(12);
+    offer(resolve_word());
+
+    // new values are not sent while ENABLE is 0
+    ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth});
+    ring_write(ADDR_CLEAR_STENCIL, {24'd0, second.stencil});
+    ring_write(ADDR_CLEAR_TAG, {16'd0, second.tag});
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    random_primitives(12);
+    offer(resolve_word());
+
+    // ENABLE again, new values from the next tile
+    ring_write(ADDR_CTRL, 32'd1);
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    random_primitives(12);
+    offer(resolve_word());
+    random_primitives(12);
+    offer(resolve_word());
+
+    // a longer ring reset
+    ring_reset_in_traffic(9);
+    for (int addr = 0; addr < 8; addr++)
+      ring_read(6'(addr), data);
+    configure(random_clear_values());
+    wait_ring_cycles(CONFIG_WINDOW_RING + 2);
+    random_primitives(12);
+    offer(resolve_word());
+    random_primitives(12);
+    offer(resolve_word());
+    background_percent = 0;
+    finish_test();
+  endtask
+
+  // TEST: ONE-LANE STREAM
+  task automatic lane_stream(int lane, int count);
+    align();
+    for (int i = 0; i < count; i++) begin
+      int       py = lane + LANES * (i % 4);
+      int       px = (i / 4) % TILE_PIXELS;
+      int       start = accepted_count;
+      command_t command = single_pixel(2'($urandom_range(2, 1)), px, py);
+      prim_valid = 1'b1;
+      prim_data  = depth_near(command, 24'h800000, 24'h1000);
+      next_cycle();
+      if (accepted_count == start && i >= 16)
+        fail($sformatf("lane %0d stream not accepted at command %0d", lane, i));
+      while (accepted_count == start)
+        next_cycle();
+    end
+    idle(1);
+  endtask
+
+  task automatic test_lane_stream();
+    clear_values_t values = random_clear_values();
+    values.depth = 24'h800000;
+    start_up(values);
+    wait_writes_quiet(16, 1'b0);
+    lane_stream(0, 600);
+    wait_writes_quiet(16, 1'b0);
+    lane_stream(7, 300);
+    wait_writes_quiet(16, 1'b0);
+    lane_stream(3, 200);
+    offer(resolve_word());
+    finish_test();
+  endtask
+
+  // TEST SELECTION
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("shadow_count=%d", shadow_count));
+    void'($urandom(seed));
+    case (test_name)
+      "virus":       test_virus();
+      "random":      test_random();
+      "forwarding":  test_forwarding();
+      "backpressure": test_backpressure();
+      "ring":        test_ring();
+      "clk_reset":   test_clk_reset();
+      "ring_reset":  test_ring_reset();
+      "lane_stream": test_lane_stream();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
