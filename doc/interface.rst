@@ -193,7 +193,10 @@ any command accepted after it. Commands after a RESOLVE belong to the next tile 
 update the cleared buffers.
 
 Commands whose bounding box is empty (x0 > x1 or y0 > y1) are accepted and dropped,
-and set the sticky flag BBOX_ERROR. A command whose box has no row of lane k never
+and set the sticky flag BBOX_ERROR. The distributor drops such a command in its turn
+among the commands ahead of it, so the flag can rise some time after the acceptance
+while earlier commands wait for credits. It is set at the latest once every command
+ahead of it has been issued. A command whose box has no row of lane k never
 reaches lane k.
 
 Resolve
