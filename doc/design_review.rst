@@ -24,7 +24,7 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        OPAQUE on pixel 127 right after a RESOLVE reads the old tile's depth.
      - A walk starts only with the depth/stencil and tag pipelines empty, and the next
        command starts only after the walk's last write.
-     - Bench run ``test=hazards`` (all three sequences); Murphi model
+     - Bench run ``test=forwarding`` (all three sequences); Murphi model
        ``lane_pipeline`` with the walk.
    * - DR-02
      - serious
@@ -43,7 +43,9 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        them unknown.
      - Every gate that drives flops with a reset value has the reset in its enable.
      - Bench run ``test=ring_reset`` (read-back after non-default writes); the
-       four-state reset simulation (not built yet).
+       four-state reset check ``make reset-check`` (no unknown handshake output,
+       every ring register at its reset value), seen to fail on a copy whose resolve
+       output register lost its reset.
    * - DR-04
      - serious
      - ``rst_n`` falls between edges while a transfer is offered: the registered
@@ -153,7 +155,7 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        24-bit accuracy for ordinary depth.
      - A shared 5-bit slope exponent (zexp) in the spare command bits, with 42-bit
        depth accumulators.
-     - Bench run ``test=hazards`` includes that wall; random runs draw zexp over its
+     - Bench run ``test=forwarding`` includes that wall; random runs draw zexp over its
        range.
    * - DR-18
      - serious
