@@ -27,6 +27,9 @@
  "bench": {
   "top": "estampie_tb",
   "files": [
+   "models/sram_activity_pkg.sv",
+   "models/fakeregfile_128x64.sv",
+   "models/fakeram7_128x64.sv",
    "rtl/common/clock_mux.sv",
    "rtl/common/sync_cell.sv",
    "rtl/common/reset_sync.sv",
