@@ -17,7 +17,8 @@ all: place-lane place-estampie
 
 .DELETE_ON_ERROR:
 .PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie \
-        check-floorplan-fails synth-lane floorplan-lane place-lane abstract-lane \
+        check-floorplan-fails synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane \
+        gds-lane abstract-lane \
         synth-estampie floorplan-estampie place-estampie eqcheck-lane eqcheck-estampie
 
 # CONTENT STAMPS
@@ -71,14 +72,63 @@ $(L)/3_place.odb $(L)/3_place.def $(L)/3_place.v &: $(L)/stamps/place.hash
 	$(call layout_stage,lane,flow/lane/place.tcl,3_place)
 	@grep -h "^wns\|^tns" $(L)/reports/place_timing.rpt
 
+# LANE CLOCK TREE
+cts-lane: $(L)/4_cts.odb
+
+$(L)/stamps/cts.hash: $(L)/3_place.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/cts.tcl constraints/lane_func.sdc \
+	  constraints/lane_shift.sdc,$(THREADS))
+
+$(L)/4_cts.odb $(L)/4_cts.def &: $(L)/stamps/cts.hash
+	$(call layout_stage,lane,flow/lane/cts.tcl,4_cts)
+	@grep -h "^corner\|insertion_mean" $(L)/reports/cts_insertion.rpt
+
+# LANE ROUTING
+route-lane: $(L)/5_route.odb
+
+$(L)/stamps/route.hash: $(L)/4_cts.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/route.tcl constraints/lane_func.sdc \
+	  constraints/lane_shift.sdc,$(THREADS))
+
+$(L)/5_route.odb $(L)/5_route.def &: $(L)/stamps/route.hash
+	$(call layout_stage,lane,flow/lane/route.tcl,5_route)
+	@cat $(L)/reports/route_summary.rpt
+
+# LANE ECO
+eco-lane: $(L)/6_eco.odb
+
+$(L)/stamps/eco.hash: $(L)/5_route.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/eco.tcl constraints/lane_func.sdc \
+	  constraints/lane_shift.sdc,$(THREADS))
+
+$(L)/6_eco.odb $(L)/6_eco.def &: $(L)/stamps/eco.hash
+	$(call layout_stage,lane,flow/lane/eco.tcl,6_eco)
+	@cat $(L)/reports/eco_summary.rpt
+
+# LANE GDS AND HAND-OFF VIEWS
+LANE_FINAL := $(L)/lane.gds $(L)/lane.v $(foreach corner,$(CORNERS),$(L)/lane_$(corner).spef)
+
+gds-lane: $(LANE_FINAL)
+
+$(L)/stamps/gds.hash: $(L)/6_eco.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/final.tcl scripts/stream_gds.py,$(CORNERS))
+
+$(LANE_FINAL) &: $(L)/stamps/gds.hash
+	$(call layout_stage,lane,flow/lane/final.tcl,7_final)
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(L)/6_eco.def GDS=$(L)/lane.gds TOP=lane \
+	  klayout -zz -r scripts/stream_gds.py > $(L)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(L)/logs/7_gds.log; exit 1; }
+	@tail -1 $(L)/logs/7_gds.log
+
 # LANE ABSTRACT
+# The abstract comes from the routed tile, so the top's placement waits for its route.
 abstract-lane: $(LANE_VIEWS)
 
-$(L)/stamps/abstract.hash: $(L)/3_place.def FORCE
+$(L)/stamps/abstract.hash: $(L)/6_eco.def FORCE
 	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/abstract.tcl constraints/lane_func.sdc,$(CORNERS))
 
 $(LANE_VIEWS) &: $(L)/stamps/abstract.hash
-	$(call layout_stage,lane,flow/lane/abstract.tcl,4_abstract)
+	$(call layout_stage,lane,flow/lane/abstract.tcl,8_abstract)
 
 # TOP SYNTHESIS
 # The lane sources are read only to declare the black box.
@@ -152,3 +202,6 @@ clean:
 FORCE:
 
 include mk/ci.mk
+include mk/verify.mk
+include mk/scan.mk
+-include mk/estampie.mk

@@ -3,7 +3,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-def = "build/lane/3_place.def"
+def = "build/lane/6_eco.def"
+gds = "build/lane/lane.gds"
 
 [[mode]]
 name = "func"

@@ -64,3 +64,18 @@ proc check_constraints {report} {
     }
     puts "constraint check: clean, $skipped unstitched scan outputs"
 }
+
+# BOTH MODES
+# Repairs behind the tree see func and shift at once, so that hold padded in one mode
+# leaves setup of the other alone. Shift takes over the session's corners, and func
+# gets a scene of its own for each of them with the same libraries.
+proc read_both_modes {} {
+    global root level corners liberty_files
+    set_mode shift
+    read_constraints $root/constraints/${level}_shift.sdc
+    set_mode func
+    foreach corner $corners {
+        define_scene func_$corner -mode func -liberty [dict get $liberty_files $corner]
+    }
+    read_constraints $root/constraints/${level}_func.sdc
+}

@@ -10,6 +10,7 @@ set plan(lane) [dict create \
     pin_side       south \
     tap_distance   20 \
     scan_exempt    {} \
+    hold_margin    5 \
 ]
 
 set plan(estampie) [dict create \

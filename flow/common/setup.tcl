@@ -28,25 +28,33 @@ if {$level eq "estampie"} {
 
 # LIBERTY
 set lib_dir $platform/lib/NLDM
+set liberty_files [dict create]
 foreach corner $corners {
     set kit_corner [dict get {ss SS tt TT ff FF} $corner]
+    set files {}
     foreach vt {R L SL} {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+        lappend files $lib_dir/asap7sc7p5t_AO_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${kit_corner}_nldm_220122.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_OA_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${kit_corner}_nldm_211120.lib.gz
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
     }
     # The SRAMs have a typical view only, which serves every corner with its own derate.
-    read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
-    read_liberty -corner $corner $lib_dir/fakeram7_128x64.lib
+    lappend files $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_128x64.lib
     if {$level eq "estampie"} {
-        read_liberty -corner $corner $build/../lane/lane_$corner.lib
+        lappend files $build/../lane/lane_$corner.lib
     }
+    foreach file $files {
+        read_liberty -corner $corner $file
+    }
+    dict set liberty_files $corner $files
 }
 
 # DONT USE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
+# The delay cells fall under the fractional drives above. The stages behind the tree
+# free them for hold repair, where they give the most delay for their area.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # WIRES
 source $platform/setRC.tcl

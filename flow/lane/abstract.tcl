@@ -1,6 +1,6 @@
 source [file dirname [info script]]/../common/setup.tcl
 
-read_db $build/3_place.odb
+read_db $build/6_eco.odb
 stage_hook abstract
 
 if {![info exists ::env(CORNER)]} {
@@ -33,7 +33,9 @@ if {![info exists ::env(CORNER)]} {
     # TIMING VIEW
     set abstract_views 1
     read_constraints $root/constraints/lane_func.sdc
-    estimate_parasitics -placement
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set clock_tree_built 1
+    read_constraints $root/constraints/lane_func.sdc
     write_timing_model -corner $::env(CORNER) -library_name lane_$::env(CORNER) -cell_name lane \
         $build/lane_$::env(CORNER).lib
 }
