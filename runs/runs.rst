@@ -89,3 +89,13 @@ reasons.
      - \-
      - 6,549 cells in 15,666 of rows (41.8%)
      - ``2026-12-22-top-placement.rst``
+   * - lane-route-1
+     - lane
+     - GDS, abstract, sign-off (layout, timing)
+     - +20.5 (sign-off, SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5,591 (77.1%)
+     - ``2026-12-22-lane-route.rst``

@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[255]"]
+reason = "bit 255 of the command word is reserved and ignored by the tile"
