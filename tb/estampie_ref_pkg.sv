@@ -29,6 +29,9 @@ package estampie_ref_pkg;
   localparam bit [31:0] ID_VALUE           = 32'h45535A01;
   localparam int        COPY_AGE_RING      = 16;  // ring cycles
   localparam int        CONFIG_WINDOW_RING = 12;  // ring cycles
+  localparam int        RING_RELEASE_EDGES = 2;   // ring edges after ring_rst_n rises
+  localparam int        CLK_RELEASE_EDGES  = 3;   // clk edges after rst_n rises
+  localparam int        MIN_RESET_CYCLES   = 32;  // clk cycles of rst_n low
 
   // COMMAND WORD
   typedef struct packed {

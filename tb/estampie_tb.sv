@@ -10,8 +10,8 @@ module estampie_tb;
   logic         ring_rst_n     = 1'b1;
   logic         test_mode      = 1'b0;
   logic         scan_en        = 1'b0;
-  logic [38:0]  scan_in        = '0;
-  wire  [38:0]  scan_out;
+  logic [40:0]  scan_in        = '0;
+  wire  [40:0]  scan_out;
   logic         prim_valid     = 1'b0;
   wire          prim_ready;
   logic [255:0] prim_data      = '0;
@@ -57,6 +57,7 @@ module estampie_tb;
   real             clk_reset_start_ns = -1.0e9;
   real             clk_reset_end_ns   = -1.0e9;
   real             ring_reset_end_ns  = -1.0e9;
+  int              clk_edges_released = 0;
   ring_node_model  ring_model       = new();
   config_history   config_log       = new();
   status_history   status_log       = new();
@@ -99,7 +100,8 @@ module estampie_tb;
   // WATCHDOG
   initial begin : watchdog
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
-    #(watchdog_ns * 1ns);
+    while (now_ns() < watchdog_ns)
+      #(1000.0ns);
     fail("watchdog timeout");
   end
 
@@ -247,12 +249,17 @@ module estampie_tb;
   always @(posedge clk) begin
     if (checking) begin
       if (!rst_n) begin
+        clk_edges_released = 0;
         check_clk_gating("at a clk edge");
         if (!ring_rst_n)
           check_ring_gating("at a clk edge");
       end else begin
         if ($isunknown(prim_ready) || $isunknown(res_valid))
           fail("prim_ready or res_valid unknown out of reset");
+        if (clk_edges_released <= CLK_RELEASE_EDGES + 1)
+          clk_edges_released++;
+        if (clk_edges_released <= CLK_RELEASE_EDGES + 1 && (prim_ready || res_valid))
+          fail($sformatf("prim_ready or res_valid high at edge %0d after the release", clk_edges_released));
         if (!ring_rst_n)
           check_ring_gating("at a clk edge");
         if (ring_model.enable)
@@ -362,8 +369,14 @@ module estampie_tb;
     return flit;
   endfunction
 
+  // Requests wait until a flit can enter at the third edge after the
+  // release. ring_send_early lets a test present them into the reset.
+  bit ring_send_early = 1'b0;
+  int driver_edges    = 0;
+
   always @(posedge ring_clk) begin
-    if (ring_rst_n && ring_requests.size() > 0) begin
+    driver_edges = ring_rst_n ? driver_edges + 1 : 0;
+    if ((ring_send_early || (ring_rst_n && driver_edges >= RING_RELEASE_EDGES)) && ring_requests.size() > 0) begin
       ring_request_t request;
       request = ring_requests.pop_front();
       ring_in_valid  <= 1'b1;
@@ -424,12 +437,11 @@ module estampie_tb;
 
   // RING MONITOR
   bit    ring_expect_valid    = 1'b0;
-  bit    ring_expect_optional = 1'b0;
   flit_t ring_expect_flit     = '0;
   bit    ring_expect_copy     = 1'b0;
   int    ring_expect_ticket   = -1;
   real   ring_expect_at_ns    = 0.0;
-  bit    ring_reset_seen      = 1'b0;
+  int    ring_edges_released  = 0;
 
   function automatic bit copy_value_allowed(bit [5:0] addr, bit [31:0] data, real entered_ns);
     real from_ns = entered_ns - COPY_AGE_RING * ring_period_ns - 4 * clk_period_ns;
@@ -443,8 +455,6 @@ module estampie_tb;
 
   function automatic void check_ring_output();
     flit_t seen;
-    if (ring_expect_optional && ring_out_valid !== 1'b1)
-      return;
     if (ring_out_valid !== ring_expect_valid)
       fail($sformatf("ring_out_valid is %b, expected %b", ring_out_valid, ring_expect_valid));
     if (!ring_expect_valid)
@@ -473,28 +483,32 @@ module estampie_tb;
           ring_done[ring_expect_ticket] = 2'd2;
         if (ring_in_valid && ring_in_ticket >= 0)
           ring_done[ring_in_ticket] = 2'd2;
-        ring_expect_valid = 1'b0;
-        ring_reset_seen   = 1'b1;
+        ring_expect_valid   = 1'b0;
+        ring_edges_released = 0;
       end else begin
+        if (ring_edges_released < RING_RELEASE_EDGES + 1)
+          ring_edges_released++;
         check_ring_output();
 
-        // A flit taken at the first edge after the release was driven while
-        // the pin was still low, so the node may drop it.
-        ring_expect_valid    = ring_in_valid;
-        ring_expect_ticket   = ring_in_ticket;
-        ring_expect_at_ns    = now_ns();
-        ring_expect_copy     = 1'b0;
-        ring_expect_optional = 1'b0;
-        if (ring_in_valid) begin
+        // The domain leaves reset at the second edge after the release, and
+        // a flit that enters at or before it is lost.
+        ring_expect_valid  = 1'b0;
+        ring_expect_ticket = -1;
+        ring_expect_at_ns  = now_ns();
+        ring_expect_copy   = 1'b0;
+        if (ring_in_valid && ring_edges_released <= RING_RELEASE_EDGES) begin
+          if (ring_in_ticket >= 0)
+            ring_done[ring_in_ticket] = 2'd2;
+        end else if (ring_in_valid) begin
           bit served;
           bit config_sent;
-          ring_expect_flit = ring_model.serve(flit_t'(ring_in_data), served, config_sent);
-          ring_expect_copy = served && !ring_in_data[39] && ring_node_model::is_copy(ring_in_data[37:32]);
-          ring_expect_optional = ring_reset_seen && !served;
+          ring_expect_valid  = 1'b1;
+          ring_expect_ticket = ring_in_ticket;
+          ring_expect_flit   = ring_model.serve(flit_t'(ring_in_data), served, config_sent);
+          ring_expect_copy   = served && !ring_in_data[39] && ring_node_model::is_copy(ring_in_data[37:32]);
           if (config_sent)
             config_log.add(now_ns(), ring_model.clear_values());
         end
-        ring_reset_seen = 1'b0;
       end
     end
   end
@@ -995,6 +1009,134 @@ module estampie_tb;
     offer(resolve_word());
   endtask
 
+  function automatic command_t pixel_command(bit [1:0] op, int px, int py, bit [23:0] depth, bit [15:0] tag);
+    command_t command = flat_depth(cover_box(command_in_box(op, px, px, py, py)), depth);
+    command.tag = tag;
+    return command;
+  endfunction
+
+  task automatic offer_after(int gap, bit [255:0] word);
+    idle(gap);
+    offer(word);
+  endtask
+
+  // The later commands hit the pixel while the earlier write is still in
+  // the read-modify-write pipeline. Every gap from 0 to 4 idle cycles is
+  // tried, which covers forwarding from one, two and three pixels ahead.
+  task automatic pipeline_cases();
+    for (int gap = 0; gap <= 4; gap++) begin
+      int        lane = $urandom_range(LANES - 1, 0);
+      int        px   = $urandom_range(TILE_PIXELS - 1, 0);
+      int        py   = lane + LANES * $urandom_range(3, 0);
+      bit [23:0] depth;
+
+      // opaque, front face at equal depth, back face behind
+      depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
+      offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_SHADOW_FRONT, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_SHADOW_BACK, px, py, depth + 24'h100, 16'($urandom)));
+
+      // opaque, then back face behind it
+      px    = (px + 1) % TILE_PIXELS;
+      depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
+      offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_SHADOW_BACK, px, py, depth + 24'h1, 16'($urandom)));
+
+      // two failing back faces
+      depth = farthest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) + 24'h10;
+      offer(pixel_command(OP_SHADOW_BACK, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_SHADOW_BACK, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_SHADOW_FRONT, px, py, depth, 16'($urandom)));
+
+      // two opaque, the later one passing, then failing
+      px    = (px + 7) % TILE_PIXELS;
+      depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
+      offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_OPAQUE, px, py, depth - 24'h1, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
+      offer_after(gap, pixel_command(OP_OPAQUE, px, py, depth - 24'h1, 16'($urandom)));
+    end
+    offer(resolve_word());
+  endtask
+
+  // Pixel 0 of a lane is the first that the walk reads.
+  task automatic resolve_behind_cases(bit [23:0] clear_depth);
+    for (int gap = 0; gap <= 3; gap++) begin
+      int lane = $urandom_range(LANES - 1, 0);
+      offer(pixel_command(OP_OPAQUE, 0, lane, clear_depth - 24'h100, 16'($urandom)));
+      offer_after(gap, resolve_word());
+      lane = $urandom_range(LANES - 1, 0);
+      offer(pixel_command(OP_SHADOW_BACK, 0, lane, clear_depth + 24'h100, 16'($urandom)));
+      offer_after(gap, resolve_word());
+    end
+
+    // opaque right behind a resolve tests against the clear depth
+    offer(pixel_command(OP_OPAQUE, 0, 3, 24'h000020, 16'($urandom)));
+    offer(pixel_command(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 5, 24'h000020, 16'($urandom)));
+    offer(resolve_word());
+    offer(pixel_command(OP_OPAQUE, 0, 3, 24'h000400, 16'($urandom)));
+    offer(pixel_command(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 5, 24'h000400, 16'($urandom)));
+    offer(resolve_word());
+  endtask
+
+  // A wall from 0x100000 to 0xF00000 over 16 pixels needs 57,344 depth
+  // units a sample unit, which only zexp = 12 encodes. An opaque surface
+  // between the ends makes the depth test change along the wall.
+  function automatic command_t wall(bit [1:0] op, int x0, int x1, int y0, int y1, bit [23:0] start,
+                                     int slope, bit along_y, bit [4:0] zexp);
+    command_t command = cover_box(command_in_box(op, x0, x1, y0, y1));
+    command.z0   = 28'({start, 4'd0});
+    command.zexp = zexp;
+    command.dzdx = along_y ? 20'd0 : 20'(slope);
+    command.dzdy = along_y ? 20'(slope) : 20'd0;
+    return command;
+  endfunction
+
+  task automatic shadow_walls();
+    command_t surface;
+    surface = cover_box(command_in_box(OP_OPAQUE, 0, TILE_PIXELS - 1, 0, TILE_PIXELS - 1));
+    surface = flat_depth(surface, 24'h700000);
+    surface.zexp = 5'd0;
+    surface.dzdx = 20'($signed(12'($urandom)));
+    surface.dzdy = 20'($signed(12'($urandom)));
+    offer(surface);
+    offer(wall(OP_SHADOW_BACK, 0, 15, 0, TILE_PIXELS - 1, 24'h100000, 57344, 1'b0, 5'd12));
+    offer(wall(OP_SHADOW_BACK, 0, TILE_PIXELS - 1, 0, 15, 24'h100000, 57344, 1'b1, 5'd12));
+    offer(wall(OP_SHADOW_FRONT, 0, TILE_PIXELS - 1, 0, TILE_PIXELS - 1, 24'hF00000, -57344, 1'b0, 5'd12));
+    offer(wall(OP_SHADOW_BACK, 0, TILE_PIXELS - 1, 8, 23, 24'h100000, 57344, 1'b0, 5'd31));
+    offer(wall(OP_SHADOW_FRONT, 4, 27, 0, TILE_PIXELS - 1, 24'hF00000, -57344, 1'b1, 5'd17));
+    offer(resolve_word());
+  endtask
+
+  // Flat opaque planes near the far corner with zexp = 0, where the
+  // slopes alone decide the low depth bits.
+  task automatic far_corner_planes();
+    for (int i = 0; i < 12; i++) begin
+      command_t first = cover_box(command_in_box(OP_OPAQUE, 24, TILE_PIXELS - 1, 24, TILE_PIXELS - 1));
+      command_t second;
+      longint   z0;
+      first.zexp = 5'd0;
+      first.dzdx = 20'($urandom);
+      first.dzdy = 20'($urandom);
+      first.z0   = '0;
+      z0 = (longint'(24'h400000) * 4096 - depth_fraction(first, 510, 510)) / 256;
+      first.z0 = 28'(z0);
+      offer(first);
+      second      = first;
+      second.tag  = 16'($urandom);
+      second.z0   = first.z0 + 28'($signed(5'($urandom)));
+      second.dzdx = first.dzdx + 20'($signed(2'($urandom)));
+      second.dzdy = first.dzdy + 20'($signed(2'($urandom)));
+      second      = cover_box(second);
+      offer(second);
+      second.op = 2'($urandom_range(2, 1));
+      second.z0 = first.z0 + 28'($signed(3'($urandom)));
+      offer(second);
+      if (i % 4 == 3)
+        offer(resolve_word());
+    end
+  endtask
+
   task automatic test_forwarding();
     clear_values_t values = random_clear_values();
     command_t      command;
@@ -1035,6 +1177,10 @@ module estampie_tb;
     offer(resolve_word());
 
     dr01_cases(values);
+    pipeline_cases();
+    resolve_behind_cases(values.depth);
+    shadow_walls();
+    far_corner_planes();
     finish_test();
   endtask
 
@@ -1096,6 +1242,17 @@ module estampie_tb;
     ready_mode = READY_RANDOM;
     ready_percent = 10;
     wait_resolved();
+
+    // two resolves in a row behind a stalled res_, until the FIFOs are full
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 8; i++)
+      offer(random_primitive(base, 24'h40000));
+    offer(resolve_word());
+    offer(resolve_word());
+    repeat (200)
+      next_cycle();
+    ready_mode = READY_HIGH;
+    wait_resolved();
     finish_test();
   endtask
 
@@ -1108,6 +1265,21 @@ module estampie_tb;
   task automatic random_primitives(int count);
     for (int i = 0; i < count; i++)
       offer(random_primitive(24'h400000, 24'h100000));
+  endtask
+
+  // Commands with empty boxes, one a cycle, where the count alone matters.
+  task automatic empty_box_stream(int count);
+    align();
+    prim_valid = 1'b1;
+    for (int i = 0; i < count; i++) begin
+      int start = accepted_count;
+      int first = $urandom_range(TILE_PIXELS - 1, 1);
+      prim_data = command_in_box(2'($urandom_range(2, 0)), first, first - 1, 0, TILE_PIXELS - 1);
+      next_cycle();
+      while (accepted_count == start)
+        next_cycle();
+    end
+    prim_valid = 1'b0;
   endtask
 
   task automatic test_ring();
@@ -1175,6 +1347,13 @@ module estampie_tb;
     quiet_status_read();
     random_primitives(6);
     offer(resolve_word());
+
+    // PRIM_COUNT carries from bit 15 into bit 16
+    watchdog_ns += 50000.0;
+    empty_box_stream(32'h10000 + 8 - prim_count);
+    quiet_status_read();
+    random_primitives(6);
+    offer(resolve_word());
     background_percent = 0;
     finish_test();
   endtask
@@ -1198,6 +1377,56 @@ module estampie_tb;
     rst_n      = 1'b1;
     prim_valid = 1'b1;
     prim_data  = first_command;
+  endtask
+
+  // Commands for one lane, offered while it runs its clear walk, fill its
+  // queue and make the distributor wait for credits.
+  task automatic queued_lane_stream(int lane, int count);
+    int held = 0;
+    for (int i = 0; i < count; i++) begin
+      int       px = i % 4;
+      int       py = lane + LANES * ((i / 4) % 2);
+      int       start;
+      bit [1:0] op = (i % 3 == 0) ? OP_OPAQUE : 2'($urandom_range(2, 1));
+      align();
+      start      = accepted_count;
+      prim_valid = 1'b1;
+      prim_data  = pixel_command(op, px, py, 24'h500000 - 24'(16 * count) + 24'(16 * $urandom_range(count, 0)),
+                                 16'($urandom));
+      next_cycle();
+      while (accepted_count == start) begin
+        held++;
+        next_cycle();
+      end
+    end
+    prim_valid = 1'b0;
+    $display("lane %0d stream: %0d commands, %0d cycles held", lane, count, held);
+  endtask
+
+  // A second reset of exactly the minimum width starts one cycle after the
+  // power-up reset ends. Commands are offered from the first cycle after
+  // its release.
+  task automatic start_up_second_reset(clear_values_t values, int lane);
+    #0.1ns;
+    checking   = 1'b1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (48)
+      next_cycle();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    next_cycle();
+    rst_n = 1'b1;
+    next_cycle();
+    rst_n = 1'b0;
+    repeat (MIN_RESET_CYCLES)
+      next_cycle();
+    rst_n = 1'b1;
+    fork
+      configure(values);
+      queued_lane_stream(lane, 40);
+    join
+    offer(resolve_word());
   endtask
 
   // Commands of the next tile are held back until the first beat leaves,
@@ -1227,7 +1456,7 @@ module estampie_tb;
     clear_values_t values = random_clear_values();
     bit [31:0]     data;
     values.depth = 24'h5A5A5A;
-    start_up(values);
+    start_up_second_reset(values, $urandom_range(LANES - 1, 0));
     background_percent = 30;
 
     // minimum width, resolve offered at once
@@ -1271,9 +1500,12 @@ module estampie_tb;
   endtask
 
   // TEST: RING RESET ALONE
+  // Flits are presented so that they enter at the last edge of the reset
+  // and at the first two after the release, and one enters at the third.
   task automatic ring_reset_in_traffic(int cycles);
     flit_t response;
     int    ticket;
+    int    lost [3];
     fork
       begin
         random_primitives(40);
@@ -1287,13 +1519,27 @@ module estampie_tb;
         while (ring_in_ticket != ticket);
         #(ring_period_ns * 0.3ns);
         ring_rst_n = 1'b0;
-        wait_ring_cycles(cycles);
+        wait_ring_cycles(cycles - 2);
         #(ring_period_ns * 0.4ns);
+        ring_send_early = 1'b1;
+        ring_post(1'b1, ADDR_CLEAR_TAG, $urandom, lost[0]);
+        wait_ring_cycles(1);
+        #(ring_period_ns * 0.4ns);
+        ring_post(1'b0, ADDR_ID, $urandom, lost[1]);
+        wait_ring_cycles(1);
+        #(ring_period_ns * 0.4ns);
+        ring_post(1'b1, ADDR_CLEAR_STENCIL, $urandom, lost[2]);
         ring_post(1'b0, ADDR_CLEAR_DEPTH, $urandom, ticket);
         ring_rst_n = 1'b1;
         ring_wait(ticket, response);
+        ring_send_early = 1'b0;
+        foreach (lost[i])
+          if (ring_done[lost[i]] != 2'd2)
+            fail($sformatf("ring flit %0d presented around the release was served", i));
         if (ring_done[ticket] != 2'd1)
           fail("ring access in the first ring cycle after the release was lost");
+        if (response.data != 32'h00FFFFFF)
+          fail($sformatf("CLEAR_DEPTH reads %08h after a ring reset", response.data));
       end
     join
   endtask
