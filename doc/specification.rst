@@ -179,10 +179,13 @@ Clocks
 ------
 
 ``clk`` enters on the north edge, runs down the central channel to the spine and
-drives the top registers, the 24 SRAM clock pins and the 8 tile clock pins. The tile's
-own insertion delay is expected at 200 to 250 ps at SS and about 0.55 of that at FF.
-The top delivers the tile pins early by the tile's measured insertion at each corner,
-so that top and tile registers see one arrival within 30 ps.
+drives the top registers, the 24 SRAM clock pins and the 8 tile clock pins. The plan
+expected the tile's own insertion delay at 200 to 250 ps at SS. The routed tile has a
+BUFx12 tree with a BUFx24 root and measures 265 ps at SS, 191 ps at TT and 149 ps at
+FF (skew 28, 18 and 16 ps), or 294, 208 and 159 ps with the BUFx4 driver that the
+sign-off puts on the tile's clock pin. The top delivers the tile pins early by the
+tile's measured insertion at each corner, so that top and tile registers see one
+arrival within 30 ps.
 
 The SRAM clock pins are taken off the macro tree and hung on the register tree at
 least 60 ps early at FF (about 100 ps at SS). That covers the macros' 50 ps hold with
@@ -252,9 +255,12 @@ Test
 
 Every flop but the reset synchronizers is a scan flop. The kit's SDFHx1 has only an
 inverting output, so chains invert. Chains stay inside one clock domain and one
-level and never end on a synchronizer's first stage. Each tile has 4 chains, the top
-passes the 32 tile chains to its pins and adds 8 chains for its ``clk`` registers and
-one for the ring, each at most 1,600 flops long. The top's first synthesis has about
+level and never end on a synchronizer's first stage. Each tile has 4 chains, fixed by
+its ports, of 2,094 and 2,095 flops. The top passes the 32 tile chains to its pins and
+adds 8 chains for its ``clk`` registers and one for the ring, each at most 1,600
+flops long. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and lane k's chain j
+is chain 4k + j. The chains are stitched by location after the first global
+placement. The top's first synthesis has about
 10,000 ``clk`` registers, so 8 chains hold about 1,250 each.
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the lane pipeline when idle,
