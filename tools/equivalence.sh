@@ -9,6 +9,29 @@ mkdir -p "$WORK/in"
 cp "$NETLIST" "$WORK/in/net.v"
 cp -r "$STAGES" "$WORK/in/stages"
 
+# OUTPUTS LEFT OUT
+# Each output named in REMOVED leaves the netlist copy's port list and stays a wire, and
+# the reference is written without it.
+remove_args=""
+for port in $REMOVED; do
+    remove_args="$remove_args --remove-port $port"
+    python3 - "$WORK/in/net.v" "$TOP" "$port" <<'PYTHON'
+import re, sys
+path, top, port = sys.argv[1:]
+text = open(path).read()
+start = text.index(f"module {top} (")
+end = text.index(");", start)
+names = [name.strip() for name in text[start + len(f"module {top} ("):end].split(",")]
+names = [name for name in names if name != port]
+header = f"module {top} (" + ",\n    ".join(names)
+text = text[:start] + header + text[end:]
+text, count = re.subn(rf"^(\s*)output(\s+\[[0-9]+:[0-9]+\])?\s+{re.escape(port)};", rf"\1wire\2 {port};", text, count=1, flags=re.M)
+if count != 1:
+    sys.exit(f"output {port} not found in the netlist of {top}")
+open(path, "w").write(text)
+PYTHON
+done
+
 # REFERENCE
 lib_args=""
 for lib in $LIBERTY; do lib_args="$lib_args --lib $lib"; done
@@ -17,7 +40,7 @@ for box in $BLACKBOXES; do box_args="$box_args --blackbox $box"; done
 list_args=""
 for list in $FILELISTS; do list_args="$list_args -f $list"; done
 
-$SYNTH_EXE ref --top "$TOP" $lib_args $box_args --threads "$THREADS" \
+$SYNTH_EXE ref --top "$TOP" $lib_args $box_args $remove_args --threads "$THREADS" \
     -o "$WORK/in/ref.v" --findings "$WORK/in/ref.findings" $list_args \
     > "$WORK/ref.log" 2>&1 || { tail -20 "$WORK/ref.log"; exit 1; }
 

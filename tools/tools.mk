@@ -41,10 +41,17 @@ define layout_stage
   || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
+# A layout script whose status the caller judges.
+# $(call layout_run,level,script,log)
+define layout_run
+env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+    STAGE_HOOKS=$(TOOLS_DIR)/hooks $(LAYOUT_EXE) -exit $(2) > $(3) 2>&1
+endef
+
 # EQUIVALENCE
-# $(call equivalence,level,top,netlist,file lists,black boxes,clocks)
+# $(call equivalence,level,top,netlist,file lists,black boxes,clocks,outputs left out)
 define equivalence
-@env TOP=$(2) NETLIST=$(3) FILELISTS="$(4)" BLACKBOXES="$(5)" CLOCKS="$(6)" \
+@env TOP=$(2) NETLIST=$(3) FILELISTS="$(4)" BLACKBOXES="$(5)" CLOCKS="$(6)" REMOVED="$(7)" \
     LIBERTY="$(SYNTH_LIBS)" STAGES=$(BUILD)/$(1)/synth_stages THREADS=$(THREADS) \
     WORK=$(realpath $(BUILD))/$(1)/equivalence \
     SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
