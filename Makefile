@@ -161,13 +161,15 @@ $(E)/3_place.odb $(E)/3_place.def &: $(E)/stamps/place.hash
 
 # EQUIVALENCE
 # The last netlist of the flow is proved against the RTL.
-last_netlist = $(firstword $(wildcard $(1)/3_place.v $(1)/2_floorplan.v $(1)/1_synth.v))
+# The scan outputs are tied low in the RTL and driven by the chains in the netlist, so
+# they are left out of the comparison, which holds scan_en at 0.
+last_netlist = $(firstword $(wildcard $(1)/$(notdir $(1)).v $(1)/3_place.v $(1)/2_floorplan.v $(1)/1_synth.v))
 
-eqcheck-lane: $(L)/1_synth.v
-	$(call equivalence,lane,lane,$(call last_netlist,$(L)),$(LANE_FILELIST),,clk)
+eqcheck-lane: $(L)/lane.v
+	$(call equivalence,lane,lane,$(call last_netlist,$(L)),$(LANE_FILELIST),,clk,scan_out)
 
 eqcheck-estampie: $(E)/1_synth.v
-	$(call equivalence,estampie,estampie,$(call last_netlist,$(E)),$(TOP_FILES),lane,clk ring_clk scan_clk)
+	$(call equivalence,estampie,estampie,$(call last_netlist,$(E)),$(TOP_FILES),lane,clk ring_clk scan_clk,scan_out)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: check-floorplan-lane check-floorplan-estampie

@@ -13,7 +13,7 @@ ci-function:
 	  --out $(CI_OUT)/estampie_function
 	$(SIGNOFF) run signoff/lane.toml --only lock,design --out $(CI_OUT)/lane_function
 
-ci-flow: place-lane abstract-lane place-estampie
+ci-flow: gds-lane abstract-lane place-estampie
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/lane.toml --early $(L)/3_place.def --out $(CI_OUT)/lane_early
