@@ -50,7 +50,15 @@
   "seconds": 40,
   "instance": "dut.u_lane_0",
   "plusargs": [
-   "+test=virus"
+   "+test=virus",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=forwarding",
+   "+test=backpressure",
+   "+test=ring",
+   "+test=clk_reset",
+   "+test=ring_reset",
+   "+test=lane_stream"
   ]
  },
  "spec": "doc/specification.rst",

@@ -49,3 +49,10 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 what = "unread_input"
 names = ["cmd_data[255]"]
 reason = "bit 255 of the command word is reserved and ignored by the tile"
+
+# POWER WINDOW
+# The shadow phase of the virus, where every lane takes a primitive each cycle and both
+# ports of every 1R1W macro are busy.
+[power]
+from_ns = "shadow_from_ns"
+to_ns = "shadow_to_ns"
