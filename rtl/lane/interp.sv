@@ -254,12 +254,21 @@ module interp (
   assign walk_clear = current_clear;
 
   // ASSERTIONS
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // DR-11: shadow work issues a pixel every clock, across primitives too.
-  shadow_every_clock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  shadow_every_clock: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (current_valid && (current_kind[2:1] != 2'd0)) |-> issue)
     else $error("interp: shadow pixel held back");
 
-  shadow_no_bubble: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  shadow_no_bubble: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (issue && last_pixel && (current_kind[2:1] != 2'd0) && setup_valid && !setup_empty
      && (setup_kind[2:1] != 2'd0)) |=> issue)
     else $error("interp: bubble between shadow primitives");

@@ -277,7 +277,16 @@ module lane #(
   assign pipe_busy = ds_busy || tag_busy;
 
   // ASSERTIONS
-  one_pixel_source: assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_pixel_source: assert property (@(posedge clk) disable iff (!reset_seen || reset_n_q !== 1'b1)
     !(interp_valid && walker_valid))
     else $error("lane: interp and walker issue together");
 

@@ -79,11 +79,20 @@ module lane_queue (
   end
 
   // ASSERTIONS
-  queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     cmd_valid |-> (count < 4'd8))
     else $error("lane_queue: command arrives with 8 held");
 
-  queue_at_most_eight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_at_most_eight: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     count <= 4'd8)
     else $error("lane_queue: more than 8 commands held");
 

@@ -140,11 +140,20 @@ module lane_resolve (
   end
 
   // ASSERTIONS
-  credits_at_most_sixteen: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  credits_at_most_sixteen: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     credits <= 5'd16)
     else $error("lane_resolve: more than 16 resolve credits");
 
-  entries_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  entries_in_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(resolve_data && second_entry))
     else $error("lane_resolve: entries of two pixels overlap");
 

@@ -188,7 +188,16 @@ module tag_update (
   assign busy = stage0_valid || stage1_valid || stage2_valid || (tag_ce && tag_we);
 
   // ASSERTIONS
-  tag_port_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  tag_port_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(read_now && write_now))
     else $error("tag_update: read and write meet at the tag port");
 

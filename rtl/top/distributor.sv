@@ -266,9 +266,17 @@ module distributor (
   assign prim_count = prim_count_q;
 
   // ASSERTIONS
-  // A reset that is still unknown at the first edges must not count as released.
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count_q[k] <= 4'd8);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_count_q[k] <= 4'd8);
   end
 
 endmodule

@@ -42,6 +42,16 @@ module resolve (
   logic         skid_clk;
   logic [31:0]  tile_count_q;
 
+  // RESET SEEN
+  // A random start may hold any state, so the checks below wait for the first reset.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // LANE FIFOS
   for (genvar k = 0; k < 8; k++) begin : g_fifo
     logic [47:0] entry_value [16];
@@ -100,9 +110,8 @@ module resolve (
 
     assign beat_data[48*k +: 48] = read_value;
 
-    // The lane sends only against its 16 credits. A reset that is still
-    // unknown must not count as released.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_valid[k] |-> count_q != 5'd16);
+    // The lane sends only against its 16 credits.
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) entry_valid[k] |-> count_q != 5'd16);
   end
 
   // BEAT ASSEMBLY
