@@ -99,3 +99,24 @@ reasons.
      - 0
      - 5,591 (77.1%)
      - ``2026-12-22-lane-route.rst``
+   * - lane-signoff-1
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +20.5 (SS)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5,591 (77.1%)
+     - ``2026-12-22-lane-signoff.rst``
+   * - lane-function-2
+     - lane
+     - design, bench, coverage, mutants, gatesim, rtl, equiv on the RTL with the
+       assertion change: all pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-lane-signoff.rst``
