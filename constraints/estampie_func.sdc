@@ -51,11 +51,33 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {res_valid res_data[*] res_la
 
 # SCAN INTERFACE
 # With scan_en at 0 only the last flop of each chain reaches scan_out, and scan_in
-# reaches no flop. Both keep the clk budget of the other links.
-set_input_delay {*}$clk_outside -max 270 [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_outside -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# reaches only the first flop's SI check. Chains 0 to 39 hold clk registers and keep
+# the clk budget of the other links. Chain 40 holds the ring registers and keeps the
+# ring budget.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 40} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$clk_outside -max 270 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside -max 300 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
+# The tile chains pass straight through the tiles, and their wires between the central
+# scan pins and the outer tiles take more than one cycle. In func they carry no data,
+# since every SE is held low and scan_out is not sampled, so they get two cycles for
+# setup and keep their hold check at the same edge.
+set tile_scan_in [lrange $clk_scan_in 0 31]
+set tile_scan_out [lrange $clk_scan_out 0 31]
+set_multicycle_path 2 -setup -from [get_ports $tile_scan_in]
+set_multicycle_path 1 -hold -from [get_ports $tile_scan_in]
+set_multicycle_path 2 -setup -to [get_ports $tile_scan_out]
+set_multicycle_path 1 -hold -to [get_ports $tile_scan_out]
+set_input_delay {*}$ring_outside -max 2500 [get_ports {scan_in[40]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[40]}]
+set_output_delay {*}$ring_outside -max 2500 [get_ports {scan_out[40]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[40]}]
 
 # RING INTERFACE
 set_input_delay {*}$ring_outside -max 2500 [get_ports {ring_in_valid ring_in_data[*]}]

@@ -390,6 +390,8 @@ Scan chains
 
 ``scan_in[4*k+3:4*k]`` and ``scan_out[4*k+3:4*k]`` are the four chains of lane k.
 ``scan_in[39:32]`` are the top's own ``clk`` chains and ``scan_in[40]`` the ring
-chain. Chains are stitched after placement, so the RTL ties ``scan_out`` low.
+chain. Chains are stitched after placement, so the RTL ties ``scan_out`` low. With
+``scan_en`` = 0, ``scan_in`` is not read and ``scan_out`` carries no defined value, so
+a receiver must not sample it.
 Every flop but the reset synchronizers is a scan flop. The scan flop has only an
 inverting output, so a chain inverts at each flop.

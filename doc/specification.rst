@@ -372,6 +372,22 @@ derates                        5% on cells and nets at every corner, 10% on the 
 SLVT                           at most 35% of cells at each level
 ============================== =======================================================
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception of the constraints has its reason beside it. Those inside one clock
+rest on these arguments:
+
+- The tile chains' scan pins at the top (``scan_in[31:0]`` and ``scan_out[31:0]``) get
+  two cycles for setup in ``func``, because their wires to the outer tiles take more
+  than one. In ``func`` ``scan_en`` is 0. The equivalence check holds ``scan_en`` at 0
+  and proves every register and every compared output of the netlist against the RTL,
+  in which ``scan_in`` is unread, so no capture in ``func`` depends on ``scan_in``.
+  ``scan_out`` has no defined value in ``func`` (interface specification, section
+  Scan chains), so nothing samples it. In ``shift`` both are timed in one cycle of
+  ``scan_clk``.
+- Chain 40 (the ring chain) is timed on ``ring_clk`` in ``func``, as its registers are.
+
 The tile's port budgets follow from the floorplan and are the project's own. They
 count from the mean clock arrival at the tile's registers, at SS:
 

@@ -3,7 +3,8 @@ design = "designs/estampie.json"
 
 [files]
 synth = "build/estampie/1_synth.v"
-def = "build/estampie/3_place.def"
+def = "build/estampie/6_eco.def"
+gds = "build/estampie/estampie.gds"
 
 [[mode]]
 name = "func"
@@ -26,6 +27,7 @@ model = ["models/fakeram7_128x64.sv"]
 name = "lane"
 lef = "build/lane/lane.lef"
 lib = { slow = "build/lane/lane_ss.lib", typical = "build/lane/lane_tt.lib", fast = "build/lane/lane_ff.lib" }
+gds = "build/lane/lane.gds"
 
 # PORTS BEYOND THE LOCKED LIMITS
 # Scan pins in func and the functional pins in shift keep the budgets of their links.
@@ -85,3 +87,129 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# CROSSINGS
+# In shift both roots carry scan_clk and the reset synchronizers are bypassed, so the
+# raw resets reach the flops there. Their entry comes first in that mode.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "with test_mode at 1 the reset pins bypass their synchronizers and act on the flops directly; they are held static while the chains shift and during capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.acknowledge_q", "u_config_crossing.need_q", "u_config_crossing.request_q", "u_status_crossing.acknowledge_q", "u_status_crossing.request_q"]
+reason = "request, acknowledge and need of the two handshakes between clk and ring_clk, each into its own two-flop sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.held_q"]
+to = ["u_reg_ring.prim_count_q", "u_reg_ring.status_q", "u_reg_ring.tile_count_q"]
+reason = "status words held on the clk side while the request is up; the ring side loads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.held_q"]
+to = ["u_config_crossing.config_q"]
+reason = "configuration held on the ring side while the request is up; the clk side loads it only after its synchronized request"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.first_q", "u_ring_reset_sync.second_q"]
+reason = "ring reset, asserted at once and released through the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_prim_reset_sync.first_q", "u_prim_reset_sync.second_q", "u_res_reset_sync.first_q", "u_res_reset_sync.second_q", "u_reset_sync.first_q", "u_reset_sync.second_q"]
+reason = "clk reset, asserted at once and released through the two-stage reset synchronizers of the core and of the prim_ and res_ handshakes"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n", "ring_rst_n"]
+reason = "the assertion passes the synchronizers' asynchronous clear at once, as the interface specification requires; release comes only from their second stage on the clock, so the registers and clock gate enables that it reaches see the asynchronous edge only while they are being reset"
+
+# POWER
+# Feed points where the bumps land on the M9 straps, written by the floorplan.
+[power.sources]
+VDD = [
+  ["M9", 27.250, 27.465],
+  ["M9", 27.250, 127.465],
+  ["M9", 77.250, 77.465],
+  ["M9", 77.250, 177.465],
+  ["M9", 127.250, 27.465],
+  ["M9", 127.250, 127.465],
+  ["M9", 177.250, 77.465],
+  ["M9", 177.250, 177.465],
+  ["M9", 227.250, 27.465],
+  ["M9", 227.250, 127.465],
+  ["M9", 277.250, 77.465],
+  ["M9", 277.250, 177.465],
+  ["M9", 327.250, 27.465],
+  ["M9", 327.250, 127.465],
+  ["M9", 377.250, 77.465],
+  ["M9", 377.250, 177.465],
+  ["M9", 427.250, 27.465],
+  ["M9", 427.250, 127.465],
+]
+VSS = [
+  ["M9", 40.417, 77.465],
+  ["M9", 36.083, 77.465],
+  ["M9", 31.750, 77.465],
+  ["M9", 40.417, 177.465],
+  ["M9", 36.083, 177.465],
+  ["M9", 31.750, 177.465],
+  ["M9", 90.417, 27.465],
+  ["M9", 86.083, 27.465],
+  ["M9", 81.750, 27.465],
+  ["M9", 90.417, 127.465],
+  ["M9", 86.083, 127.465],
+  ["M9", 81.750, 127.465],
+  ["M9", 140.417, 77.465],
+  ["M9", 136.083, 77.465],
+  ["M9", 131.750, 77.465],
+  ["M9", 140.417, 177.465],
+  ["M9", 136.083, 177.465],
+  ["M9", 131.750, 177.465],
+  ["M9", 190.417, 27.465],
+  ["M9", 186.083, 27.465],
+  ["M9", 181.750, 27.465],
+  ["M9", 190.417, 127.465],
+  ["M9", 186.083, 127.465],
+  ["M9", 181.750, 127.465],
+  ["M9", 240.417, 77.465],
+  ["M9", 236.083, 77.465],
+  ["M9", 231.750, 77.465],
+  ["M9", 240.417, 177.465],
+  ["M9", 236.083, 177.465],
+  ["M9", 231.750, 177.465],
+  ["M9", 290.417, 27.465],
+  ["M9", 286.083, 27.465],
+  ["M9", 281.750, 27.465],
+  ["M9", 290.417, 127.465],
+  ["M9", 286.083, 127.465],
+  ["M9", 281.750, 127.465],
+  ["M9", 340.417, 77.465],
+  ["M9", 336.083, 77.465],
+  ["M9", 331.750, 77.465],
+  ["M9", 340.417, 177.465],
+  ["M9", 336.083, 177.465],
+  ["M9", 331.750, 177.465],
+  ["M9", 390.417, 27.465],
+  ["M9", 386.083, 27.465],
+  ["M9", 381.750, 27.465],
+  ["M9", 390.417, 127.465],
+  ["M9", 386.083, 127.465],
+  ["M9", 381.750, 127.465],
+  ["M9", 440.417, 77.465],
+  ["M9", 436.083, 77.465],
+  ["M9", 431.750, 77.465],
+  ["M9", 440.417, 177.465],
+  ["M9", 436.083, 177.465],
+  ["M9", 431.750, 177.465],
+]

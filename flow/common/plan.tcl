@@ -24,7 +24,6 @@ set plan(estampie) [dict create \
     tap_distance   20 \
     scan_exempt    {u_reset_sync.* u_ring_reset_sync.* u_prim_reset_sync.* u_res_reset_sync.*} \
     centre_cells   {u_reset_sync.* u_ring_reset_sync.*} \
-    unstitched_outputs {scan_out?[0-9]? scan_out?[12][0-9]? scan_out?3[01]?} \
 ]
 
 proc plan {key} {

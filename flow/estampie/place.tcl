@@ -30,7 +30,170 @@ puts "tile to SRAM nets kept unbuffered: [llength $sram_nets]"
 buffer_ports
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.6
+set density 0.6
+global_placement -timing_driven -density $density
+
+# SCAN CHAINS
+# The chains are stitched by location once the flops have their places, and the
+# placement then goes on from there with the new scan nets. The tile chains use
+# scan_in[31:0] and are already wired through the tiles. The top adds eight chains for
+# its clk registers and one for the ring.
+set chain_ports [dict create clk {32 33 34 35 36 37 38 39} ring_clk {40}]
+set chain_limit 1600
+
+# CLOCK DOMAINS
+# A flop belongs to the clock port that reaches its root through the clock mux. The
+# walk passes buffers, inverters and clock gates.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc port_behind {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return "" }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            foreach iterm [$cell getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set port [port_behind [$iterm getNet]]
+                if {$port in {clk ring_clk}} { return $port }
+            }
+            break
+        }
+    }
+    error "flop [$inst getName] has a clock from neither clk nor ring_clk"
+}
+
+set flops [dict create clk {} ring_clk {}]
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict lappend flops [clock_domain $inst] $inst
+    }
+}
+
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ORDER BY LOCATION
+# The flops of a domain are cut into one vertical strip a chain, of equal counts. A
+# chain runs from the north end of its strip, where scan_in enters, to the south end,
+# where scan_out leaves, in bands of two rows walked alternately east and west.
+set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set chains {}
+dict for {domain ports} $chain_ports {
+    set by_x [lsort -integer -index 1 [lmap inst [dict get $flops $domain] { list $inst {*}[centre $inst] }]]
+    set per_chain [expr {double([llength $by_x]) / [llength $ports]}]
+    if {$per_chain > $chain_limit} {
+        error "$domain needs [format %.0f $per_chain] flops a chain, more than $chain_limit"
+    }
+
+    # The westmost strip takes the westmost scan_in of the domain.
+    set port_order [lsort -integer -index 1 [lmap port $ports {
+        list $port [lindex [centre [$block findBTerm "scan_in\[$port\]"]] 0]
+    }]]
+
+    for {set chain 0} {$chain < [llength $ports]} {incr chain} {
+        set strip [lrange $by_x [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
+        set rows [dict create]
+        foreach entry $strip {
+            dict lappend rows [expr {[lindex $entry 2] / $band}] $entry
+        }
+        set order {}
+        set east 1
+        foreach key [lsort -integer -decreasing [dict keys $rows]] {
+            set walk [lsort -integer -index 1 [dict get $rows $key]]
+            if {!$east} { set walk [lreverse $walk] }
+            lappend order {*}[lmap entry $walk { lindex $entry 0 }]
+            set east [expr {!$east}]
+        }
+
+        # A synchronizer's first stage may not end a chain, so the last flop that is
+        # not one trades places with the end.
+        set last [expr {[llength $order] - 1}]
+        for {set index $last} {$index >= 0} {incr index -1} {
+            if {![string match *_sync.first_q* [[lindex $order $index] getName]]} break
+        }
+        if {$index < 0} { error "chain of $domain holds only synchronizer first stages" }
+        if {$index != $last} {
+            set end [lindex $order $last]
+            lset order $last [lindex $order $index]
+            lset order $index $end
+        }
+        lappend chains [list $domain [lindex $port_order $chain 0] $order]
+    }
+}
+
+# STITCH
+# SI leaves the flop's own output and takes the previous QN, so the chain inverts at
+# every flop. The buffer of scan_out, fed by a tie cell until now, moves to the last
+# flop's output.
+set ties {}
+set report [open $build/reports/place_scan.rpt w]
+puts $report [format "%-9s %-13s %-13s %6s %10s  %s" domain scan_in scan_out flops wire_um last_flop]
+foreach chain $chains {
+    lassign $chain domain port order
+    set in_bterm [$block findBTerm "scan_in\[$port\]"]
+    set previous [$in_bterm getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$port\]"]
+        $in_bterm connect $previous
+    }
+    set previous_xy [centre $in_bterm]
+    set wire 0
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set xy [centre $inst]
+        incr wire [expr {abs([lindex $xy 0] - [lindex $previous_xy 0]) + abs([lindex $xy 1] - [lindex $previous_xy 1])}]
+        set previous [[$inst findITerm QN] getNet]
+        set previous_xy $xy
+    }
+
+    set driver [driver_of [$block findNet "scan_out\[$port\]"]]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "scan_out\[$port\] is not driven by a buffer"
+    }
+    set input [[$driver getInst] findITerm A]
+    lappend ties [$input getNet]
+    $input disconnect
+    $input connect $previous
+    puts $report [format "%-9s %-13s %-13s %6d %10.0f  %s" $domain "scan_in\[$port\]" "scan_out\[$port\]" \
+        [llength $order] [ord::dbu_to_microns $wire] [[lindex $order end] getName]]
+}
+close $report
+
+# Tie cells that fed only the scan outputs go.
+foreach net [lsort -unique $ties] {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads]} continue
+    foreach iterm [$net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+    odb::dbNet_destroy $net
+}
+puts "scan stitch: [llength [dict get $flops clk]] clk and [llength [dict get $flops ring_clk]] ring_clk flops in [llength $chains] chains"
+
+global_placement -incremental -timing_driven -density $density
 
 # REPAIR
 estimate_parasitics -placement
@@ -86,5 +249,5 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
 # TIMING AT SS
 # Each mode is timed in a session of its own on the saved layout.
 foreach mode {func shift} {
-    exec env MODE=$mode [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
+    exec env MODE=$mode CORNER=ss [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
 }

@@ -1,0 +1,330 @@
+set stage_corners {ss ff}
+source [file dirname [info script]]/../common/setup.tcl
+
+# DATABASE
+read_db $build/3_place.odb
+read_constraints $root/constraints/estampie_func.sdc
+set_routing_layers -signal M2-[plan top_layer]
+set cts_options {}
+stage_hook top_cts
+
+set block [ord::get_db_block]
+set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
+set hang_buffer BUFx4_ASAP7_75t_R
+set hold_margin 5
+
+# CLOCK ROOTS
+# Each root is the clock mux behind its port. In func the muxes pass clk and ring_clk.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc root_net {port} {
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { return [$output getNet] }
+            }
+        }
+    }
+    error "no clock mux behind $port"
+}
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set clk_root [root_net clk]
+set ring_root [root_net ring_clk]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on the tiles' macro tree. Their clock pins are
+# taken off before the tree and hung on the register tree after it.
+set sram_pins {}
+foreach iterm [$clk_root getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "lane"} {
+        dict lappend sram_pins $inst $iterm
+        $iterm disconnect
+    }
+}
+puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_pins]]] on [dict size $sram_pins] macros"
+
+# CLOCK TREE
+# The tiles stay on the tree as sinks with the insertion of their timing views, so the
+# builder delivers their pins early by that much. BUFx24 beside BUFx12 took 75 ps off
+# the insertion of the registers at SS.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
+report_cts -out_file $build/reports/cts_tree.rpt
+estimate_parasitics -placement
+
+# RING TREE DELAY
+# In shift both roots carry scan_clk, and the crossings between the ring and clk
+# registers are timed for hold. The ring tree is short, so its root is delayed by
+# buffers until the ring registers see the mean arrival of the clk registers. ring_clk
+# has a period of 5 ns and its port budgets follow the tree, so func loses nothing.
+proc arrival {pin {property arrival_max_rise}} {
+    get_property [get_pins $pin] $property
+}
+proc register_mean {root {property arrival_max_rise}} {
+    set arrivals {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(SDF|DFF)} $master]} {
+                lappend arrivals [arrival [$inst getName]/CLK $property]
+            }
+        }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+set ring_box [[[driver_of $ring_root] getInst] getBBox]
+set ring_xy [list [ord::dbu_to_microns [$ring_box xMin]] [ord::dbu_to_microns [$ring_box yMin]]]
+set ring_delays 0
+while {[register_mean $clk_root] - [register_mean $ring_root] > 25.0 && $ring_delays < 16} {
+    insert_buffer -net [$ring_root getName] -buffer_cell BUFx12_ASAP7_75t_R -location $ring_xy \
+        -buffer_name ring_delay -net_name ring_delay
+    estimate_parasitics -placement
+    incr ring_delays
+}
+puts [format "ring tree delayed by %d buffers: ring %.1f ps, clk %.1f ps at SS" $ring_delays \
+    [register_mean $ring_root] [register_mean $clk_root]]
+
+# REGISTER TREE
+# The nets of the clk tree ahead of the clock gates, with the early arrival at their
+# driver at FF, where the SRAM hold is closest.
+set early arrival_min_rise
+set tree_nets {}
+set queue [list $clk_root]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [driver_of $net]
+    dict set tree_nets [$net getName] [list [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $early] \
+        {*}[centre [$driver getInst]]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        }
+    }
+}
+set register_mean [register_mean $clk_root $early]
+
+# HANG THE SRAMS
+# Each SRAM gets a buffer of its own next to its clock pins, fed from the tree net whose
+# driver is nearest to it among those that arrive early enough. A buffer and its wire
+# take about 12 ps at FF. Its own arrival is then measured, and the feed moves along
+# the tree by the error, in up to three rounds.
+proc tree_net_for {target x y} {
+    set best ""
+    dict for {name figures} $::tree_nets {
+        lassign $figures time net_x net_y
+        if {$time > $target + 3.0 || $time < $target - 12.0} continue
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+    }
+    if {$best eq ""} { error "no tree net near [format %.0f $target] ps" }
+    [ord::get_db_block] findNet [lindex $best 0]
+}
+set hangs {}
+set hung 0
+dict for {inst pins} $sram_pins {
+    lassign [centre [lindex $pins 0]] x y
+    set target [expr {$register_mean - $sram_early_ff - 12.0}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hang_buffer] sram_clock_buffer_$hung]
+    set net [odb::dbNet_create $block sram_clock_$hung]
+    incr hung
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [tree_net_for $target $x $y]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend hangs [list $buffer $pins $target $x $y]
+}
+detailed_placement
+estimate_parasitics -placement
+for {set round 0} {$round < 3} {incr round} {
+    set moved 0
+    set index 0
+    foreach hang $hangs {
+        lassign $hang buffer pins target x y
+        set arrivals [lmap pin $pins { arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $early }]
+        set error [expr {$register_mean - [tcl::mathfunc::max {*}$arrivals] - $sram_early_ff}]
+        if {$error < 0.0 || $error > 10.0} {
+            set target [expr {$target + $error - 5.0}]
+            set input [$buffer findITerm A]
+            $input disconnect
+            $input connect [tree_net_for $target $x $y]
+            lset hangs $index 2 $target
+            incr moved
+        }
+        incr index
+    }
+    if {!$moved} break
+    estimate_parasitics -placement
+}
+
+# SCAN ORDER BY LEAF
+# Each top chain keeps its flops and its ends, and is ordered again so that flops on
+# one leaf net of the tree follow each other. A shift path then shares its clock up to
+# the leaf, and the derates leave its hold alone. The leaves follow each other in the
+# order in which the placement walk met them. Buffers that placement put into the
+# shift paths are passed, and those left without a load go.
+proc next_in_chain {net scan_out} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $scan_out} { return [list end $net] }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm] }
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+        }
+    }
+    error "shift path from [$net getName] ends nowhere"
+}
+
+set reordered 0
+set shift_buffers {}
+for {set chain 32} {$chain <= 40} {incr chain} {
+    set order {}
+    set net [$block findNet "scan_in\[$chain\]"]
+    set in_net ""
+    while {1} {
+        lassign [next_in_chain $net "scan_out\[$chain\]"] kind found
+        if {$kind eq "end"} break
+        if {$in_net eq ""} { set in_net [$found getNet] }
+        if {[llength $order]} {
+            set driver [driver_of [$found getNet]]
+            if {[string match BUF* [[[$driver getInst] getMaster] getName]]} { lappend shift_buffers [$driver getInst] }
+        }
+        lappend order [$found getInst]
+        set net [[[lindex $order end] findITerm QN] getNet]
+    }
+    set out_buffer [[driver_of $found] getInst]
+    while {[[$out_buffer findITerm A] getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+        set out_buffer [[driver_of [[$out_buffer findITerm A] getNet]] getInst]
+    }
+
+    set leaves {}
+    set first {}
+    set index 0
+    foreach inst $order {
+        set leaf [[[$inst findITerm CLK] getNet] getName]
+        if {![dict exists $leaves $leaf]} { dict set first $leaf $index }
+        dict lappend leaves $leaf $inst
+        incr index
+    }
+    set new_order {}
+    foreach {leaf position} [lsort -stride 2 -integer -index 1 $first] {
+        lappend new_order {*}[dict get $leaves $leaf]
+    }
+    set last [expr {[llength $new_order] - 1}]
+    for {set index $last} {$index >= 0} {incr index -1} {
+        if {![string match *_sync.first_q* [[lindex $new_order $index] getName]]} break
+    }
+    if {$index != $last} {
+        set end [lindex $new_order $last]
+        lset new_order $last [lindex $new_order $index]
+        lset new_order $index $end
+    }
+
+    set previous $in_net
+    foreach inst $new_order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set input [$out_buffer findITerm A]
+    $input disconnect
+    $input connect $previous
+    incr reordered [llength $new_order]
+}
+set removed 0
+set queue [lsort -unique $shift_buffers]
+while {[llength $queue]} {
+    set queue [lassign $queue buffer]
+    set output [[$buffer findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+    set driver [driver_of $input]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend queue [$driver getInst]
+    }
+}
+set scan_flops [llength [lmap inst [$block getInsts] { expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+if {$reordered != $scan_flops} {
+    error "the top chains hold $reordered of $scan_flops scan flops"
+}
+puts "scan flops ordered by leaf: $reordered, shift path buffers removed: $removed"
+
+# CONSTRAINTS ON THE TREE
+# The port budgets count from the mean arrival at the registers, which the tree has
+# just set, so the constraints are read again.
+set clock_tree_built 1
+read_constraints $root/constraints/estampie_func.sdc
+
+# REPAIR
+# Hold is repaired at SS and FF together, with the delay cells freed.
+repair_design {*}$repair_design_options
+repair_timing -setup
+unset_dont_use $hold_cells
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# OUTPUTS
+write_db $build/4_cts.odb
+write_def $build/4_cts.def
+set out [open $build/reports/cts_repair.rpt w]
+puts $out "hold_buffers $hold_buffers"
+puts $out [format "register_mean_ff_early_ps %.1f" $register_mean]
+puts $out "ring_delay_buffers $ring_delays"
+close $out
+
+# REPORTS
+# Each corner has a session of its own for the clock report, and each mode for timing.
+file delete $build/reports/cts_clock.rpt
+foreach corner {ss tt ff} {
+    exec env CORNER=$corner STAGE=4_cts REPORT=cts_clock \
+        [info nameofexecutable] -exit $flow_dir/estampie/clock_report.tcl >@ stdout 2>@ stderr
+}
+foreach mode {func shift} {
+    foreach corner {ss ff} {
+        exec env MODE=$mode CORNER=$corner STAGE=4_cts \
+            [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
+    }
+}

@@ -1,0 +1,64 @@
+.PHONY: cts-estampie route-estampie eco-estampie gds-estampie timing-estampie
+
+TOP_SDC     := constraints/estampie_func.sdc constraints/estampie_shift.sdc
+TOP_CLOCKS  := flow/estampie/clock_report.tcl $(L)/reports/eco_clock.rpt
+
+# TOP CLOCK TREE
+cts-estampie: $(E)/4_cts.odb
+
+$(E)/stamps/cts.hash: $(E)/3_place.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/cts.tcl $(TOP_CLOCKS) \
+	  $(TOP_SDC),$(THREADS))
+
+$(E)/4_cts.odb $(E)/4_cts.def &: $(E)/stamps/cts.hash
+	$(call layout_stage,estampie,flow/estampie/cts.tcl,4_cts)
+	@cat $(E)/reports/cts_repair.rpt
+	@grep -h "corner\|clock\|insertion_mean\|skew\|sram_early_min" $(E)/reports/cts_clock.rpt
+
+# TOP ROUTING
+route-estampie: $(E)/5_route.odb
+
+$(E)/stamps/route.hash: $(E)/4_cts.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/route.tcl $(TOP_SDC),$(THREADS))
+
+$(E)/5_route.odb $(E)/5_route.def &: $(E)/stamps/route.hash
+	$(call layout_stage,estampie,flow/estampie/route.tcl,5_route)
+	@cat $(E)/reports/route_summary.rpt
+
+# TOP ECO
+eco-estampie: $(E)/6_eco.odb
+
+$(E)/stamps/eco.hash: $(E)/5_route.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/eco.tcl $(TOP_SDC),$(THREADS))
+
+$(E)/6_eco.odb $(E)/6_eco.def &: $(E)/stamps/eco.hash
+	$(call layout_stage,estampie,flow/estampie/eco.tcl,6_eco)
+	@cat $(E)/reports/eco_summary.rpt
+
+# TOP GDS AND HAND-OFF VIEWS
+# The tile's GDS is merged as it stands. The SRAMs have no layout in the kit and stay
+# empty cells, which sign-off takes as black boxes.
+TOP_VIEWS := $(E)/estampie.v $(E)/estampie.lef \
+  $(foreach corner,$(CORNERS),$(E)/estampie_$(corner).spef $(E)/estampie_$(corner).lib)
+
+gds-estampie: $(E)/estampie.gds $(TOP_VIEWS)
+
+$(E)/stamps/gds.hash: $(E)/6_eco.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(L)/lane.gds $(STAGE_COMMON) flow/estampie/final.tcl \
+	  flow/estampie/stream_gds.py constraints/estampie_func.sdc,$(CORNERS))
+
+$(TOP_VIEWS) &: $(E)/stamps/gds.hash
+	$(call layout_stage,estampie,flow/estampie/final.tcl,7_final)
+
+$(E)/estampie.gds: $(E)/stamps/gds.hash
+	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(E)/6_eco.def GDS=$@ TOP=estampie \
+	  BLOCK_LEF=$(L)/lane.lef BLOCK_GDS=$(L)/lane.gds \
+	  klayout -zz -r flow/estampie/stream_gds.py > $(E)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(E)/logs/7_gds.log; exit 1; }
+	@tail -1 $(E)/logs/7_gds.log
+
+# TOP TIMING AFTER ROUTING
+# Each mode and corner is timed in a session of its own on the extracted layout.
+timing-estampie: $(E)/6_eco.odb
+	$(call layout_stage,estampie,flow/estampie/timing.tcl,8_timing)
+	@cat $(E)/reports/final_timing.rpt
