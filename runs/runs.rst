@@ -120,3 +120,13 @@ reasons.
      - \-
      - \-
      - ``2026-12-22-lane-signoff.rst``
+   * - top-route-1
+     - estampie
+     - detailed route, GDS, whole sign-off (FAIL)
+     - -358.1 (SS, extracted); sign-off -405.2
+     - -116,762
+     - -108.2 (shift, SS)
+     - 0 global; 5,046 router markers
+     - 9,013 in the signed-off database
+     - 8,429 (53.1% of rows)
+     - ``2026-12-22-top-route.rst``
