@@ -83,15 +83,16 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        alone need about 133 ps of tree.
      - Plan 200 to 250 ps at SS; the top delivers the tile pins early by the
        measured insertion at each corner.
-     - Tile clock tree report at each corner and the flat timing script (not built
-       yet).
+     - Tile clock tree report at each corner (265, 191 and 149 ps at SS, TT and FF
+       after routing); the top's tree report (tile pins within -23 to +10 ps of the
+       top registers); the flat timing script (not built yet).
    * - DR-09
      - moderate
      - A 60 ps early SRAM clock at SS shrinks to about 35 ps at FF, which leaves no
        margin for the 50 ps SRAM hold with its derate on about 1,900 nets.
      - SRAM clock pins at least 60 ps early at FF (about 100 ps at SS).
-     - Flat hold timing at FF on the SRAM pins and the top's hold buffer count (not
-       built yet).
+     - The top's tree report (SRAM pins 76.5 to 121 ps early at FF) and its hold
+       buffer count in the run records; flat hold timing at FF (not built yet).
    * - DR-10
      - moderate
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
@@ -119,7 +120,9 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - The one-cycle forwarding loop is about 14 gate levels, about 790 ps at SS in
        RVT.
      - LVT or SLVT on that loop within the 35% SLVT share.
-     - Placed timing of the tile at SS; the SLVT share script (not built yet).
+     - Placed and routed timing of the tile at SS (+20.5 ps at sign-off, the loop
+       with about 190 ps to spare); the SLVT share script ``make vt-share`` (11.0%
+       of the tile's cells).
    * - DR-14
      - risk
      - The top's IR share of 10.1 mV is met or missed depending on M8 and M9 widths
@@ -166,5 +169,6 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        it, so both modes would pass.
      - ``shift`` leaves ``scan_en`` free, so the functional paths and the crossings are
        timed on ``scan_clk``, and their hold is repaired at both corners.
-     - The ``shift`` SDC at each level; hold at both corners after the clock tree (not
-       built yet).
+     - The ``shift`` SDC at each level; the tile's hold in ``shift`` at both corners
+       (sign-off, +9.2 ps at FF); the top's hold in ``shift`` is still missed on the
+       scan enable nets (see ``signoff/pending``).
