@@ -45,7 +45,7 @@ gds-estampie: $(E)/estampie.gds $(TOP_VIEWS)
 
 $(E)/stamps/gds.hash: $(E)/6_eco.def FORCE
 	$(call refresh,$@,$< $(LANE_VIEWS) $(L)/lane.gds $(STAGE_COMMON) flow/estampie/final.tcl \
-	  flow/estampie/stream_gds.py constraints/estampie_func.sdc,$(CORNERS))
+	  scripts/stream_gds.py constraints/estampie_func.sdc,$(CORNERS))
 
 $(TOP_VIEWS) &: $(E)/stamps/gds.hash
 	$(call layout_stage,estampie,flow/estampie/final.tcl,7_final)
@@ -53,7 +53,7 @@ $(TOP_VIEWS) &: $(E)/stamps/gds.hash
 $(E)/estampie.gds: $(E)/stamps/gds.hash
 	@env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(E)/6_eco.def GDS=$@ TOP=estampie \
 	  BLOCK_LEF=$(L)/lane.lef BLOCK_GDS=$(L)/lane.gds \
-	  klayout -zz -r flow/estampie/stream_gds.py > $(E)/logs/7_gds.log 2>&1 \
+	  klayout -zz -r scripts/stream_gds.py > $(E)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(E)/logs/7_gds.log; exit 1; }
 	@tail -1 $(E)/logs/7_gds.log
 
