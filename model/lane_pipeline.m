@@ -92,7 +92,7 @@ var
   reference_tag: array [pixel_t] of tag_t;
   commands_left: count_t;
 
--- HELPERS
+-- FUNCTIONS
 
 function uses_tag(op: op_t): boolean;
 begin

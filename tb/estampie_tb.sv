@@ -513,7 +513,7 @@ module estampie_tb;
     end
   end
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   function automatic bit [255:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
   endfunction
