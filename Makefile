@@ -19,7 +19,7 @@ all: place-lane place-estampie
 .PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie \
         check-floorplan-fails synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane \
         gds-lane abstract-lane \
-        synth-estampie floorplan-estampie place-estampie eqcheck-lane eqcheck-estampie
+        synth-estampie floorplan-estampie place-estampie equivalence-lane equivalence-estampie
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes. The stamp is rewritten only then,
@@ -165,10 +165,10 @@ $(E)/3_place.odb $(E)/3_place.def &: $(E)/stamps/place.hash
 # they are left out of the comparison, which holds scan_en at 0.
 last_netlist = $(firstword $(wildcard $(1)/$(notdir $(1)).v $(1)/3_place.v $(1)/2_floorplan.v $(1)/1_synth.v))
 
-eqcheck-lane: $(L)/lane.v
+equivalence-lane: $(L)/lane.v
 	$(call equivalence,lane,lane,$(call last_netlist,$(L)),$(LANE_FILELIST),,clk,scan_out)
 
-eqcheck-estampie: $(E)/1_synth.v
+equivalence-estampie: $(E)/1_synth.v
 	$(call equivalence,estampie,estampie,$(call last_netlist,$(E)),$(TOP_FILES),lane,clk ring_clk scan_clk,scan_out)
 
 # FLOORPLAN AND SCAN CHECK

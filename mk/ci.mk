@@ -20,7 +20,7 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/estampie.toml --early $(E)/3_place.def --out $(CI_OUT)/estampie_early
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck-lane eqcheck-estampie
+	$(MAKE) equivalence-lane equivalence-estampie
 
 # MODELS
 # The Murphi models run outside CI.
