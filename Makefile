@@ -190,6 +190,11 @@ check-floorplan-fails: $(L)/3_place.def
 	    > $(L)/broken/check.log 2>&1; then echo "the check passed a broken layout"; exit 1; fi
 	@grep "^FAIL pin clk " $(L)/broken/check.log
 	@echo "the check rejected the broken layout"
+	@sed 's/( \* VDD )//' $< > $(L)/broken/3_place_supply.def
+	@if env LEVEL=lane DEF=$(L)/broken/3_place_supply.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(L)/broken/check_supply.log 2>&1; then echo "the check passed an unconnected supply"; exit 1; fi
+	@grep -m1 "^FAIL supply pin " $(L)/broken/check_supply.log
+	@echo "the check rejected the unconnected supply"
 
 # PICTURES
 pictures:

@@ -204,6 +204,20 @@ if {$env(LEVEL) eq "estampie"} {
     }
 }
 
+# SUPPLY PINS
+# Every supply pin of every instance, taps, macros and tiles included, is on a net.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            if {$unconnected < 5} { fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is on no net" }
+            incr unconnected
+        }
+    }
+}
+if {$unconnected > 5} { fault "[expr {$unconnected - 5}] more supply pins are on no net" }
+
 # VERDICT
 puts [format "$env(LEVEL): utilization %.3f, %d macros, %d pins" \
     $utilization [llength $macros] [llength [$block getBTerms]]]
