@@ -9,8 +9,9 @@ to the shader dispatcher. The block is built on ASAP7 at 1.5 GHz (``clk`` of 666
 and signed off at SS, 0.63 V, 100 C with 5% on-chip variation.
 
 The ports, the command encoding, the arithmetic, the ordering rules, the register ring
-and the reset behaviour are in the interface specification (``interface.rst``). This
-note gives the structure behind them and derives the main sizes and margins.
+and the reset behaviour are in the interface specification (Interface of
+estampie-zs). This note gives the structure behind them and derives the main sizes and
+margins.
 
 Names
 -----
@@ -72,7 +73,8 @@ Top level (``estampie``)
   It fills the clear values into a RESOLVE as it accepts it.
 - broadcast stages: the 256-bit command bus runs from the spine centre east and west
   with one register stage per tile column. Each stage feeds the upper and lower lane
-  of its column and carries their credits and resolve entries back.
+  of its column and carries their resolve entries back. The credits return through a
+  single register.
 - ``resolve``: a FIFO of 16 entries of 48 bits per lane, the assembly of a 384-bit
   beat from one entry of every lane into a register at the spine, and the ``res_``
   output register with its skid beside the south pins. The beat register keeps the
@@ -434,5 +436,5 @@ Verification
   the shadow phase and fails when a depth/stencil macro of any lane misses a write in
   any cycle of that span.
 - Two Murphi models check the command flow with credits and the lane's
-  read-modify-write pipeline (``make model``, see ``model/README.rst``).
+  read-modify-write pipeline (``make model``, described in Ordering models).
 - Mutants run in CI. Coverage joins at RTL freeze.
