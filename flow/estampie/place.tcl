@@ -201,6 +201,11 @@ repair_design {*}$repair_design_options
 repair_timing -setup
 
 # LEGALIZATION
+# Legalization moves the repaired cells, so setup is repaired once more on the legal
+# placement and legalized again.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
