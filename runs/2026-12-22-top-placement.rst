@@ -72,3 +72,21 @@ in the south margin beside the output register. That rule and the seed spread ar
 first things to revisit after the clock tree.
 
 Not run: seeds other than the default on top-place-4, the clock tree, routing.
+
+top-place-5: routed tile abstract and stitched chains
+-----------------------------------------------------
+
+Once the tile's abstract came from the routed tile, the top's placement (ideal clocks)
+read -209.5 ps, led by the tile chains' scan pins (-209.5 ps on ``scan_out``) and the
+tile's ``scan_in`` pins, which the two-cycle setup of those pins in ``func`` removed.
+With the chains stitched after the first global placement the top then read
+-141.3 ps::
+
+    u_distributor.issue_data_q[180] -> rebuffer4213 (BUFx5) -> _26198_ (INVx1, 299.9 ps)
+      -> four BUFx2 -> max_length20921 -> u_bcast_1.cmd_data_out[180]
+    slack -141.3 ps
+
+An x1 inverter drove the broadcast wire after legalization had moved the cells that
+repair had sized. A second setup repair on the legal placement, followed by another
+legalization, gives +20.1 ps and no failing endpoint at SS in ``func`` (the same at 4 and at 8
+threads), with hold at -11.6 ps before the tree.

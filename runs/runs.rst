@@ -130,3 +130,13 @@ reasons.
      - 9,013 in the signed-off database
      - 8,429 (53.1% of rows)
      - ``2026-12-22-top-route.rst``
+   * - top-place-5
+     - estampie
+     - placement, routed tile abstract, chains stitched
+     - -141.3, then +20.1 with a second repair
+     - 0
+     - -11.6 (before the tree)
+     - \-
+     - \-
+     - \-
+     - ``2026-12-22-top-placement.rst``
