@@ -10,7 +10,7 @@ stage_hook top_cts
 
 set block [ord::get_db_block]
 set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
-set hang_buffer BUFx4_ASAP7_75t_R
+set hang_buffer BUFx12_ASAP7_75t_R
 set hold_margin 5
 
 # CLOCK ROOTS
@@ -47,24 +47,41 @@ proc centre {object} {
 set clk_root [root_net clk]
 set ring_root [root_net ring_clk]
 
-# SRAM CLOCK PINS
-# The tree builder would put the SRAMs on the tiles' macro tree. Their clock pins are
-# taken off before the tree and hung on the register tree after it.
+# BLOCK CLOCK PINS
+# The tree builder would put the SRAMs and tiles on one macro tree, and it balances the
+# tiles' insertion by delaying the whole register tree. Their clock pins are taken off
+# before the tree and hung on the register tree after it, each at its own arrival.
 set sram_pins {}
+set tile_pins {}
 foreach iterm [$clk_root getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ne "lane"} {
+    if {![$master isBlock]} continue
+    if {[$master getName] eq "lane"} {
+        dict lappend tile_pins $inst $iterm
+    } else {
         dict lappend sram_pins $inst $iterm
-        $iterm disconnect
+    }
+    $iterm disconnect
+}
+puts "block clock pins off the tree: [dict size $sram_pins] SRAMs, [dict size $tile_pins] tiles"
+
+# TILE INSERTION
+# The routed tile's own report gives its mean insertion at SS.
+set tile_insertion ""
+set fh [open $build/../lane/reports/eco_clock.rpt]
+set tile_corner ""
+foreach line [split [read $fh] \n] {
+    regexp {^corner (\S+)} $line -> tile_corner
+    if {$tile_corner eq "ss" && [regexp {insertion_mean_ps\s+(\S+)} $line -> value]} {
+        set tile_insertion $value
     }
 }
-puts "SRAM clock pins off the tree: [llength [concat {*}[dict values $sram_pins]]] on [dict size $sram_pins] macros"
+close $fh
+if {$tile_insertion eq ""} { error "no tile insertion at SS" }
 
 # CLOCK TREE
-# The tiles stay on the tree as sinks with the insertion of their timing views, so the
-# builder delivers their pins early by that much. BUFx24 beside BUFx12 took 75 ps off
-# the insertion of the registers at SS.
+# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
@@ -112,15 +129,18 @@ puts [format "ring tree delayed by %d buffers: ring %.1f ps, clk %.1f ps at SS" 
     [register_mean $ring_root] [register_mean $clk_root]]
 
 # REGISTER TREE
-# The nets of the clk tree ahead of the clock gates, with the early arrival at their
-# driver at FF, where the SRAM hold is closest.
+# The nets of the clk tree ahead of the clock gates, with the arrival at their driver
+# early at FF, where the SRAM hold is closest, and late at SS, where the tiles are
+# balanced.
 set early arrival_min_rise
+set late arrival_max_rise
 set tree_nets {}
 set queue [list $clk_root]
 while {[llength $queue]} {
     set queue [lassign $queue net]
     set driver [driver_of $net]
-    dict set tree_nets [$net getName] [list [arrival [[$driver getInst] getName]/[[$driver getMTerm] getName] $early] \
+    set pin [[$driver getInst] getName]/[[$driver getMTerm] getName]
+    dict set tree_nets [$net getName] [list [arrival $pin $early] [arrival $pin $late] \
         {*}[centre [$driver getInst]]]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -130,61 +150,101 @@ while {[llength $queue]} {
     }
 }
 set register_mean [register_mean $clk_root $early]
+set register_mean_ss [register_mean $clk_root $late]
 
-# HANG THE SRAMS
-# Each SRAM gets a buffer of its own next to its clock pins, fed from the tree net whose
-# driver is nearest to it among those that arrive early enough. A buffer and its wire
-# take about 12 ps at FF. Its own arrival is then measured, and the feed moves along
-# the tree by the error, in up to three rounds.
-proc tree_net_for {target x y} {
-    set best ""
+# HANG THE BLOCKS
+# Each SRAM and each tile is fed by a buffer of its own that stands next to the driver
+# of a tree net and drives the wire to the block's clock pins. Fed at the block, the
+# long wires loaded the upper levels of the tree and delayed every register by about
+# 170 ps. The SRAMs aim at 70 ps before the register mean at FF and must stay at least
+# 60 ps early. The tiles aim at the register mean less their own insertion at SS. The
+# feeds are tried in rounds: each buffer moves to the next of the nearest tree nets
+# that arrive 10 to 160 ps before its aim, all arrivals are measured, and every buffer
+# keeps the best feed found.
+proc feed_candidates {aim corner x y} {
+    set found {}
     dict for {name figures} $::tree_nets {
-        lassign $figures time net_x net_y
-        if {$time > $target + 3.0 || $time < $target - 12.0} continue
-        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $name $distance] }
+        lassign $figures time_ff time_ss net_x net_y
+        set time [expr {$corner eq "ff" ? $time_ff : $time_ss}]
+        if {$time > $aim - 10.0 || $time < $aim - 160.0} continue
+        lappend found [list $name [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     }
-    if {$best eq ""} { error "no tree net near [format %.0f $target] ps" }
-    [ord::get_db_block] findNet [lindex $best 0]
+    if {![llength $found]} { error "no tree net up to 160 ps before [format %.0f $aim] ps at $corner" }
+    lrange [lmap candidate [lsort -real -index 1 $found] { lindex $candidate 0 }] 0 23
 }
-set hangs {}
-set hung 0
-dict for {inst pins} $sram_pins {
-    lassign [centre [lindex $pins 0]] x y
-    set target [expr {$register_mean - $sram_early_ff - 12.0}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $hang_buffer] sram_clock_buffer_$hung]
-    set net [odb::dbNet_create $block sram_clock_$hung]
-    incr hung
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [tree_net_for $target $x $y]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins { $iterm connect $net }
+proc feed {buffer name} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [[ord::get_db_block] findNet $name]
+    lassign [lrange [dict get $::tree_nets $name] 2 3] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend hangs [list $buffer $pins $target $x $y]
+}
+
+set hangs {}
+proc hang {inst pins aim corner name} {
+    set block [ord::get_db_block]
+    lassign [centre [lindex $pins 0]] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::hang_buffer] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    set candidates [feed_candidates $aim $corner $x $y]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins { $iterm connect $net }
+    feed $buffer [lindex $candidates 0]
+    lappend ::hangs [dict create buffer $buffer pins $pins aim $aim corner $corner \
+        candidates $candidates tried 0 best_score "" best_feed "" best_arrival ""]
+}
+set hung 0
+dict for {inst pins} $sram_pins {
+    hang $inst $pins [expr {$register_mean - $sram_early_ff}] ff sram_$hung
+    incr hung
+}
+dict for {inst pins} $tile_pins {
+    hang $inst $pins [expr {$register_mean_ss - $tile_insertion}] ss [$inst getName]
+}
+for {set round 0} {$round < 24} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set open 0
+    set index 0
+    foreach entry $hangs {
+        dict with entry {
+            set property [expr {$corner eq "ff" ? $early : $late}]
+            set arrival [tcl::mathfunc::max {*}[lmap pin $pins {
+                arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $property }]]
+            set score [expr {abs($arrival - $aim)}]
+            if {$corner eq "ff" && $arrival > $register_mean - $sram_early_ff + 10.0} {
+                set score [expr {$score + 1000.0}]
+            }
+            if {$best_score eq "" || $score < $best_score} {
+                set best_score $score
+                set best_feed [[[$buffer findITerm A] getNet] getName]
+                set best_arrival $arrival
+            }
+            incr tried
+            if {$best_score > 5.0 && $tried < [llength $candidates]} {
+                feed $buffer [lindex $candidates $tried]
+                incr open
+            } else {
+                feed $buffer $best_feed
+            }
+        }
+        lset hangs $index $entry
+        incr index
+    }
+    if {!$open} break
 }
 detailed_placement
 estimate_parasitics -placement
-for {set round 0} {$round < 3} {incr round} {
-    set moved 0
-    set index 0
-    foreach hang $hangs {
-        lassign $hang buffer pins target x y
-        set arrivals [lmap pin $pins { arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $early }]
-        set error [expr {$register_mean - [tcl::mathfunc::max {*}$arrivals] - $sram_early_ff}]
-        if {$error < 0.0 || $error > 10.0} {
-            set target [expr {$target + $error - 5.0}]
-            set input [$buffer findITerm A]
-            $input disconnect
-            $input connect [tree_net_for $target $x $y]
-            lset hangs $index 2 $target
-            incr moved
-        }
-        incr index
+set out [open $build/reports/cts_hang.rpt w]
+foreach entry $hangs {
+    dict with entry {
+        puts $out [format "%-40s %s aim %6.1f arrival %6.1f feeds tried %2d" [[[lindex $pins 0] getInst] getName] \
+            $corner $aim $best_arrival $tried]
     }
-    if {!$moved} break
-    estimate_parasitics -placement
 }
+close $out
 
 # SCAN ORDER BY LEAF
 # Each top chain keeps its flops and its ends, and is ordered again so that flops on
@@ -226,9 +286,20 @@ for {set chain 32} {$chain <= 40} {incr chain} {
         lappend order [$found getInst]
         set net [[[lindex $order end] findITerm QN] getNet]
     }
+    # The chain end is moved at the first buffer back from the port whose input net has
+    # other loads. Repair may have put the last flop's functional loads and the port on one
+    # buffer, whose input must then stay where it is.
+    if {[llength [$found getITerms]] != 1} {
+        error "scan_out\[$chain\] shares its net with other loads"
+    }
     set out_buffer [[driver_of $found] getInst]
-    while {[[$out_buffer findITerm A] getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
-        set out_buffer [[driver_of [[$out_buffer findITerm A] getNet]] getInst]
+    set last_net [[[lindex $order end] findITerm QN] getNet]
+    while {1} {
+        set input_net [[$out_buffer findITerm A] getNet]
+        if {$input_net eq $last_net || [llength [$input_net getITerms]] != 2} break
+        set driver [[driver_of $input_net] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set out_buffer $driver
     }
 
     set leaves {}
