@@ -271,17 +271,20 @@ on every queue and FIFO entry, and on the ring registers.
 Floorplan
 ---------
 
-The outlines below come from the first synthesis. They are set exactly at RTL freeze
-from the area measured then.
+RTL freeze is declared at the first full pass, and the outlines below are set from
+the area measured then. Later RTL changes need a reason from a report, a review
+finding or a failing test.
 
 Tile
 ~~~~
 
-The tile is 1.5:1. Its outline is the synthesized cell area, grown by 10% for scan,
-the clock tree and repair, at 72% utilization: 1,940 sites by 266 rows, 106.92 x
-71.82 um. The width is rounded up to whole sites until the tile's pin tracks mirror
-onto themselves, so the R180 row keeps its pins on the top's M5 tracks. At placement
-the tile is 67% full, which leaves the rest for the tree and hold buffers.
+The tile is 1.5:1 at 72% utilization. Its cell area after the scan swap is
+4,729.5 um2 (4,118.8 um2 synthesized). The first routed tile grew that by 19% with its
+clock tree, hold buffers and repairs (77.1% of an outline sized at 10% growth), so the
+outline is the swapped cell area grown by 19%, at 72%: 2,012 sites by 268 rows,
+110.808 x 74.520 um, 8,257 um2. The routed tile fills 71.4% of its rows. The width is
+rounded up to whole sites until the tile's pin tracks mirror onto themselves, so the
+R180 row keeps its pins on the top's M5 tracks.
 
 All signal pins lie on M5 on the south edge, the long edge facing the spine. In the
 tile's own frame the ``ds0_`` and ``ds1_`` pins lie over the ds pin channel of the
@@ -297,10 +300,11 @@ Top
 ================================ =====================================================
 Item                             Value
 ================================ =====================================================
-die                              467.208 x 204.930 um (2.28:1)
+die                              482.760 x 210.330 um (2.30:1), 101,539 um2
 tiles                            upper row R0 (lanes 0 to 3, west to east), lower row
-                                 R180 (lane c + 4 below lane c), pitch 116.64 um
-channels                         9.72 um between tiles, 5.2 um margins at the edges
+                                 R180 (lane c + 4 below lane c), pitch 120.528 um
+channels                         9.72 um between tiles, 5.2 um margins at the edges;
+                                 the north and south margins have no rows
 spine                            51.03 um between the rows
 top pins                         on M7; ``prim_``, clocks, resets and test controls on
                                  the north edge over the two middle upper tiles, with
@@ -327,10 +331,12 @@ of the M3, M5 and M7 tracks as usable (about 32 a micron), the ds channel needs 
 and the tag channel 4.3 um. The SRAM pin and channel numbers are kept in one place
 and both the tile's pins and the top's macros are placed from them.
 
-``distributor`` and ``resolve`` sit at the spine centre. The register behind each
-``prim_`` and ``res_`` pin is fixed in the 5 um margin next to its pin, so that the
-wire over a tile, where no buffer can stand, starts at a driver that can be sized.
-The main reset synchronizers sit at the spine centre. The macros keep a 2 um halo.
+``distributor`` and ``resolve`` sit at the spine centre, and the main reset
+synchronizers are fixed there. The registers behind the ``prim_`` and ``res_`` pins
+stand in the spine, and their wires cross a tile on M7, about 75 um with no buffer.
+The first full pass had them fixed in the north and south margins next to their
+pins, where their clock, scan and buffer wiring overflowed the global route along the
+5 um strip. The macros keep a 2 um halo.
 
 Power grid and IR drop
 ----------------------
@@ -437,4 +443,4 @@ Verification
   any cycle of that span.
 - Two Murphi models check the command flow with credits and the lane's
   read-modify-write pipeline (``make model``, described in Ordering models).
-- Mutants run in CI. Coverage joins at RTL freeze.
+- Mutants and coverage run in CI.

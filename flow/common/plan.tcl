@@ -2,7 +2,7 @@
 set plan(lane) [dict create \
     utilization    0.72 \
     utilization_band {0.66 0.79} \
-    growth         1.10 \
+    growth         1.19 \
     aspect         1.5 \
     core_margin    1.08 \
     top_layer      M6 \
