@@ -16,7 +16,7 @@ E := $(BUILD)/estampie
 all: place-lane place-estampie
 
 .DELETE_ON_ERROR:
-.PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie \
+.PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie check-bumps \
         check-floorplan-fails synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane \
         gds-lane abstract-lane \
         synth-estampie floorplan-estampie place-estampie equivalence-lane equivalence-estampie
@@ -180,8 +180,14 @@ check-floorplan-lane check-floorplan-estampie: check-floorplan-%:
 	  || { grep "^FAIL\|rror" $(BUILD)/$*/reports/check_floorplan.log; exit 1; }
 	@tail -2 $(BUILD)/$*/reports/check_floorplan.log
 
+# The feed points in the top's sign-off configuration must be those of the floorplan.
+check-floorplan-estampie: check-bumps
+
+check-bumps: $(E)/2_floorplan.odb
+	python3 scripts/check_bumps.py signoff/estampie.toml $(E)/bump_sources.toml
+
 # The tile with its clk pin moved to the north edge must fail the check, for that reason.
-check-floorplan-fails: $(L)/3_place.def
+check-floorplan-fails: $(L)/3_place.def $(E)/2_floorplan.odb
 	@mkdir -p $(L)/broken
 	@top=$$(awk '/^DIEAREA/ {print $$8}' $<); \
 	  sed "/^ *- clk + NET clk /,/;/ s/\(FIXED ( [0-9]*\) [0-9]* ) N/\1 $$((top - 42)) ) S/" $< \
@@ -195,6 +201,11 @@ check-floorplan-fails: $(L)/3_place.def
 	    > $(L)/broken/check_supply.log 2>&1; then echo "the check passed an unconnected supply"; exit 1; fi
 	@grep -m1 "^FAIL supply pin " $(L)/broken/check_supply.log
 	@echo "the check rejected the unconnected supply"
+	@sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' signoff/estampie.toml > $(L)/broken/estampie.toml
+	@if python3 scripts/check_bumps.py $(L)/broken/estampie.toml $(E)/bump_sources.toml \
+	    > $(L)/broken/check_bumps.log; then echo "the check passed a moved feed point"; exit 1; fi
+	@grep "^FAIL VDD" $(L)/broken/check_bumps.log
+	@echo "the check rejected the moved feed point"
 
 # PICTURES
 pictures:
@@ -211,4 +222,5 @@ FORCE:
 include mk/ci.mk
 include mk/verify.mk
 include mk/scan.mk
--include mk/estampie.mk
+include mk/estampie.mk
+include mk/signoff.mk

@@ -138,78 +138,78 @@ reason = "the assertion passes the synchronizers' asynchronous clear at once, as
 # Feed points where the bumps land on the M9 straps, written by the floorplan.
 [power.sources]
 VDD = [
-  ["M9", 27.250, 27.465],
-  ["M9", 27.250, 127.465],
-  ["M9", 77.250, 77.465],
-  ["M9", 77.250, 177.465],
-  ["M9", 127.250, 27.465],
-  ["M9", 127.250, 127.465],
-  ["M9", 177.250, 77.465],
-  ["M9", 177.250, 177.465],
-  ["M9", 227.250, 27.465],
-  ["M9", 227.250, 127.465],
-  ["M9", 277.250, 77.465],
-  ["M9", 277.250, 177.465],
-  ["M9", 327.250, 27.465],
-  ["M9", 327.250, 127.465],
-  ["M9", 377.250, 77.465],
-  ["M9", 377.250, 177.465],
-  ["M9", 427.250, 27.465],
-  ["M9", 427.250, 127.465],
+  ["M9", 35.026, 30.165],
+  ["M9", 35.026, 130.165],
+  ["M9", 85.026, 80.165],
+  ["M9", 85.026, 180.165],
+  ["M9", 135.026, 30.165],
+  ["M9", 135.026, 130.165],
+  ["M9", 185.026, 80.165],
+  ["M9", 185.026, 180.165],
+  ["M9", 235.026, 30.165],
+  ["M9", 235.026, 130.165],
+  ["M9", 285.026, 80.165],
+  ["M9", 285.026, 180.165],
+  ["M9", 335.026, 30.165],
+  ["M9", 335.026, 130.165],
+  ["M9", 385.026, 80.165],
+  ["M9", 385.026, 180.165],
+  ["M9", 435.026, 30.165],
+  ["M9", 435.026, 130.165],
 ]
 VSS = [
-  ["M9", 40.417, 77.465],
-  ["M9", 36.083, 77.465],
-  ["M9", 31.750, 77.465],
-  ["M9", 40.417, 177.465],
-  ["M9", 36.083, 177.465],
-  ["M9", 31.750, 177.465],
-  ["M9", 90.417, 27.465],
-  ["M9", 86.083, 27.465],
-  ["M9", 81.750, 27.465],
-  ["M9", 90.417, 127.465],
-  ["M9", 86.083, 127.465],
-  ["M9", 81.750, 127.465],
-  ["M9", 140.417, 77.465],
-  ["M9", 136.083, 77.465],
-  ["M9", 131.750, 77.465],
-  ["M9", 140.417, 177.465],
-  ["M9", 136.083, 177.465],
-  ["M9", 131.750, 177.465],
-  ["M9", 190.417, 27.465],
-  ["M9", 186.083, 27.465],
-  ["M9", 181.750, 27.465],
-  ["M9", 190.417, 127.465],
-  ["M9", 186.083, 127.465],
-  ["M9", 181.750, 127.465],
-  ["M9", 240.417, 77.465],
-  ["M9", 236.083, 77.465],
-  ["M9", 231.750, 77.465],
-  ["M9", 240.417, 177.465],
-  ["M9", 236.083, 177.465],
-  ["M9", 231.750, 177.465],
-  ["M9", 290.417, 27.465],
-  ["M9", 286.083, 27.465],
-  ["M9", 281.750, 27.465],
-  ["M9", 290.417, 127.465],
-  ["M9", 286.083, 127.465],
-  ["M9", 281.750, 127.465],
-  ["M9", 340.417, 77.465],
-  ["M9", 336.083, 77.465],
-  ["M9", 331.750, 77.465],
-  ["M9", 340.417, 177.465],
-  ["M9", 336.083, 177.465],
-  ["M9", 331.750, 177.465],
-  ["M9", 390.417, 27.465],
-  ["M9", 386.083, 27.465],
-  ["M9", 381.750, 27.465],
-  ["M9", 390.417, 127.465],
-  ["M9", 386.083, 127.465],
-  ["M9", 381.750, 127.465],
-  ["M9", 440.417, 77.465],
-  ["M9", 436.083, 77.465],
-  ["M9", 431.750, 77.465],
-  ["M9", 440.417, 177.465],
-  ["M9", 436.083, 177.465],
-  ["M9", 431.750, 177.465],
+  ["M9", 48.193, 80.165],
+  ["M9", 43.859, 80.165],
+  ["M9", 39.526, 80.165],
+  ["M9", 48.193, 180.165],
+  ["M9", 43.859, 180.165],
+  ["M9", 39.526, 180.165],
+  ["M9", 98.193, 30.165],
+  ["M9", 93.859, 30.165],
+  ["M9", 89.526, 30.165],
+  ["M9", 98.193, 130.165],
+  ["M9", 93.859, 130.165],
+  ["M9", 89.526, 130.165],
+  ["M9", 148.193, 80.165],
+  ["M9", 143.859, 80.165],
+  ["M9", 139.526, 80.165],
+  ["M9", 148.193, 180.165],
+  ["M9", 143.859, 180.165],
+  ["M9", 139.526, 180.165],
+  ["M9", 198.193, 30.165],
+  ["M9", 193.859, 30.165],
+  ["M9", 189.526, 30.165],
+  ["M9", 198.193, 130.165],
+  ["M9", 193.859, 130.165],
+  ["M9", 189.526, 130.165],
+  ["M9", 248.193, 80.165],
+  ["M9", 243.859, 80.165],
+  ["M9", 239.526, 80.165],
+  ["M9", 248.193, 180.165],
+  ["M9", 243.859, 180.165],
+  ["M9", 239.526, 180.165],
+  ["M9", 298.193, 30.165],
+  ["M9", 293.859, 30.165],
+  ["M9", 289.526, 30.165],
+  ["M9", 298.193, 130.165],
+  ["M9", 293.859, 130.165],
+  ["M9", 289.526, 130.165],
+  ["M9", 348.193, 80.165],
+  ["M9", 343.859, 80.165],
+  ["M9", 339.526, 80.165],
+  ["M9", 348.193, 180.165],
+  ["M9", 343.859, 180.165],
+  ["M9", 339.526, 180.165],
+  ["M9", 398.193, 30.165],
+  ["M9", 393.859, 30.165],
+  ["M9", 389.526, 30.165],
+  ["M9", 398.193, 130.165],
+  ["M9", 393.859, 130.165],
+  ["M9", 389.526, 130.165],
+  ["M9", 448.193, 80.165],
+  ["M9", 443.859, 80.165],
+  ["M9", 439.526, 80.165],
+  ["M9", 448.193, 180.165],
+  ["M9", 443.859, 180.165],
+  ["M9", 439.526, 180.165],
 ]

@@ -89,8 +89,6 @@ set die_h [expr {2 * $bottom + 2 * $tile_h + $spine_h}]
 set spine_y0 [expr {$bottom + $tile_h}]
 set spine_y1 [expr {$spine_y0 + $spine_h}]
 
-# The margins hold rows too. The res_ and prim_ port registers stand there, next to
-# their pins, because no buffer can stand on the tiles that their wires cross.
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_w $die_h] \
   -core_area [list $core_edge $core_edge [expr {$die_w - $core_edge}] [expr {$die_h - $core_edge}]]
@@ -344,6 +342,14 @@ foreach area $keepouts {
   cut_rows_out {*}$area
 }
 
+# MARGINS
+# The north and south margins keep no rows. Port registers and their buffers there
+# crowded the strip between tile and die edge with clock and scan wiring, and the
+# global route overflowed. From the spine their wires cross the tiles on M7 unbuffered,
+# about 75 um, which the port budgets allow.
+cut_rows_out 0 0 $die_w $bottom
+cut_rows_out 0 [expr {$die_h - $bottom}] $die_w $die_h
+
 # TAPS
 # The tap cell also serves as end cap, so every row piece starts and ends with a tap,
 # including the pieces under 14 um between tiles that tapcell would otherwise skip.
@@ -425,86 +431,10 @@ place_pin_group [list res_valid res_ready res_last {*}[lrange [bits res_data 384
 place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 41]] south \
   $middle_x2 $middle_x3
 
-# PORT REGISTERS
-# The register behind each res_ and prim_ port, reached directly or through one cell,
-# is fixed in the margin rows next to its pin. The wire between them then stays off the
-# tiles, where no buffer can stand. An output register also takes along the registers
-# that feed it through at most two cells and feed nothing else (the skid buffer), so
-# that the wire over the tile starts at a driver that can be sized. Each register takes
-# the free spot nearest to its pin, nearest rows first, with a gap of one site to each
-# neighbour.
-proc port_registers {bterm} {
-  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
-  set nets [list [$bterm getNet]]
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal] != $output || [[[$iterm getInst] getMaster] isBlock]} continue
-    foreach other [[$iterm getInst] getITerms] {
-      if {[$other isOutputSignal] != $output && [$other getNet] ne "NULL"} {
-        lappend nets [$other getNet]
-      }
-    }
-  }
-  set registers {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
-      set pin [[$iterm getMTerm] getName]
-      if {($output && $pin eq "QN") || (!$output && $pin eq "D")} {
-        lappend registers $inst
-      }
-    }
-  }
-  if {!$output} { return $registers }
-
-  foreach register $registers {
-    set cells [list [driver_of [[$register findITerm D] getNet]]]
-    foreach iterm [[lindex $cells 0] getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set source [driver_of [$iterm getNet]]
-        if {$source ne "" && [llength [input_nets $source]] == 1} {
-          lappend cells $source
-        }
-      }
-    }
-    foreach cell $cells {
-      if {$cell eq ""} continue
-      foreach net [input_nets $cell] {
-        set source [driver_of $net]
-        if {$source ne "" && $source ni $registers && [regexp {^SDF} [[$source getMaster] getName]]
-            && [fanout $net] == 1} {
-          lappend registers $source
-        }
-      }
-    }
-  }
-  return $registers
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-
-# Scan inputs are left out, since each flop holds its own output on SI until stitching.
-proc fanout {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} { incr count }
-  }
-  return $count
-}
-
-proc input_nets {inst} {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-  }
-  return $nets
-}
-
+# CENTRE CELLS
+# The reset synchronizers are fixed in the middle of the spine, from where the released
+# resets fan out to the four columns at equal reach. Each takes the free spot nearest to
+# the centre, with a gap of one site to each neighbour.
 proc free_spot {row_key x width} {
   set best ""
   set gap_x0 [dict get $::strip_rows $row_key x0]
@@ -530,8 +460,7 @@ set strip_rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set y [$box yMin]
-  if {$y < [ord::microns_to_dbu $bottom] || $y >= [ord::microns_to_dbu [expr {$die_h - $bottom}]]
-      || abs($y - $centre_y) < [ord::microns_to_dbu $margin]} {
+  if {abs($y - $centre_y) < [ord::microns_to_dbu $margin]} {
     dict set strip_rows [$row getName] [dict create row $row x0 [$box xMin] x1 [$box xMax] y $y \
       orient [$row getOrient] used {}]
   }
@@ -551,16 +480,6 @@ dict for {key row} $strip_rows {
 }
 
 set targets {}
-foreach bterm [$block getBTerms] {
-  if {![string match res_* [$bterm getName]] && ![string match prim_* [$bterm getName]]} continue
-  set box [$bterm getBBox]
-  foreach register [port_registers $bterm] {
-    lappend targets [list $register [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
-  }
-}
-
-# The reset synchronizers go to the middle of the spine, from where the released
-# resets fan out to the four columns and to both margins at equal reach.
 foreach inst [$block getInsts] {
   foreach pattern [plan centre_cells] {
     if {[string match $pattern [$inst getName]]} {
@@ -583,7 +502,7 @@ foreach target [lsort -integer -index 1 $targets] {
     set cost [expr {abs($spot - $x) + abs([dict get $row y] - $pin_y)}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $key $spot] }
   }
-  if {$best eq ""} { error "no margin row has room for [$inst getName]" }
+  if {$best eq ""} { error "no row near the centre has room for [$inst getName]" }
   lassign $best - key spot
   $inst setOrient [dict get $strip_rows $key orient]
   $inst setLocation $spot [dict get $strip_rows $key y]
@@ -592,7 +511,7 @@ foreach target [lsort -integer -index 1 $targets] {
     [list [list $spot [expr {$spot + $width}]]]]]
   lappend fixed $inst
 }
-puts "port registers and reset synchronizers: [llength $fixed] fixed"
+puts "reset synchronizers: [llength $fixed] fixed"
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
