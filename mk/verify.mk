@@ -29,3 +29,33 @@ reset-check-fails:
 	  echo "the reset check passed a broken design"; exit 1; fi
 	@grep "RESET CHECK FAIL" $(RESET_OUT)/broken/check.log
 	@echo "the reset check rejected the broken design"
+
+# FLAT TIMING
+# The routed top with the eight tiles' netlists and parasitics, in both modes at SS and
+# FF, each in a session of its own.
+FLAT_RUNS := func-ss func-ff shift-ss shift-ff
+
+.PHONY: flat-timing flat-timing-fails $(addprefix flat-timing-,$(FLAT_RUNS))
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	@mkdir -p $(E)/logs $(E)/reports
+	@echo "flat timing: $*"
+	@export MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
+	    SDC=constraints/estampie_$(word 1,$(subst -, ,$*)).sdc; \
+	  $(call layout_run,estampie,scripts/flat_timing.tcl,$(E)/logs/flat_$*.log) \
+	  || { tail -20 $(E)/logs/flat_$*.log; exit 1; }
+	@head -5 $(E)/reports/flat_$(subst -,_,$*).rpt
+
+# The same top with the clock period cut to 400 ps must fail setup at SS.
+flat-timing-fails:
+	@mkdir -p $(BUILD)/flat_broken
+	@sed 's/-period 666 /-period 400 /' constraints/estampie_func.sdc > $(BUILD)/flat_broken/estampie_func.sdc
+	@grep -q -- "-period 400 " $(BUILD)/flat_broken/estampie_func.sdc
+	@if export MODE=func CORNER=ss SDC=$(BUILD)/flat_broken/estampie_func.sdc \
+	      REPORT=$(BUILD)/flat_broken/flat.rpt; \
+	    $(call layout_run,estampie,scripts/flat_timing.tcl,$(BUILD)/flat_broken/check.log); then \
+	  echo "flat timing passed a 400 ps clock"; exit 1; fi
+	@grep "flat timing fails in func at ss" $(BUILD)/flat_broken/check.log
+	@echo "flat timing rejected the cut period"
