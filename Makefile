@@ -174,8 +174,16 @@ equivalence-estampie: $(E)/1_synth.v
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: check-floorplan-lane check-floorplan-estampie
 
+# The tile's 72% utilization is that of its routed cells, so its check reads the routed
+# layout; the top's band is that of its placement.
+check_def_lane     = $(L)/6_eco.def
+check_def_estampie = $(E)/3_place.def
+
+check-floorplan-lane: $(L)/6_eco.def
+check-floorplan-estampie: $(E)/3_place.def
+
 check-floorplan-lane check-floorplan-estampie: check-floorplan-%:
-	@env LEVEL=$* DEF=$(BUILD)/$*/3_place.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	@env LEVEL=$* DEF=$(check_def_$*) openroad -no_init -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/$*/reports/check_floorplan.log 2>&1 \
 	  || { grep "^FAIL\|rror" $(BUILD)/$*/reports/check_floorplan.log; exit 1; }
 	@tail -2 $(BUILD)/$*/reports/check_floorplan.log
@@ -187,7 +195,7 @@ check-bumps: $(E)/2_floorplan.odb
 	python3 scripts/check_bumps.py signoff/estampie.toml $(E)/bump_sources.toml
 
 # The tile with its clk pin moved to the north edge must fail the check, for that reason.
-check-floorplan-fails: $(L)/3_place.def $(E)/2_floorplan.odb
+check-floorplan-fails: $(L)/3_place.def $(L)/6_eco.def $(E)/2_floorplan.odb
 	@mkdir -p $(L)/broken
 	@top=$$(awk '/^DIEAREA/ {print $$8}' $<); \
 	  sed "/^ *- clk + NET clk /,/;/ s/\(FIXED ( [0-9]*\) [0-9]* ) N/\1 $$((top - 42)) ) S/" $< \
@@ -201,6 +209,12 @@ check-floorplan-fails: $(L)/3_place.def $(E)/2_floorplan.odb
 	    > $(L)/broken/check_supply.log 2>&1; then echo "the check passed an unconnected supply"; exit 1; fi
 	@grep -m1 "^FAIL supply pin " $(L)/broken/check_supply.log
 	@echo "the check rejected the unconnected supply"
+	@awk '/^NETS / {nets = 1} nets && !done && /NEW M5 / {sub(/NEW M5 /, "NEW M7 "); done = 1} {print}' \
+	  $(L)/6_eco.def > $(L)/broken/6_eco_layer.def
+	@if env LEVEL=lane DEF=$(L)/broken/6_eco_layer.def openroad -no_init -exit scripts/check_floorplan.tcl \
+	    > $(L)/broken/check_layer.log 2>&1; then echo "the check passed a wire above M6"; exit 1; fi
+	@grep -m1 "^FAIL net .* routed on M7" $(L)/broken/check_layer.log
+	@echo "the check rejected the wire above M6"
 	@sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' signoff/estampie.toml > $(L)/broken/estampie.toml
 	@if python3 scripts/check_bumps.py $(L)/broken/estampie.toml $(E)/bump_sources.toml \
 	    > $(L)/broken/check_bumps.log; then echo "the check passed a moved feed point"; exit 1; fi

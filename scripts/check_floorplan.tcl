@@ -152,18 +152,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # SIGNAL LAYERS
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {[$layer getRoutingLevel] > $top_level} {
-            fault "net [$net getName] routed on [$layer getName], above [plan top_layer]"
-            break
+# The routed wires are read from the NETS section of the DEF, since the database gives
+# their shapes only through a decoder.
+set fh [open $env(DEF)]
+set in_nets 0
+set net_name ""
+set high_nets {}
+while {[gets $fh line] >= 0} {
+    if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+    if {!$in_nets} continue
+    if {[regexp {^END NETS} $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name }
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) (M\d+)} $line] {
+        set level [[$tech findLayer $layer] getRoutingLevel]
+        if {$level > $top_level && [lsearch -exact $high_nets $net_name] < 0} {
+            lappend high_nets $net_name
+            if {[llength $high_nets] <= 5} {
+                fault "net $net_name routed on $layer, above [plan top_layer]"
+            }
         }
     }
 }
+close $fh
+if {[llength $high_nets] > 5} { fault "[expr {[llength $high_nets] - 5}] more nets above [plan top_layer]" }
 
 # SCAN FLOPS
 set plain 0
