@@ -18,7 +18,7 @@ all: place-lane place-estampie
 .DELETE_ON_ERROR:
 .PHONY: all FORCE clean pictures check-floorplan check-floorplan-lane check-floorplan-estampie check-bumps \
         check-floorplan-fails synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane \
-        gds-lane abstract-lane \
+        gds-lane abstract-lane ir-lane ir-map-fails \
         synth-estampie floorplan-estampie place-estampie equivalence-lane equivalence-estampie
 
 # CONTENT STAMPS
@@ -83,10 +83,31 @@ $(L)/4_cts.odb $(L)/4_cts.def &: $(L)/stamps/cts.hash
 	$(call layout_stage,lane,flow/lane/cts.tcl,4_cts)
 	@grep -h "^corner\|insertion_mean" $(L)/reports/cts_insertion.rpt
 
+# LANE IR FIX
+# The largest clock buffers move onto the strap columns of their supply, as the grid
+# analysis of the placed tree calls for. The maps before and after stay in reports/.
+ir-lane: $(L)/4_ir.odb
+
+$(L)/stamps/ir.hash: $(L)/4_cts.def FORCE
+	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/ir_fix.tcl scripts/ir_map.py \
+	  constraints/lane_func.sdc,$(THREADS))
+
+$(L)/4_ir.odb $(L)/4_ir.def &: $(L)/stamps/ir.hash
+	$(call layout_stage,lane,flow/lane/ir_fix.tcl,4_ir)
+	@grep -h "^VDD\|^VSS\|^moved" $(L)/reports/ir_fix.rpt
+
+# The map script must refuse a file that it cannot read.
+ir-map-fails:
+	@mkdir -p $(L)/broken
+	@if python3 scripts/ir_map.py tests/cases/ir_map_truncated.csv $(L)/broken/ir_map.png \
+	    > $(L)/broken/ir_map.log 2>&1; then echo "the map was drawn from a truncated file"; exit 1; fi
+	@grep "line 5: not a number" $(L)/broken/ir_map.log
+	@echo "the map script rejected the truncated file"
+
 # LANE ROUTING
 route-lane: $(L)/5_route.odb
 
-$(L)/stamps/route.hash: $(L)/4_cts.def FORCE
+$(L)/stamps/route.hash: $(L)/4_ir.def FORCE
 	$(call refresh,$@,$< $(STAGE_COMMON) flow/lane/route.tcl constraints/lane_func.sdc \
 	  constraints/lane_shift.sdc,$(THREADS))
 
