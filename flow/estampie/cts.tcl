@@ -10,8 +10,12 @@ stage_hook top_cts
 
 set block [ord::get_db_block]
 set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
+set sram_early_ss 100.0     ;# and at SS
 set hang_buffer BUFx12_ASAP7_75t_R
-set hold_margin 5
+# The repair already keeps the share of hold that switching neighbours take, so the
+# margin covers only the gap to sign-off's extraction. At 5 ps, 2,127 endpoints of the
+# top took a buffer for the margin alone, most of them short shift paths.
+set hold_margin 2
 
 # CLOCK ROOTS
 # Each root is the clock mux behind its port. In func the muxes pass clk and ring_clk.
@@ -156,8 +160,12 @@ set register_mean_ss [register_mean $clk_root $late]
 # Each SRAM and each tile is fed by a buffer of its own that stands next to the driver
 # of a tree net and drives the wire to the block's clock pins. Fed at the block, the
 # long wires loaded the upper levels of the tree and delayed every register by about
-# 170 ps. The SRAMs aim at 70 ps before the register mean at FF and must stay at least
-# 60 ps early. The tiles aim at the register mean less their own insertion at SS. The
+# 170 ps. The SRAMs aim at 70 ps before the register mean at FF, where they must stay
+# at least 60 ps early, and at 100 ps before it at SS. A feed high in the tree drives a
+# long wire, which hardly slows from FF to SS, and so reached the SRAMs 300 ps early at
+# SS and broke the tile's write paths into them. Scoring both corners picks deeper feeds,
+# which slow as the registers do. The tiles aim at the register mean less their own
+# insertion at SS. The
 # feeds are tried in rounds: each buffer moves to the next of the nearest tree nets
 # that arrive 10 to 160 ps before its aim, all arrivals are measured, and every buffer
 # keeps the best feed found.
@@ -182,7 +190,7 @@ proc feed {buffer name} {
 }
 
 set hangs {}
-proc hang {inst pins aim corner name} {
+proc hang {inst pins aim corner name {aim_ss ""}} {
     set block [ord::get_db_block]
     lassign [centre [lindex $pins 0]] x y
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::hang_buffer] ${name}_clock_buffer]
@@ -192,12 +200,13 @@ proc hang {inst pins aim corner name} {
     [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
     feed $buffer [lindex $candidates 0]
-    lappend ::hangs [dict create buffer $buffer pins $pins aim $aim corner $corner \
+    lappend ::hangs [dict create buffer $buffer pins $pins aim $aim aim_ss $aim_ss corner $corner \
         candidates $candidates tried 0 best_score "" best_feed "" best_arrival ""]
 }
 set hung 0
 dict for {inst pins} $sram_pins {
-    hang $inst $pins [expr {$register_mean - $sram_early_ff}] ff sram_$hung
+    hang $inst $pins [expr {$register_mean - $sram_early_ff}] ff sram_$hung \
+        [expr {$register_mean_ss - $sram_early_ss}]
     incr hung
 }
 dict for {inst pins} $tile_pins {
@@ -214,8 +223,13 @@ for {set round 0} {$round < 24} {incr round} {
             set arrival [tcl::mathfunc::max {*}[lmap pin $pins {
                 arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $property }]]
             set score [expr {abs($arrival - $aim)}]
-            if {$corner eq "ff" && $arrival > $register_mean - $sram_early_ff + 10.0} {
-                set score [expr {$score + 1000.0}]
+            if {$corner eq "ff"} {
+                set arrival_ss [tcl::mathfunc::max {*}[lmap pin $pins {
+                    arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $late }]]
+                set score [expr {$score + abs($arrival_ss - $aim_ss)}]
+                if {$arrival > $register_mean - $sram_early_ff + 10.0} {
+                    set score [expr {$score + 1000.0}]
+                }
             }
             if {$best_score eq "" || $score < $best_score} {
                 set best_score $score

@@ -11,7 +11,7 @@ set clock_tree_built 1
 read_constraints $root/constraints/estampie_func.sdc
 stage_hook top_route
 unset_dont_use $hold_cells
-set hold_margin 5
+set hold_margin 2
 
 # CELLS BEFORE
 set block [ord::get_db_block]

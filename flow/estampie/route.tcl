@@ -11,7 +11,7 @@ set clock_tree_built 1
 read_constraints $root/constraints/estampie_func.sdc
 stage_hook top_route
 unset_dont_use $hold_cells
-set hold_margin 5
+set hold_margin 2
 
 # GLOBAL ROUTE
 # M8 and M9 carry the grid alone. An overflow stops the stage here, with the congestion
