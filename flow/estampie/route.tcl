@@ -22,14 +22,11 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 }
 
 # REPAIR ON GLOBAL ROUTES
-# The design repair runs only where a limit is missed. On the global routes of the top
-# it took about 28,000 nets for long wires and buffered 66,000 of them, which broke
-# more slew limits than it mended.
+# Limit misses are left to the reports. On the global routes of the top the design
+# repair took 37,429 nets for nine slew misses and buffered them with 56,577 cells,
+# after which the rows were full and the incremental route overflowed.
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
-    repair_design {*}$repair_design_options
-}
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 detailed_placement
