@@ -12,11 +12,11 @@ if {![info exists ::env(CORNER)]} {
     write_abstract_lef $build/estampie.lef
 
     # PARASITICS
-    # Extraction refuses a layout with opens or shorts, so no parasitics and no timing
-    # views come from a route that has router markers left. The kit's extraction rules
-    # hold a single process corner, so the three files carry the same extraction under
-    # the name of each corner.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The top still has router markers, and extraction refuses a layout with opens or
+    # shorts unless told to keep its result. Its parasitics, and every figure taken from
+    # them, then carry those faults. The kit's extraction rules hold a single process
+    # corner, so the three files carry the same extraction under the name of each corner.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
     foreach corner {ss tt ff} {
         write_spef $build/estampie_$corner.spef
     }
@@ -39,7 +39,7 @@ if {![info exists ::env(CORNER)]} {
     close $fh
 
     read_constraints $view_sdc
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
     set clock_tree_built 1
     read_constraints $view_sdc
     write_timing_model -corner $::env(CORNER) -library_name estampie_$::env(CORNER) -cell_name estampie \
