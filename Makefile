@@ -243,10 +243,16 @@ check-floorplan-fails: $(L)/3_place.def $(L)/6_eco.def $(E)/2_floorplan.odb
 	@echo "the check rejected the moved feed point"
 
 # PICTURES
+# The placed and the routed layout of each level, as far as the build has reached.
+PICTURE_STAGES ?= 3_place 6_eco
+
 pictures:
 	for level in lane estampie; do \
-	  env LEVEL=$$level DEF=$(BUILD)/$$level/3_place.def QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/pictures.tcl || exit 1; \
+	  for stage in $(PICTURE_STAGES); do \
+	    [ -f $(BUILD)/$$level/$$stage.def ] || continue; \
+	    env LEVEL=$$level DEF=$(BUILD)/$$level/$$stage.def QT_QPA_PLATFORM=offscreen \
+	      openroad -no_init -exit scripts/pictures.tcl || exit 1; \
+	  done; \
 	done
 
 clean:

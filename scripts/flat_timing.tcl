@@ -41,10 +41,11 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # REPORTS
-set setup_wns [sta::worst_slack_cmd max]
-set hold_wns [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_tns [sta::total_negative_slack_cmd min]
+# The timer answers in seconds, and the report is in ps.
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set fh [open $report w]
 puts $fh "mode $mode corner $corner"
 puts $fh [format "setup_wns_ps %.1f" [expr {$setup_wns}]]
@@ -59,8 +60,8 @@ puts [exec head -5 $report]
 # VERDICT
 # Setup is judged at SS and hold at both corners.
 set faults {}
-if {$corner eq "ss" && $setup_wns < 0} { lappend faults "setup $setup_wns ps" }
-if {$hold_wns < 0} { lappend faults "hold $hold_wns ps" }
+if {$corner eq "ss" && $setup_wns < 0} { lappend faults [format "setup %.1f ps" $setup_wns] }
+if {$hold_wns < 0} { lappend faults [format "hold %.1f ps" $hold_wns] }
 if {[llength $faults]} {
     error "flat timing fails in $mode at $corner: [join $faults {, }]"
 }

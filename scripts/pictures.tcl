@@ -1,5 +1,6 @@
 set platform $env(PLATFORM_DIR)
 set reports [file dirname $env(DEF)]/reports
+set stage [file rootname [file tail $env(DEF)]]
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -18,10 +19,10 @@ file mkdir $reports
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {max(0.02, [ord::dbu_to_microns [$die dx]] / 2000.0)}]
 save_image -resolution $resolution -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $reports/place.png
+    -display_option {Nets/Ground false} $reports/$stage.png
 
 # SMALL PICTURE
 # A copy about 800 pixels across for the README and the run records.
 set resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}]
 save_image -resolution $resolution -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $reports/place_small.png
+    -display_option {Nets/Ground false} $reports/${stage}_small.png
