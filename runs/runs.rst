@@ -140,3 +140,23 @@ reasons.
      - \-
      - \-
      - ``2026-12-22-top-placement.rst``
+   * - lane-signoff-2
+     - lane
+     - whole sign-off on the resized tile, SIGNOFF OPEN (ir 0.961% against 0.96%, record)
+     - +19.5 (SS)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 5,577 (71.4%)
+     - ``2026-12-22-lane-ir-fix.rst``
+   * - lane-signoff-4
+     - lane
+     - IR fix stage, then whole sign-off with ``--record``, SIGNOFF PASS
+     - +20.1 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 5,572 (71.3%)
+     - ``2026-12-22-lane-ir-fix.rst``
