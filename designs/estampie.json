@@ -71,7 +71,8 @@
    "+test=ring",
    "+test=clk_reset",
    "+test=ring_reset",
-   "+test=lane_stream"
+   "+test=lane_stream",
+   "+test=depth_bits"
   ]
  },
  "spec": "doc/specification.rst",

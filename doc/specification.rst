@@ -443,4 +443,16 @@ Verification
   any cycle of that span.
 - Two Murphi models check the command flow with credits and the lane's
   read-modify-write pipeline (``make model``, described in Ordering models).
-- Mutants and coverage run in CI.
+- Mutants and coverage run in CI. The ``depth_bits`` run writes a flat stored depth
+  and then steps the interpolators over a full-height strip with each integer depth
+  bit clear and set, so that a wrong bit in any row step flips a depth test.
+
+One mutant of the tile survives by construction. With ``reset_n_q`` stuck at 1 in
+``ds_update`` (``stage1_valid`` no longer cleared), the extra entry reaches a port only
+when the tile's reset covers exactly one clock edge. After a reset of two edges or more
+the two designs differ only in registers without a reset (``stage2_address``,
+``stage2_depth``, ``read_word0`` and the like), and every reader of those is qualified
+by ``stage2_valid`` or by its own fresh read. The top never gives the tile a reset of
+one edge: the pin reset passes the two-flop synchronizer, the top's register, the column
+stage and the tile's own register, so the tile sees at least 4 edges in func and 3 in
+test mode, and the interface asks for at least 32 cycles.

@@ -1625,6 +1625,45 @@ module estampie_tb;
     finish_test();
   endtask
 
+  // TEST: DEPTH BITS
+  // Every integer bit of the depth is tried clear over an equal stored depth and
+  // set over a stored depth one unit lower, where a wrong value of that bit alone
+  // on any sample changes the depth test. The stored depth is written one pixel
+  // per lane and never passes an interpolator step, which would shift it with the
+  // tested depth. The tested strips span all 32 rows, which takes every lane
+  // through its column and row steps.
+  task automatic depth_bit_case(int column, int bit_index, bit set);
+    command_t  command;
+    bit [23:0] depth = 24'($urandom);
+    bit [23:0] stored;
+    depth[bit_index] = set;
+    stored = set ? depth - 24'd1 : depth;
+    for (int band = 0; band < 4; band++)
+      for (int px = column; px <= column + 1; px++)
+        offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, px, px, LANES * band, LANES * band + LANES - 1)),
+                         stored));
+    command = cover_box(command_in_box(OP_SHADOW_BACK, column, column + 1, 0, TILE_PIXELS - 1));
+    offer(flat_depth(command, depth));
+    command.op  = OP_OPAQUE;
+    command.tag = 16'($urandom);
+    offer(flat_depth(command, depth));
+  endtask
+
+  task automatic test_depth_bits();
+    clear_values_t values = random_clear_values();
+    int            strips = TILE_PIXELS / 2;
+    values.depth = 24'(DEPTH_MAX);
+    start_up(values);
+    for (int set = 0; set < 2; set++)
+      for (int bit_index = 0; bit_index < 24; bit_index++) begin
+        int index = 24 * set + bit_index;
+        depth_bit_case(2 * (index % strips), bit_index, set);
+        if (index % strips == strips - 1)
+          offer(resolve_word());
+      end
+    finish_test();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1640,6 +1679,7 @@ module estampie_tb;
       "clk_reset":   test_clk_reset();
       "ring_reset":  test_ring_reset();
       "lane_stream": test_lane_stream();
+      "depth_bits":  test_depth_bits();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   end
