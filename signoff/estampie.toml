@@ -138,78 +138,294 @@ reason = "the assertion passes the synchronizers' asynchronous clear at once, as
 # Feed points where the bumps land on the M9 straps, written by the floorplan.
 [power.sources]
 VDD = [
-  ["M9", 35.026, 30.165],
-  ["M9", 35.026, 130.165],
-  ["M9", 85.026, 80.165],
-  ["M9", 85.026, 180.165],
-  ["M9", 135.026, 30.165],
-  ["M9", 135.026, 130.165],
-  ["M9", 185.026, 80.165],
-  ["M9", 185.026, 180.165],
-  ["M9", 235.026, 30.165],
-  ["M9", 235.026, 130.165],
-  ["M9", 285.026, 80.165],
-  ["M9", 285.026, 180.165],
-  ["M9", 335.026, 30.165],
-  ["M9", 335.026, 130.165],
-  ["M9", 385.026, 80.165],
-  ["M9", 385.026, 180.165],
-  ["M9", 435.026, 30.165],
-  ["M9", 435.026, 130.165],
+  ["M9", 34.797, 24.165],
+  ["M9", 34.797, 28.165],
+  ["M9", 34.797, 32.165],
+  ["M9", 34.797, 36.165],
+  ["M9", 39.130, 24.165],
+  ["M9", 39.130, 28.165],
+  ["M9", 39.130, 32.165],
+  ["M9", 39.130, 36.165],
+  ["M9", 34.797, 124.165],
+  ["M9", 34.797, 128.165],
+  ["M9", 34.797, 132.165],
+  ["M9", 34.797, 136.165],
+  ["M9", 39.130, 124.165],
+  ["M9", 39.130, 128.165],
+  ["M9", 39.130, 132.165],
+  ["M9", 39.130, 136.165],
+  ["M9", 84.797, 74.165],
+  ["M9", 84.797, 78.165],
+  ["M9", 84.797, 82.165],
+  ["M9", 84.797, 86.165],
+  ["M9", 89.130, 74.165],
+  ["M9", 89.130, 78.165],
+  ["M9", 89.130, 82.165],
+  ["M9", 89.130, 86.165],
+  ["M9", 84.797, 174.165],
+  ["M9", 84.797, 178.165],
+  ["M9", 84.797, 182.165],
+  ["M9", 84.797, 186.165],
+  ["M9", 89.130, 174.165],
+  ["M9", 89.130, 178.165],
+  ["M9", 89.130, 182.165],
+  ["M9", 89.130, 186.165],
+  ["M9", 134.797, 24.165],
+  ["M9", 134.797, 28.165],
+  ["M9", 134.797, 32.165],
+  ["M9", 134.797, 36.165],
+  ["M9", 139.130, 24.165],
+  ["M9", 139.130, 28.165],
+  ["M9", 139.130, 32.165],
+  ["M9", 139.130, 36.165],
+  ["M9", 134.797, 124.165],
+  ["M9", 134.797, 128.165],
+  ["M9", 134.797, 132.165],
+  ["M9", 134.797, 136.165],
+  ["M9", 139.130, 124.165],
+  ["M9", 139.130, 128.165],
+  ["M9", 139.130, 132.165],
+  ["M9", 139.130, 136.165],
+  ["M9", 184.797, 74.165],
+  ["M9", 184.797, 78.165],
+  ["M9", 184.797, 82.165],
+  ["M9", 184.797, 86.165],
+  ["M9", 189.130, 74.165],
+  ["M9", 189.130, 78.165],
+  ["M9", 189.130, 82.165],
+  ["M9", 189.130, 86.165],
+  ["M9", 184.797, 174.165],
+  ["M9", 184.797, 178.165],
+  ["M9", 184.797, 182.165],
+  ["M9", 184.797, 186.165],
+  ["M9", 189.130, 174.165],
+  ["M9", 189.130, 178.165],
+  ["M9", 189.130, 182.165],
+  ["M9", 189.130, 186.165],
+  ["M9", 234.797, 24.165],
+  ["M9", 234.797, 28.165],
+  ["M9", 234.797, 32.165],
+  ["M9", 234.797, 36.165],
+  ["M9", 239.130, 24.165],
+  ["M9", 239.130, 28.165],
+  ["M9", 239.130, 32.165],
+  ["M9", 239.130, 36.165],
+  ["M9", 234.797, 124.165],
+  ["M9", 234.797, 128.165],
+  ["M9", 234.797, 132.165],
+  ["M9", 234.797, 136.165],
+  ["M9", 239.130, 124.165],
+  ["M9", 239.130, 128.165],
+  ["M9", 239.130, 132.165],
+  ["M9", 239.130, 136.165],
+  ["M9", 284.797, 74.165],
+  ["M9", 284.797, 78.165],
+  ["M9", 284.797, 82.165],
+  ["M9", 284.797, 86.165],
+  ["M9", 289.130, 74.165],
+  ["M9", 289.130, 78.165],
+  ["M9", 289.130, 82.165],
+  ["M9", 289.130, 86.165],
+  ["M9", 284.797, 174.165],
+  ["M9", 284.797, 178.165],
+  ["M9", 284.797, 182.165],
+  ["M9", 284.797, 186.165],
+  ["M9", 289.130, 174.165],
+  ["M9", 289.130, 178.165],
+  ["M9", 289.130, 182.165],
+  ["M9", 289.130, 186.165],
+  ["M9", 334.797, 24.165],
+  ["M9", 334.797, 28.165],
+  ["M9", 334.797, 32.165],
+  ["M9", 334.797, 36.165],
+  ["M9", 339.130, 24.165],
+  ["M9", 339.130, 28.165],
+  ["M9", 339.130, 32.165],
+  ["M9", 339.130, 36.165],
+  ["M9", 334.797, 124.165],
+  ["M9", 334.797, 128.165],
+  ["M9", 334.797, 132.165],
+  ["M9", 334.797, 136.165],
+  ["M9", 339.130, 124.165],
+  ["M9", 339.130, 128.165],
+  ["M9", 339.130, 132.165],
+  ["M9", 339.130, 136.165],
+  ["M9", 384.797, 74.165],
+  ["M9", 384.797, 78.165],
+  ["M9", 384.797, 82.165],
+  ["M9", 384.797, 86.165],
+  ["M9", 389.130, 74.165],
+  ["M9", 389.130, 78.165],
+  ["M9", 389.130, 82.165],
+  ["M9", 389.130, 86.165],
+  ["M9", 384.797, 174.165],
+  ["M9", 384.797, 178.165],
+  ["M9", 384.797, 182.165],
+  ["M9", 384.797, 186.165],
+  ["M9", 389.130, 174.165],
+  ["M9", 389.130, 178.165],
+  ["M9", 389.130, 182.165],
+  ["M9", 389.130, 186.165],
+  ["M9", 434.797, 24.165],
+  ["M9", 434.797, 28.165],
+  ["M9", 434.797, 32.165],
+  ["M9", 434.797, 36.165],
+  ["M9", 439.130, 24.165],
+  ["M9", 439.130, 28.165],
+  ["M9", 439.130, 32.165],
+  ["M9", 439.130, 36.165],
+  ["M9", 434.797, 124.165],
+  ["M9", 434.797, 128.165],
+  ["M9", 434.797, 132.165],
+  ["M9", 434.797, 136.165],
+  ["M9", 439.130, 124.165],
+  ["M9", 439.130, 128.165],
+  ["M9", 439.130, 132.165],
+  ["M9", 439.130, 136.165],
 ]
 VSS = [
-  ["M9", 48.193, 80.165],
-  ["M9", 43.859, 80.165],
-  ["M9", 39.526, 80.165],
-  ["M9", 48.193, 180.165],
-  ["M9", 43.859, 180.165],
-  ["M9", 39.526, 180.165],
-  ["M9", 98.193, 30.165],
-  ["M9", 93.859, 30.165],
-  ["M9", 89.526, 30.165],
-  ["M9", 98.193, 130.165],
-  ["M9", 93.859, 130.165],
-  ["M9", 89.526, 130.165],
-  ["M9", 148.193, 80.165],
-  ["M9", 143.859, 80.165],
-  ["M9", 139.526, 80.165],
-  ["M9", 148.193, 180.165],
-  ["M9", 143.859, 180.165],
-  ["M9", 139.526, 180.165],
-  ["M9", 198.193, 30.165],
-  ["M9", 193.859, 30.165],
-  ["M9", 189.526, 30.165],
-  ["M9", 198.193, 130.165],
-  ["M9", 193.859, 130.165],
-  ["M9", 189.526, 130.165],
-  ["M9", 248.193, 80.165],
-  ["M9", 243.859, 80.165],
-  ["M9", 239.526, 80.165],
-  ["M9", 248.193, 180.165],
-  ["M9", 243.859, 180.165],
-  ["M9", 239.526, 180.165],
-  ["M9", 298.193, 30.165],
-  ["M9", 293.859, 30.165],
-  ["M9", 289.526, 30.165],
-  ["M9", 298.193, 130.165],
-  ["M9", 293.859, 130.165],
-  ["M9", 289.526, 130.165],
-  ["M9", 348.193, 80.165],
-  ["M9", 343.859, 80.165],
-  ["M9", 339.526, 80.165],
-  ["M9", 348.193, 180.165],
-  ["M9", 343.859, 180.165],
-  ["M9", 339.526, 180.165],
-  ["M9", 398.193, 30.165],
-  ["M9", 393.859, 30.165],
-  ["M9", 389.526, 30.165],
-  ["M9", 398.193, 130.165],
-  ["M9", 393.859, 130.165],
-  ["M9", 389.526, 130.165],
-  ["M9", 448.193, 80.165],
-  ["M9", 443.859, 80.165],
-  ["M9", 439.526, 80.165],
-  ["M9", 448.193, 180.165],
-  ["M9", 443.859, 180.165],
-  ["M9", 439.526, 180.165],
+  ["M9", 47.963, 74.165],
+  ["M9", 47.963, 78.165],
+  ["M9", 47.963, 82.165],
+  ["M9", 47.963, 86.165],
+  ["M9", 43.630, 74.165],
+  ["M9", 43.630, 78.165],
+  ["M9", 43.630, 82.165],
+  ["M9", 43.630, 86.165],
+  ["M9", 47.963, 174.165],
+  ["M9", 47.963, 178.165],
+  ["M9", 47.963, 182.165],
+  ["M9", 47.963, 186.165],
+  ["M9", 43.630, 174.165],
+  ["M9", 43.630, 178.165],
+  ["M9", 43.630, 182.165],
+  ["M9", 43.630, 186.165],
+  ["M9", 97.963, 24.165],
+  ["M9", 97.963, 28.165],
+  ["M9", 97.963, 32.165],
+  ["M9", 97.963, 36.165],
+  ["M9", 93.630, 24.165],
+  ["M9", 93.630, 28.165],
+  ["M9", 93.630, 32.165],
+  ["M9", 93.630, 36.165],
+  ["M9", 97.963, 124.165],
+  ["M9", 97.963, 128.165],
+  ["M9", 97.963, 132.165],
+  ["M9", 97.963, 136.165],
+  ["M9", 93.630, 124.165],
+  ["M9", 93.630, 128.165],
+  ["M9", 93.630, 132.165],
+  ["M9", 93.630, 136.165],
+  ["M9", 147.963, 74.165],
+  ["M9", 147.963, 78.165],
+  ["M9", 147.963, 82.165],
+  ["M9", 147.963, 86.165],
+  ["M9", 143.630, 74.165],
+  ["M9", 143.630, 78.165],
+  ["M9", 143.630, 82.165],
+  ["M9", 143.630, 86.165],
+  ["M9", 147.963, 174.165],
+  ["M9", 147.963, 178.165],
+  ["M9", 147.963, 182.165],
+  ["M9", 147.963, 186.165],
+  ["M9", 143.630, 174.165],
+  ["M9", 143.630, 178.165],
+  ["M9", 143.630, 182.165],
+  ["M9", 143.630, 186.165],
+  ["M9", 197.963, 24.165],
+  ["M9", 197.963, 28.165],
+  ["M9", 197.963, 32.165],
+  ["M9", 197.963, 36.165],
+  ["M9", 193.630, 24.165],
+  ["M9", 193.630, 28.165],
+  ["M9", 193.630, 32.165],
+  ["M9", 193.630, 36.165],
+  ["M9", 197.963, 124.165],
+  ["M9", 197.963, 128.165],
+  ["M9", 197.963, 132.165],
+  ["M9", 197.963, 136.165],
+  ["M9", 193.630, 124.165],
+  ["M9", 193.630, 128.165],
+  ["M9", 193.630, 132.165],
+  ["M9", 193.630, 136.165],
+  ["M9", 247.963, 74.165],
+  ["M9", 247.963, 78.165],
+  ["M9", 247.963, 82.165],
+  ["M9", 247.963, 86.165],
+  ["M9", 243.630, 74.165],
+  ["M9", 243.630, 78.165],
+  ["M9", 243.630, 82.165],
+  ["M9", 243.630, 86.165],
+  ["M9", 247.963, 174.165],
+  ["M9", 247.963, 178.165],
+  ["M9", 247.963, 182.165],
+  ["M9", 247.963, 186.165],
+  ["M9", 243.630, 174.165],
+  ["M9", 243.630, 178.165],
+  ["M9", 243.630, 182.165],
+  ["M9", 243.630, 186.165],
+  ["M9", 297.963, 24.165],
+  ["M9", 297.963, 28.165],
+  ["M9", 297.963, 32.165],
+  ["M9", 297.963, 36.165],
+  ["M9", 293.630, 24.165],
+  ["M9", 293.630, 28.165],
+  ["M9", 293.630, 32.165],
+  ["M9", 293.630, 36.165],
+  ["M9", 297.963, 124.165],
+  ["M9", 297.963, 128.165],
+  ["M9", 297.963, 132.165],
+  ["M9", 297.963, 136.165],
+  ["M9", 293.630, 124.165],
+  ["M9", 293.630, 128.165],
+  ["M9", 293.630, 132.165],
+  ["M9", 293.630, 136.165],
+  ["M9", 347.963, 74.165],
+  ["M9", 347.963, 78.165],
+  ["M9", 347.963, 82.165],
+  ["M9", 347.963, 86.165],
+  ["M9", 343.630, 74.165],
+  ["M9", 343.630, 78.165],
+  ["M9", 343.630, 82.165],
+  ["M9", 343.630, 86.165],
+  ["M9", 347.963, 174.165],
+  ["M9", 347.963, 178.165],
+  ["M9", 347.963, 182.165],
+  ["M9", 347.963, 186.165],
+  ["M9", 343.630, 174.165],
+  ["M9", 343.630, 178.165],
+  ["M9", 343.630, 182.165],
+  ["M9", 343.630, 186.165],
+  ["M9", 397.963, 24.165],
+  ["M9", 397.963, 28.165],
+  ["M9", 397.963, 32.165],
+  ["M9", 397.963, 36.165],
+  ["M9", 393.630, 24.165],
+  ["M9", 393.630, 28.165],
+  ["M9", 393.630, 32.165],
+  ["M9", 393.630, 36.165],
+  ["M9", 397.963, 124.165],
+  ["M9", 397.963, 128.165],
+  ["M9", 397.963, 132.165],
+  ["M9", 397.963, 136.165],
+  ["M9", 393.630, 124.165],
+  ["M9", 393.630, 128.165],
+  ["M9", 393.630, 132.165],
+  ["M9", 393.630, 136.165],
+  ["M9", 447.963, 74.165],
+  ["M9", 447.963, 78.165],
+  ["M9", 447.963, 82.165],
+  ["M9", 447.963, 86.165],
+  ["M9", 443.630, 74.165],
+  ["M9", 443.630, 78.165],
+  ["M9", 443.630, 82.165],
+  ["M9", 443.630, 86.165],
+  ["M9", 447.963, 174.165],
+  ["M9", 447.963, 178.165],
+  ["M9", 447.963, 182.165],
+  ["M9", 447.963, 186.165],
+  ["M9", 443.630, 174.165],
+  ["M9", 443.630, 178.165],
+  ["M9", 443.630, 182.165],
+  ["M9", 443.630, 186.165],
 ]

@@ -547,7 +547,7 @@ for {set wire 0} {$wire < $wires} {incr wire} {
   set offset [expr {$strap_gap / 2 + $wire_w / 2 + $wire * $wire_pitch}]
   foreach net {VDD VSS} x [list [expr {$bump_x0 - $offset}] [expr {$bump_x0 + $offset}]] {
     add_pdn_stripe -grid top -layer M9 -width $wire_w -pitch $bump_pitch -nets $net \
-      -offset [expr {$x - $left}] -number_of_straps $columns -extend_to_boundary
+      -offset [expr {$x - $core_edge}] -number_of_straps $columns -extend_to_boundary
   }
 }
 
@@ -579,8 +579,12 @@ foreach keepout $tile_keepouts {
 }
 
 # BUMP FEED POINTS
-# A bump lands on every M9 wire of its own net under its pad. The wires are read back
-# from the grid, so a strap that pdngen dropped gives no feed point.
+# A bump lands on every M9 wire of its own net under its pad, at points 4 um apart
+# along the wire. The wires are read back from the grid, so a strap that pdngen
+# dropped gives no feed point. The stripe offsets count from the core's corner; taken
+# from the tiles' margin, they put the strap pairs 4.1 um west of the bump columns, so
+# a VDD bump met one wire and a VSS bump three, and the top's whole run read 8.0% of
+# drop on VDD.
 set feed [open $build/bump_sources.toml w]
 puts $feed "\[power.sources\]"
 foreach net {VDD VSS} {
@@ -603,8 +607,11 @@ foreach net {VDD VSS} {
       set landed 0
       foreach wire $wires_of_net {
         lassign $wire wire_x y0 y1
-        if {abs($wire_x - $x) <= $pad_radius && $y >= $y0 && $y <= $y1} {
-          lappend points [format {["M9", %.3f, %.3f]} $wire_x $y]
+        if {abs($wire_x - $x) > $pad_radius} continue
+        foreach step {-6.0 -2.0 2.0 6.0} {
+          set point_y [expr {$y + $step}]
+          if {$point_y < $y0 || $point_y > $y1} continue
+          lappend points [format {["M9", %.3f, %.3f]} $wire_x $point_y]
           incr landed
         }
       }
