@@ -67,7 +67,9 @@ set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
 # The tile chains pass straight through the tiles, and their wires between the central
 # scan pins and the outer tiles take more than one cycle. In func they carry no data,
 # since every SE is held low and scan_out is not sampled, so they get two cycles for
-# setup and keep their hold check at the same edge.
+# setup and keep their hold check at the same edge. The testbench checks that scan_en
+# stays low in every functional run while scan_in takes random values each cycle, on
+# the RTL and on the routed netlist.
 set tile_scan_in [lrange $clk_scan_in 0 31]
 set tile_scan_out [lrange $clk_scan_out 0 31]
 set_multicycle_path 2 -setup -from [get_ports $tile_scan_in]

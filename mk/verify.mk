@@ -30,6 +30,28 @@ reset-check-fails:
 	@grep "RESET CHECK FAIL" $(RESET_OUT)/broken/check.log
 	@echo "the reset check rejected the broken design"
 
+# SCAN PINS IN FUNCTION
+# The two-cycle paths from the tile chains' scan inputs rest on the bench's check that
+# scan_en stays low while scan_in toggles. A copy of the bench that raises scan_en in a
+# functional run must fail it. The bench reports its verdict in its log, which is read
+# here, since it ends with $finish either way.
+SCAN_QUIET_OUT := $(BUILD)/scan_quiet
+
+.PHONY: scan-quiet-fails
+
+scan-quiet-fails:
+	@rm -rf $(SCAN_QUIET_OUT) && mkdir -p $(SCAN_QUIET_OUT)/tb
+	@cp tb/estampie_tb.sv tb/estampie_ref_pkg.sv $(SCAN_QUIET_OUT)/tb/
+	@patch -s -d $(SCAN_QUIET_OUT) -p1 < tests/cases/bench_scan_en_raised.patch
+	@{ echo models/sram_activity_pkg.sv; ls models/fake*.sv; $(design_files); \
+	   echo $(SCAN_QUIET_OUT)/tb/estampie_ref_pkg.sv; echo $(SCAN_QUIET_OUT)/tb/estampie_tb.sv; \
+	   echo $(KIT_MODELS); } > $(SCAN_QUIET_OUT)/files.f
+	@$(call simulate_bench,$(SCAN_QUIET_OUT)/files.f,estampie_tb,$(SCAN_QUIET_OUT)/bench.log,+test=random) || true
+	@if grep -q "BENCH PASS" $(SCAN_QUIET_OUT)/bench.log; then \
+	  echo "the bench passed a functional run with scan_en high"; exit 1; fi
+	@grep "BENCH FAIL scan_en not low in a functional run" $(SCAN_QUIET_OUT)/bench.log
+	@echo "the bench rejected scan_en high in a functional run"
+
 # FLAT TIMING
 # The routed top with the eight tiles' netlists and parasitics, in both modes at SS and
 # FF, each in a session of its own.

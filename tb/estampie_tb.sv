@@ -153,6 +153,18 @@ module estampie_tb;
   always @(posedge ring_rst_n)
     ring_reset_end_ns = now_ns();
 
+  // SCAN PINS
+  // The two-cycle paths from the tile chains' scan inputs hold because scan_en stays low
+  // in every functional run. scan_in takes a new random word every cycle, so a path from
+  // it into any register that the scoreboard sees would break the comparison.
+  always @(negedge clk)
+    if (!test_mode)
+      scan_in <= 41'({$urandom(), $urandom()});
+
+  always @(posedge clk)
+    if (!test_mode && scan_en !== 1'b0)
+      fail("scan_en not low in a functional run");
+
   // RESOLVE CHECK
   function automatic string describe_mismatch(bit [383:0] expected, logic [383:0] actual);
     int pixel = beat_index / 2;
