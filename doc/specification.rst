@@ -456,3 +456,21 @@ by ``stage2_valid`` or by its own fresh read. The top never gives the tile a res
 one edge: the pin reset passes the two-flop synchronizer, the top's register, the column
 stage and the tile's own register, so the tile sees at least 4 edges in func and 3 in
 test mode, and the interface asks for at least 32 cycles.
+
+Two mutants of the top survive because no input lets them change a port. Each passes
+all ten bench runs in both simulators when applied by hand.
+
+- Bit 2 of ``command_y0`` stuck at 0 in ``first_row_above`` of lane 7. With
+  ``lane_id`` tied to 7 the sum is y0 + 7 - 7, which never leaves its 6 bits, so
+  ``first_row_above`` is y0 >> 3 and reads only bits 4:3 of y0. In every other lane
+  the fault moves the first row for some y0 (in lane 0, y0 = 4 gives row 0 instead
+  of 1), and the bench fails when it is applied to all eight lanes.
+- Bit 94 of ``issue_data_q`` stuck at 0. The lanes read this bit only as bit 0 of the
+  constant c of edge 1, because a RESOLVE carries its clear values in bits 50:3. Every
+  sample position is even in x and in y, and the setup planes and the interpolator add
+  to c only multiples of 2 (the sample offsets times a or b, the column step 16a and
+  the row step 128b). Bit 0 of every edge value is therefore c[0] and never carries,
+  while coverage reads only the sign bit (bit 25). The reference model agrees, since
+  an edge with odd c passes through no sample. Bit 0 of c in edge 2 (bit 142) is
+  unobservable in the same way. That of edge 0 (bit 46) is not, because it is also bit
+  11 of a RESOLVE's clear tag.
