@@ -264,4 +264,5 @@ include mk/ci.mk
 include mk/verify.mk
 include mk/scan.mk
 include mk/estampie.mk
+include mk/ir.mk
 include mk/signoff.mk

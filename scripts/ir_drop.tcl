@@ -1,0 +1,234 @@
+set stage_corners tt
+source [file dirname [info script]]/../flow/common/setup.tcl
+
+set out_dir $::env(IR_OUT)
+set window $::env(IR_WINDOW)
+set vcd_dir $::env(IR_VCD_DIR)
+set scope_root $::env(IR_SCOPE)
+set supply $::env(IR_SUPPLY)
+set least_annotated 0.95            ;# share of pins with activity of their own
+file mkdir $out_dir
+
+# DATABASE
+read_db $::env(IR_DB)
+set block [ord::get_db_block]
+set clock_tree_built 1
+read_constraints $root/constraints/${level}_func.sdc
+
+# SUPPLY PINS
+# Buffers that the top's clock-tree stage inserts (sram_*_clock_buffer) come without
+# supply connections, and the grid analysis drops the current of such a cell. The global
+# connections are applied again here, in this session only.
+set open_pins 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr open_pins }
+    }
+}
+if {$open_pins} {
+    global_connect
+    puts "IR note: $open_pins supply pins had no net and were joined by global_connect"
+}
+
+# PARASITICS
+# A layout without wires, such as the top's clock-tree layout mapped ahead of routing,
+# has its nets estimated from the placement.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+    set parasitics extracted
+} else {
+    estimate_parasitics -placement
+    set parasitics placement
+}
+
+# GRID RESISTANCE
+# setRC.tcl stops at M7. The grid analysis stops without M8 and M9 (PSM-0021), so they
+# take the kit's extraction rules at their least width, in the same units.
+set_layer_rc -layer M8 -resistance 8.44656e-03
+set_layer_rc -layer M9 -resistance 8.89465e-03
+
+# FEED POINTS
+# A tile is fed along its M7 pins, as the top's straps land on them, by squares a micron
+# apart and at least a micron wide so that they cover the whole pin. The top is fed where
+# the bumps land on its M9 straps.
+proc pin_feeds {net volts file} {
+    set fh [open $file w]
+    set count 0
+    foreach term [[$::block findNet $net] getBTerms] {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M7"} continue
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set size [expr {max(1.0, [ord::dbu_to_microns [$box getDX]])}]
+                set y_end [ord::dbu_to_microns [$box yMax]]
+                for {set y [ord::dbu_to_microns [$box yMin]]} {$y <= $y_end} {set y [expr {$y + 1.0}]} {
+                    puts $fh [format "%.3f,%.3f,%.3f,%.3f" $x $y $size $volts]
+                    incr count
+                }
+            }
+        }
+    }
+    close $fh
+    if {$count == 0} { error "$net has no M7 pin to feed" }
+}
+
+# A bump feed point must land on an M9 wire of its own net, or the grid would be fed
+# through whatever metal happens to lie under it.
+proc check_feeds {net file} {
+    set boxes {}
+    foreach swire [[$::block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    ord::dbu_to_microns $value
+                }]
+            }
+        }
+    }
+    set fh [open $file]
+    set count 0
+    foreach line [split [read $fh] \n] {
+        if {[string trim $line] eq ""} continue
+        lassign [split $line ,] x y
+        set landed 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set landed 1; break }
+        }
+        if {!$landed} { error "feed point [string trim $x] [string trim $y] of $net lands on no M9 wire of $net" }
+        incr count
+    }
+    close $fh
+    if {$count == 0} { error "no feed point for $net in $file" }
+    puts "IR feeds $net: $count points on M9"
+}
+
+foreach net {VDD VSS} volts [list $supply 0.0] {
+    set_pdnsim_net_voltage -net $net -voltage $volts -corner tt
+    if {$level eq "lane"} {
+        set feeds($net) $out_dir/lane_$net.vsrc
+        pin_feeds $net $volts $feeds($net)
+    } else {
+        set feeds($net) $::env(IR_FEEDS)/$net.vsrc
+        check_feeds $net $feeds($net)
+    }
+}
+
+# FIXED POWERS
+# The SRAMs count the fixed power of the sign-off limits in both windows. Each tile of
+# the top draws what its own map of the same window found.
+set fixed_watts 0.0
+if {$level eq "estampie"} {
+    set fh [open $::env(IR_FEEDS)/macros.tsv]
+    set macro_watts [dict create]
+    foreach line [lrange [split [string trim [read $fh]] \n] 1 end] {
+        lassign [split $line \t] master watts
+        dict set macro_watts $master $watts
+    }
+    close $fh
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {$master eq "lane"} {
+            set file $out_dir/$name.power
+            if {![file exists $file]} { error "no power of $name in $window ($file)" }
+            set fh [open $file]
+            set watts [string trim [read $fh]]
+            close $fh
+        } elseif {[dict exists $macro_watts $master]} {
+            set watts [dict get $macro_watts $master]
+        } else {
+            continue
+        }
+        set_pdnsim_inst_power -inst $name -power $watts -corner tt
+        set fixed_watts [expr {$fixed_watts + $watts}]
+    }
+}
+
+# ACTIVITY
+proc read_activity {vcd scope} {
+    read_vcd -nets -scope $scope $vcd
+    sta::redirect_string_begin
+    report_activity_annotation
+    set report [sta::redirect_string_end]
+    set annotated 0
+    set unannotated 0
+    foreach line [split $report \n] {
+        if {[regexp {^\s*unannotated\s+(\d+)} $line -> count]} {
+            incr unannotated $count
+        } elseif {[regexp {^\s*(\S+)\s+(\d+)\s*$} $line -> source count]} {
+            incr annotated $count
+        }
+    }
+    set total [expr {$annotated + $unannotated}]
+    if {$total == 0} { error "no pin counts in the activity report of $vcd" }
+    set share [expr {double($annotated) / $total}]
+    puts [format "IR activity: %d of %d pins annotated (%.1f%%) from %s" $annotated $total \
+        [expr {100 * $share}] $vcd]
+    if {$share < $::least_annotated} {
+        error [format "only %.1f%% of the pins have activity from %s" [expr {100 * $share}] $vcd]
+    }
+    return $share
+}
+
+# DROPS
+# The voltage file gives each cell's supply pin. A drop is the fall below the supply on
+# VDD and the rise above ground on VSS, written in mV with the worst point kept.
+proc write_drops {net volts_file drops_file} {
+    set fh [open $volts_file]
+    gets $fh
+    set out [open $drops_file w]
+    puts $out "instance,master,x_um,y_um,drop_mv"
+    set worst {-1 "" 0 0}
+    set count 0
+    while {[gets $fh line] >= 0} {
+        lassign [split $line ,] name - - x y volts
+        set drop [expr {1e3 * ($net eq "VDD" ? $::supply - $volts : $volts)}]
+        set inst [$::block findInst $name]
+        set master [expr {$inst eq "NULL" ? "-" : [[$inst getMaster] getName]}]
+        puts $out [format "%s,%s,%.4f,%.4f,%.4f" $name $master $x $y $drop]
+        if {$drop > [lindex $worst 0]} { set worst [list $drop $name $x $y] }
+        incr count
+    }
+    close $fh
+    close $out
+    if {$count == 0} { error "no pin voltages in $volts_file" }
+    return $worst
+}
+
+# MAPS
+set die [$block getDieArea]
+set die_um [format "%.3f %.3f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+if {$level eq "lane"} {
+    set runs [lmap name $::env(IR_INSTANCES) { list $name $vcd_dir/$name.vcd $scope_root/$name }]
+} else {
+    set runs [list [list estampie $vcd_dir/[lindex [split $scope_root /] end].vcd $scope_root]]
+}
+set results [open $out_dir/${level}_results.tsv w]
+puts $results "instance\twindow\tnet\tworst_mv\tx_um\ty_um\tcell\tpower_mw\tannotated\tparasitics\tdie_um\tlayout"
+foreach run $runs {
+    lassign $run name vcd scope
+    set share [read_activity $vcd $scope]
+    set cell_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
+    set watts [expr {$cell_watts + $fixed_watts}]
+    set fh [open $out_dir/$name.power w]
+    puts $fh $watts
+    close $fh
+    puts [format "IR power %s %s: %.2f mW, %.2f mW of it fixed" $name $window \
+        [expr {1e3 * $watts}] [expr {1e3 * $fixed_watts}]]
+    report_power > $out_dir/${name}_power.rpt
+    foreach net {VDD VSS} {
+        analyze_power_grid -net $net -corner tt -vsrc $feeds($net) -voltage_file $out_dir/${name}_${net}_volts.csv
+        lassign [write_drops $net $out_dir/${name}_${net}_volts.csv $out_dir/${name}_${net}.csv] drop cell x y
+        file delete $out_dir/${name}_${net}_volts.csv
+        puts [format "IR %s %s %s: worst %.3f mV at %s (%.2f, %.2f um)" $name $window $net $drop $cell $x $y]
+        puts $results [join [list $name $window $net [format %.4f $drop] $x $y $cell \
+            [format %.3f [expr {1e3 * $watts}]] [format %.4f $share] $parasitics $die_um \
+            [file tail $::env(IR_DB)]] \t]
+    }
+}
+close $results
