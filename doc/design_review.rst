@@ -83,24 +83,29 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        alone need about 133 ps of tree.
      - Plan 200 to 250 ps at SS; the top delivers the tile pins early by the
        measured insertion at each corner.
-     - Tile clock tree report at each corner (265, 191 and 149 ps at SS, TT and FF
-       after routing); the top's tree report (tile pins within -23 to +10 ps of the
-       top registers); the flat timing script (not built yet).
+     - Tile clock tree report at each corner (232.9, 167.1 and 129.6 ps at SS, TT and
+       FF on the resized tile); the top's tree report, where the tile pins with that
+       insertion land -5.5 to +67.1 ps from the top registers' mean at SS, so four tiles
+       miss the 30 ps (open in ``signoff/pending``); ``make flat-timing`` (run on the
+       routed top, hold met in func at FF by 8.7 ps).
    * - DR-09
      - moderate
      - A 60 ps early SRAM clock at SS shrinks to about 35 ps at FF, which leaves no
        margin for the 50 ps SRAM hold with its derate on about 1,900 nets.
      - SRAM clock pins at least 60 ps early at FF (about 100 ps at SS).
-     - The top's tree report (SRAM pins 76.5 to 121 ps early at FF) and its hold
-       buffer count in the run records; flat hold timing at FF (not built yet).
+     - The top's tree report (on the routed top, SRAM pins -0.6 to 138.6 ps early at
+       FF, so some miss the 60 ps; open in ``signoff/pending``) and its hold buffer
+       count in the run records; flat hold timing at FF (+8.7 ps in func).
    * - DR-10
      - moderate
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
        does not exist in this architecture.
      - The power window is the shadow phase; the tag macros count their fixed power;
        the own IR script also maps an OPAQUE and RESOLVE window.
-     - IR maps of both windows for every instance (not built yet); the ``virus`` run
-       prints both windows.
+     - ``make ir-maps``: the map of every tile instance and of the top for the shadow
+       window and for the OPAQUE and RESOLVE window (the spans before and after the
+       shadow phase), with the worst drop of each; the ``virus`` run prints both
+       windows.
    * - DR-11
      - minor
      - The fill figure has 0.1% of margin, so one bubble per primitive, or counting
