@@ -160,3 +160,43 @@ reasons.
      - 0
      - 5,572 (71.3%)
      - ``2026-12-22-lane-ir-fix.rst``
+   * - top-route-2
+     - estampie
+     - detailed route, ECO, GDS (route stage without the design repair on global routes)
+     - -154.7 (SS, extracted)
+     - \-
+     - +13.0
+     - 0 global; 2,120 router markers
+     - 2,120
+     - 7,736 (59.4% of rows)
+     - ``2026-12-22-top-route-2.rst``
+   * - top-signoff-2
+     - estampie
+     - whole sign-off, SIGNOFF FAIL (stale rows; ir 7.97%, setup, hold in shift, routing, drc, lvs, slews)
+     - -168.8 (SS)
+     - -12,480
+     - -30.8 (shift, FF)
+     - \-
+     - drc 7 rules
+     - 7,736
+     - ``2026-12-22-top-route-2.rst``
+   * - top-route-3
+     - estampie
+     - grid fix (strap pairs on the bump columns), then placement to GDS; flat timing, own scripts, IR maps
+     - -154.6 (SS, extracted); flat -174.7
+     - -17,029 (flat)
+     - -37.6 (flat, shift, FF)
+     - 0 global; 2,138 router markers
+     - 2,138
+     - 7,736 (59.4% of rows)
+     - ``2026-12-22-top-route-2.rst``
+   * - top-signoff-3/4
+     - estampie
+     - whole sign-off, SIGNOFF FAIL (levels: no tile run in the folder); partial rerun: levels and power pass, ir 4.70% / 5.14%
+     - -168.9 (SS)
+     - -12,510
+     - -30.8 (shift, FF)
+     - \-
+     - drc 7 rules
+     - 7,736
+     - ``2026-12-22-top-route-2.rst``
