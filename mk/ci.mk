@@ -14,9 +14,9 @@ ci-function:
 	  --out $(CI_OUT)/estampie_function
 	$(SIGNOFF) run signoff/lane.toml --only lock,design --out $(CI_OUT)/lane_function
 
-# The top goes as far as its clock tree. Its global route overflows on the resized tile
-# (signoff/pending, estampie:routing), and the stage takes half an hour to say so.
-ci-flow: gds-lane abstract-lane cts-estampie
+# Both levels go through detailed routing and the ECO, and the top is timed on its
+# extracted layout for the flow gate.
+ci-flow: gds-lane abstract-lane timing-estampie
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/lane.toml --early $(L)/3_place.def --out $(CI_OUT)/lane_early
@@ -35,7 +35,7 @@ model:
 # them. The broken case is the tile's reports with a setup miss written in, against an
 # empty list.
 flow-gate: ci-flow
-	python3 scripts/flow_gate.py --build $(BUILD) --pending signoff/pending --level lane
+	python3 scripts/flow_gate.py --build $(BUILD) --pending signoff/pending --level lane --level estampie
 
 flow-gate-fails: ci-flow
 	@rm -rf $(BUILD)/gate_broken && mkdir -p $(BUILD)/gate_broken/lane
