@@ -2,6 +2,8 @@
 # Every level from the committed files to GDS, the whole sign-off run of each level one
 # after the other, and the project's own scripts. A failure does not stop the rest.
 SIGNOFF_OUT     := $(BUILD)/signoff
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS := reset-check scan-shift-lane scan-shift-estampie vt-share check-floorplan \
   flat-timing ir-maps flow-gate
 
@@ -11,8 +13,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds-lane abstract-lane || status=1; \
 	$(MAKE) --no-print-directory gds-estampie timing-estampie || status=1; \
-	$(SIGNOFF) run signoff/lane.toml -j $(THREADS) --out $(SIGNOFF_OUT)/lane || status=1; \
-	$(SIGNOFF) run signoff/estampie.toml -j $(THREADS) --out $(SIGNOFF_OUT)/estampie || status=1; \
+	$(SIGNOFF) run signoff/lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane || status=1; \
+	$(SIGNOFF) run signoff/estampie.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/estampie || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
