@@ -1,4 +1,4 @@
-.PHONY: cts-estampie route-estampie eco-estampie gds-estampie timing-estampie
+.PHONY: cts-estampie shift-estampie route-estampie eco-estampie gds-estampie timing-estampie
 
 TOP_SDC     := constraints/estampie_func.sdc constraints/estampie_shift.sdc
 TOP_CLOCKS  := flow/estampie/clock_report.tcl $(L)/reports/eco_clock.rpt
@@ -15,10 +15,23 @@ $(E)/4_cts.odb $(E)/4_cts.def &: $(E)/stamps/cts.hash
 	@cat $(E)/reports/cts_repair.rpt
 	@grep -h "corner\|clock\|insertion_mean\|skew\|sram_early_min" $(E)/reports/cts_clock.rpt
 
+# TOP SHIFT MODE REPAIR
+# The scan_en tree's slew and the hold between the two domains, which share scan_clk
+# in shift.
+shift-estampie: $(E)/4_shift.odb
+
+$(E)/stamps/shift.hash: $(E)/4_cts.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/shift_repair.tcl \
+	  $(TOP_SDC),$(THREADS))
+
+$(E)/4_shift.odb $(E)/4_shift.def &: $(E)/stamps/shift.hash
+	$(call layout_stage,estampie,flow/estampie/shift_repair.tcl,4_shift)
+	@cat $(E)/reports/shift_repair.rpt
+
 # TOP ROUTING
 route-estampie: $(E)/5_route.odb
 
-$(E)/stamps/route.hash: $(E)/4_cts.def FORCE
+$(E)/stamps/route.hash: $(E)/4_shift.def FORCE
 	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/route.tcl $(TOP_SDC),$(THREADS))
 
 $(E)/5_route.odb $(E)/5_route.def &: $(E)/stamps/route.hash

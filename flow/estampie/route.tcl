@@ -2,7 +2,7 @@ set stage_corners {ss ff}
 source [file dirname [info script]]/../common/setup.tcl
 
 # DATABASE
-read_db $build/4_cts.odb
+read_db $build/4_shift.odb
 set_routing_layers -signal M2-[plan top_layer]
 set route_options {}
 read_constraints $root/constraints/estampie_func.sdc

@@ -1,0 +1,66 @@
+set stage_corners {ss ff}
+source [file dirname [info script]]/../common/setup.tcl
+
+# SHIFT MODE REPAIR
+# The stages before read the functional constraints, where scan_en is held at 0 and the
+# ring and clk domains are apart. Two things are then out of their sight:
+# - the slew of the scan_en tree, whose pins carry no transition under case analysis
+#   (at the clock tree stage up to 968 ps at SS on the SE pins of u_bcast_1, against a
+#   limit of 320 ps, behind a BUFx2 driving 14 loads over 358 um);
+# - hold between the ring and clk registers, which are one clock (scan_clk) in shift
+#   and unrelated in func (u_config_crossing.held_q to config_q, -54 ps at FF).
+# This stage reads the shift constraints on the tree's database and repairs both. In
+# shift the two trees differ only behind the clock muxes, so hold between registers of
+# one domain is what func already repaired.
+
+# DATABASE
+read_db $build/4_cts.odb
+set_routing_layers -signal M2-[plan top_layer]
+read_constraints $root/constraints/estampie_shift.sdc
+estimate_parasitics -placement
+set clock_tree_built 1
+read_constraints $root/constraints/estampie_shift.sdc
+stage_hook top_shift
+
+set block [ord::get_db_block]
+# The margin covers the growth of slew from the placement estimate to the extracted
+# routes on the scan_en tree (968 ps estimated after the tree, 637 ps extracted after
+# the ECO on another tree of the same nets).
+set slew_margin 20
+set hold_margin 2
+
+set slews_before [sta::max_slew_violation_count]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set cells_before [llength [$block getInsts]]
+
+# REPAIR
+repair_design -slew_margin $slew_margin
+set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+# Hold is repaired here between registers only. The ports' hold in shift follows the
+# same budgets and derates as in func, where the other stages repair it. A repair of
+# every end of shift (run top-shift-1) took 1,172 buffers; in that run the route
+# stage's setup repair then inserted 4,312 buffers and the router left 3,898 markers,
+# against 665 buffers and 2,215 markers with the registers alone (top-shift-3).
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
+unset_dont_use $hold_cells
+set cells_mid [llength [$block getInsts]]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_mid}]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# OUTPUTS
+write_db $build/4_shift.odb
+write_def $build/4_shift.def
+set out [open $build/reports/shift_repair.rpt w]
+puts $out "shift_slew_misses_before $slews_before"
+puts $out "shift_slew_misses_after  [sta::max_slew_violation_count]"
+puts $out [format "shift_hold_before_ps    %.1f" $hold_before]
+puts $out [format "shift_hold_after_ps     %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $out "design_repair_cells      $design_cells"
+puts $out "hold_buffers             $hold_buffers"
+close $out
