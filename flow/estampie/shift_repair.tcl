@@ -36,13 +36,17 @@ set cells_before [llength [$block getInsts]]
 # REPAIR
 repair_design -slew_margin $slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
-# Hold is repaired here between registers only. The ports' hold in shift follows the
-# same budgets and derates as in func, where the other stages repair it. A repair of
-# every end of shift (run top-shift-1) took 1,172 buffers; in that run the route
-# stage's setup repair then inserted 4,312 buffers and the router left 3,898 markers,
-# against 665 buffers and 2,215 markers with the registers alone (top-shift-3).
+# Hold is repaired here between registers and at the ring's outputs. The other ports'
+# hold in shift follows the same budgets and derates as in func, where the other stages
+# repair it, and their buffers would lie on the func port paths, which miss setup. A
+# repair of every end of shift (run top-shift-1) took 1,172 buffers; in that run the
+# route stage's setup repair then inserted 4,312 buffers and the router left 3,898
+# markers, against 665 buffers and 2,215 markers with the registers alone (top-shift-3),
+# which left ring_out_data 4.5 ps short of hold at FF. The two exceptions below keep
+# only this repair from those ends: they stand in no constraint file, and the reports
+# and sign-off time every end.
 set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
+set_false_path -hold -to [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 unset_dont_use $hold_cells
 set cells_mid [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
