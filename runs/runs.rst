@@ -200,3 +200,43 @@ reasons.
      - drc 7 rules
      - 7,736
      - ``2026-12-22-top-route-2.rst``
+   * - top-shift-1
+     - estampie
+     - shift stage repairing every end of shift, then routing, ECO, extracted timing
+     - -170.0 (SS, extracted)
+     - -19,039
+     - +5.8 (FF)
+     - 0 global; 3,898 router markers
+     - 3,898
+     - \-
+     - ``2026-12-22-top-shift.rst``
+   * - top-shift-2
+     - estampie
+     - shift stage with the design repair alone, then routing, ECO, extracted timing
+     - -245.8 (SS, extracted)
+     - -12,324
+     - -30.8 (shift, FF)
+     - 0 global; 1,959 router markers
+     - 1,959
+     - 7,582
+     - ``2026-12-22-top-shift.rst``
+   * - top-shift-3
+     - estampie
+     - shift stage, hold between registers only, then routing, ECO, extracted timing
+     - -204.1 (SS, extracted)
+     - -17,523
+     - -4.5 (shift, FF)
+     - 0 global; 2,215 router markers
+     - 2,215
+     - 7,878
+     - ``2026-12-22-top-shift.rst``
+   * - top-shift-4
+     - estampie
+     - shift stage, hold between registers and at ring_out (kept), then routing, ECO, GDS
+     - -219.9 (SS, extracted)
+     - -7,389
+     - +6.7 (shift, FF)
+     - 0 global; 2,232 router markers
+     - 2,232
+     - 7,714
+     - ``2026-12-22-top-shift.rst``
