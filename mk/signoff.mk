@@ -1,6 +1,7 @@
 # SIGN-OFF
 # Every level from the committed files to GDS, the whole sign-off run of each level one
 # after the other, and the project's own scripts. A failure does not stop the rest.
+# Each script runs all of its parts (make -k), so that one miss does not hide the others.
 SIGNOFF_OUT     := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS    ?=
@@ -16,6 +17,6 @@ signoff:
 	$(SIGNOFF) run signoff/lane.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane || status=1; \
 	$(SIGNOFF) run signoff/estampie.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/estampie || status=1; \
 	for target in $(SIGNOFF_SCRIPTS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	  $(MAKE) -k --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status
