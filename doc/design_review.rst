@@ -133,7 +133,10 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - The top's IR share of 10.1 mV is met or missed depending on M8 and M9 widths
        that the plan left open.
      - M8 near its width limit and M9 about 15 um wide under each bump column.
-     - Top ``ir`` check with the bumps as sources (not built yet).
+     - Top ``ir`` check with the bumps as sources, in every whole run of the top
+       (top-signoff-6 in ``make signoff``: 4.70% on VDD and 5.14% on VSS against
+       1.44%, with a median drop of 12.1 and 12.8 mV over the die; missed, open in
+       ``signoff/pending``).
    * - DR-15
      - serious
      - Full-tile shadow primitives keep each lane busy for 128 cycles, so the

@@ -240,3 +240,33 @@ reasons.
      - 2,232
      - 7,714
      - ``2026-12-22-top-shift.rst``
+   * - top-signoff-5
+     - estampie
+     - whole sign-off on top-shift-4, SIGNOFF FAIL (a stale row: shift hold passes)
+     - -242.1 (SS)
+     - -12,010
+     - +4.1
+     - \-
+     - drc 9 rules
+     - 7,716
+     - ``2026-12-23-make-signoff.rst``
+   * - lane-signoff-5
+     - lane
+     - ``make signoff`` from a clean checkout: whole sign-off with ``--record``, SIGNOFF PASS
+     - +20.1 (SS)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 5,572 (71.3%)
+     - ``2026-12-23-make-signoff.rst``
+   * - top-signoff-6
+     - estampie
+     - ``make signoff`` from a clean checkout: the top rebuilt to GDS, whole sign-off with ``--record``, SIGNOFF OPEN; flat timing, own scripts, IR maps
+     - -242.1 (SS); flat -250.7
+     - -12,010; flat -28,227
+     - +4.1; flat -1.3 (shift, FF)
+     - 0 global; 2,232 router markers
+     - drc 9 rules
+     - 7,716
+     - ``2026-12-23-make-signoff.rst``
