@@ -76,3 +76,7 @@ macro_mw.fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_fill_rate_msps"
 min = 48000
+
+[[goal]]
+figure = "die_area_um2"
+max = 101540

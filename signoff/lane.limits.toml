@@ -23,3 +23,7 @@ top_supply_layer = "M7"
 
 [power]
 workload = "test=virus"
+
+[[goal]]
+figure = "die_area_um2"
+max = 8258
