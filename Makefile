@@ -266,3 +266,4 @@ include mk/scan.mk
 include mk/estampie.mk
 include mk/ir.mk
 include mk/signoff.mk
+include mk/handoff.mk
