@@ -2,7 +2,7 @@ H := $(BUILD)/handoff
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-lane handoff-estampie handoff-fails
+.PHONY: handoff handoff-lane handoff-estampie handoff-fails handoff-picture
 
 handoff: handoff-lane handoff-estampie
 
@@ -58,22 +58,23 @@ $(H)/lane/check/lane_ss_ports.txt: $(H)/lane/stamps/timing.hash $(L)/6_eco.odb
 # obstructions on M1 to M6. M7 stays open for the top's wires over the tile. The
 # tile's SS Liberty must give the tile's own port timing within 2 ps, which is about
 # twice the largest rounding seen between the two.
-$(H)/lane/check/abstract.log: $(H)/lane/views.done $(H)/lane/flow.done scripts/check_handoff.py
+$(H)/lane/check/abstract.log: $(H)/lane/views.done $(H)/lane/flow.done scripts/check_handoff.py mk/handoff.mk
 	python3 scripts/check_handoff.py abstract --level lane --lef $(H)/lane/lane.lef \
 	  --routed $(H)/lane/check/lane_routed.txt --supply-layer M7 --gds $(H)/lane/lane.gds \
 	  --lyt $(KLAYOUT_TECH) --cover M1 M2 M3 M4 M5 M6 --open M7 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && tail -1 $@
 
-$(H)/lane/check/liberty.log: $(H)/lane/check/lane_ss_ports.txt $(H)/lane/flow.done scripts/check_handoff.py
+$(H)/lane/check/liberty.log: $(H)/lane/check/lane_ss_ports.txt $(H)/lane/flow.done scripts/check_handoff.py mk/handoff.mk
 	python3 scripts/check_handoff.py liberty --level lane --liberty $(H)/lane/lane_ss.lib \
 	  --ports $< --sdc constraints/lane_func.sdc --tolerance 2 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && tail -5 $@
 
-# The top's obstructions are not compared: its GDS holds the eight tiles, and the
-# level above routes nothing over it.
-$(H)/estampie/check/abstract.log: $(H)/estampie/views.done $(H)/estampie/flow.done scripts/check_handoff.py
+# The top's abstract must cover all of its metal, the tiles' included, on M1 to M9.
+# Reading the merged GDS flat takes a few minutes and about 5 GB.
+$(H)/estampie/check/abstract.log: $(H)/estampie/views.done $(H)/estampie/flow.done scripts/check_handoff.py mk/handoff.mk
 	python3 scripts/check_handoff.py abstract --level estampie --lef $(H)/estampie/estampie.lef \
-	  --routed $(H)/estampie/check/estampie_routed.txt --supply-layer M9 > $@.new || { cat $@.new; exit 1; }
+	  --routed $(H)/estampie/check/estampie_routed.txt --supply-layer M9 --gds $(H)/estampie/estampie.gds \
+	  --lyt $(KLAYOUT_TECH) --cover M1 M2 M3 M4 M5 M6 M7 M8 M9 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && tail -1 $@
 
 # MANIFEST
@@ -88,6 +89,11 @@ $(H)/estampie/manifest.txt: $(H)/estampie/check/abstract.log
 $(H)/lane/manifest.txt $(H)/estampie/manifest.txt: $(H)/%/manifest.txt: $(H)/%/flow.done $(H)/%/views.done
 	python3 scripts/check_handoff.py manifest --level $* --dir $(H)/$* \
 	  $(foreach view,$(call handoff_views,$*),--view $(view))
+
+# PICTURE
+# The tile's abstract, for the run records.
+handoff-picture: $(H)/lane/flow.done
+	python3 scripts/abstract_picture.py --lef $(H)/lane/lane.lef --level lane --png $(H)/lane/lane_abstract.png
 
 # BROKEN INPUTS
 # Each check must reject a broken copy of its input, for its own reason:
