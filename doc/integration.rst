@@ -1,60 +1,234 @@
 Integration notes
 =================
 
-estampie-zs is delivered as one hard block, ``estampie``, that contains its eight
-``lane`` tiles and its 24 SRAM macros. The chip sees only the top's ports, which are
-listed in the interface specification.
+estampie-zs is delivered as one hard block, ``estampie``, that holds its eight ``lane``
+tiles and its 24 SRAM macros. The level above sees only the top's ports, which are
+specified in the interface specification (section Top ports), and the views that
+``make handoff`` builds (README, section Hand-off views).
 
-Views
------
+The design is not signed off. Every figure below names the run that produced it, and
+none of them is final. Timing through the SRAMs rests on their typical-only models and
+is an estimate.
 
-``make`` builds every view from the repository. The hand-off set is the top's GDS, its
-LEF abstract, a Liberty view for each corner, the final netlist, SPEF for each corner
-and the SDC of each mode, together with the tile's abstract (LEF with its grid and a
-timing view for each corner) and the IR maps of every instance. The status of each
-view is kept in the README.
+Outline and placement
+---------------------
 
-Clocks and resets
------------------
+The block is 482.760 x 210.330 um (101,539 um2), with its origin at the lower-left
+corner. It is delivered in R0, and the bump map below holds for R0 only. The block
+must be placed so that its bump sites fall on the package's bumps.
 
-- ``clk`` (666 ps) and ``ring_clk`` (5.0 ns) are asynchronous to each other. Both must
-  run while their reset is asserted.
-- ``rst_n`` must stay low for at least 32 ``clk`` cycles and ``ring_rst_n`` for at
-  least 4 ``ring_clk`` cycles. Either may be asserted alone at any time.
-- ``scan_clk`` (10.0 ns) is used only with ``test_mode`` = 1, which also bypasses the
-  reset synchronizers. ``test_mode`` is static in functional operation.
+Signals use M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract
+obstructs all of the block's metal on every layer, but not the whole outline, so a
+router of the level above could still pass through its gaps. The block was planned with no
+wires over it, and nothing was checked for such wires, so we place a routing blockage
+over the whole outline at the level above.
 
-Start-up
---------
+Pins
+----
 
-1. Release ``ring_rst_n`` and ``rst_n`` in any order.
+Every signal pin is a 0.032 x 0.160 um shape on M7 at the north or south die edge.
+Positions are measured from the block's west edge, as routed in top-shift-4.
+
+========================================== ===== ================ =====
+Pins                                       Edge  x (um)           Count
+========================================== ===== ================ =====
+``ring_in_valid``, ``ring_in_data``        north 5.78 to 60.05    49
+``ring_out_valid``, ``ring_out_data``      north 61.14 to 115.41  49
+``prim_data``                              north 126.16 to 329.81 256
+``prim_valid``, ``prim_ready``             north 237.07, 238.16   2
+``clk``, ``scan_clk``, ``ring_clk``        north 239.25 to 241.36 3
+``rst_n``, ``ring_rst_n``                  north 242.45, 243.54   2
+``test_mode``, ``scan_en``                 north 244.62, 245.71   2
+``scan_in``                                north 330.51 to 356.75 41
+``res_valid``, ``res_ready``, ``res_last`` south 125.97 to 127.12 3
+``res_data``                               south 127.70 to 337.30 384
+``scan_out``                               south 337.81 to 356.82 41
+========================================== ===== ================ =====
+
+Bump map and power grid
+-----------------------
+
+The package fixes a 50 um checkerboard of bumps, with VDD at the block's lower-left
+site. Over the block this gives 9 columns and 4 rows, 18 VDD and 18 VSS bumps:
+
+- columns at x = 41.38 + 50k um (k = 0 to 8), rows at y = 30.17 + 50j um (j = 0 to 3);
+- a site carries VDD when k + j is even and VSS when it is odd.
+
+The grid is built to land on these sites:
+
+- Under each bump column, M9 runs four VDD straps of 2 um west of the column centre
+  (from 16.25 to 1.25 um west of it) and four VSS straps east of it (from 1.25 to
+  16.25 um east), at 4.33 um pitch. These 36 straps of each net are the block's supply
+  pins in its LEF.
+- Each bump lands on the two inner straps of its own net, at y = row centre -6, -2,
+  +2 and +6 um. These 8 points a bump, 144 a rail, are the feed points that sign-off
+  uses (``signoff/estampie.toml``, section power.sources, written by the floorplan).
+- M8 joins the M9 straps to the tiles' M7 supply pins, and M7 straps carry the
+  supply over the SRAM spine.
+
+Clocks
+------
+
+All three clocks enter on the north edge and are asynchronous to each other.
+``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
+``clock_mux`` cells at the roots of the trees. The insertion delay is the mean arrival
+at the registers, from the extracted timing of top-shift-4
+(``make timing-estampie``):
+
+=============== ======= ========== ========== ========== ====================
+Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
+=============== ======= ========== ========== ========== ====================
+``clk``         666 ps  563.5      410.9      322.2      53.2 / 46.3 / 42.2
+``ring_clk``    5.0 ns  544.2      396.2      309.7      23.8 / 16.8 / 13.4
+=============== ======= ========== ========== ========== ====================
+
+The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
+the same trees.
+
+The port budgets count from this mean arrival, not from the pin:
+
+- ``prim_``: inputs 270 ps, ``prim_ready`` 300 ps.
+- ``res_``: outputs 300 ps, ``res_ready`` 270 ps.
+- ``ring_``: 2.5 ns of 5.0 ns each way.
+
+The registers of the level above that talk to these ports must therefore see their
+clock about one insertion delay after the block's ``clk`` pin, or the level above
+must tighten its own budgets by the difference. The hand-off SDC of each mode carries
+the budgets already resolved against this layout's mean arrival.
+
+The block's Liberty views are written in the ``func`` mode only. Their delays from
+``clk`` to the outputs carry no derate, since the level above applies its own, while
+their setup and hold times already hold the block's 5% derates. The SS view gives
+772.4 ps as the minimum period of ``clk``, because setup at SS is still open (-242.1
+ps in top-signoff-6).
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous at the pins, asserted at once and released through two-stage
+synchronizers. They may be released in either order, and either may be asserted
+alone at any time.
+
+============== ====================== =================================================
+Reset          Minimum low time       Release
+============== ====================== =================================================
+``rst_n``      32 ``clk`` cycles,     the top leaves reset at the third rising edge of
+               ``clk`` running        ``clk`` after ``rst_n`` rises, the lanes up to
+                                      three cycles later
+``ring_rst_n`` 4 ``ring_clk`` cycles, the ring domain leaves reset at the second rising
+               ``ring_clk`` running   edge of ``ring_clk``; the first flit may enter at
+                                      the next edge
+============== ====================== =================================================
+
+``prim_ready`` and ``res_valid`` fall as soon as ``rst_n`` falls, and
+``ring_out_valid`` as soon as ``ring_rst_n`` falls. Start-up then runs in this order:
+
+1. Release both resets.
 2. Write CLEAR_DEPTH, CLEAR_STENCIL and CLEAR_TAG over the ring, then CTRL with
-   ENABLE = 1. ENABLE must be written last: the block takes no configuration
+   ENABLE = 1. ENABLE must be written last, because the block takes no configuration
    before it.
-3. Wait for ``prim_ready``. The block clears its SRAMs (128 cycles) before it raises
-   it. STATUS.RUNNING reads 1 once the clear has been issued.
+3. Wait for ``prim_ready``. The block clears its SRAMs in 128 cycles before it rises.
 4. Send each tile's OPAQUE primitives, then its shadow primitives, then RESOLVE. The
    next tile's commands may follow the RESOLVE at once.
 
 A ``clk`` reset alone repeats steps 3 and 4 with the configuration that the ring side
-still holds. A ring reset alone leaves rendering running. Software repeats step 2
-after it.
+still holds. After a ring reset alone rendering goes on, and software must repeat step
+2 before the configuration can change again.
 
-Tiler obligations
------------------
+Scan and test mode
+------------------
 
-- The tiler applies the tie rule of its API by biasing c of the edges that must not
-  own their boundary (the block covers samples with E >= 0).
-- Slopes are given as a mantissa and a shared exponent (zexp 0 to 12), chosen so the
-  mantissa uses its range.
-- ``prim_valid`` and ``prim_data`` are held until accepted, and ``res_ready`` may be
-  driven low at any time.
+=========== ============= =========== ================================================
+Mode        ``test_mode`` ``scan_en`` Clocks
+=========== ============= =========== ================================================
+functional  0             0           ``clk`` and ``ring_clk``
+shift       1             1           ``scan_clk`` on both domains
+capture     1             0           ``scan_clk`` on both domains
+=========== ============= =========== ================================================
 
-Physical
---------
+``test_mode`` is static in functional operation. In test mode the reset pins bypass
+the reset synchronizers and reach the registers directly. With ``scan_en`` at 0,
+``scan_in`` is not read and ``scan_out`` has no defined value, so it must not be
+sampled.
 
-- The package's bumps are a fixed 50 um VDD/VSS checkerboard, VDD at the die's
-  lower-left bump site. The top's M9 straps lie under the bump columns.
-- Signals use M1 to M7. M8 and M9 carry power only.
-- ``prim_``, clocks, resets and test controls enter on the north edge, ``ring_`` on the
-  north edge left of centre, ``res_`` and ``scan_out`` leave on the south edge.
+The block has 41 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Every flop
+is a scan flop with an inverting output, so the data inverts once at each flop. Chain
+lengths are those that ``make scan-shift-lane`` and ``make scan-shift-estampie``
+shifted in the ``make signoff`` run (top-signoff-6):
+
+=========== ====================================== ==============
+Chains      Registers                              Flops
+=========== ====================================== ==============
+0 to 31     chain j of lane k is chain 4k + j      2,094 or 2,095
+32 to 39    the top's ``clk`` registers            1,316 or 1,317
+40          the ring node, on ``ring_clk``         223
+=========== ====================================== ==============
+
+Power by window
+---------------
+
+The virus runs two windows. In the shadow phase every lane takes a shadow primitive
+each cycle and both ports of every depth/stencil macro are busy. In the OPAQUE and
+RESOLVE window the tag macros are busy and the shadow phase is left out. Power is at
+TT, from the IR maps of ``make ir-maps`` on top-shift-4 in the ``make signoff`` run
+(``runs/ir/2026-12-23-make-signoff-summary.rpt``):
+
+===================== =================== ===============================
+Window                Whole block (mW)    Each tile (mW)
+===================== =================== ===============================
+shadow phase          547.0               35.8 to 36.4
+OPAQUE and RESOLVE    266.0               3.35 to 3.42
+===================== =================== ===============================
+
+The whole run of top-signoff-6 gives 535.2 mW for the shadow window, with each lane
+at the 35.66 mW of its own run (lane-signoff-5). The SRAMs count 3 mW for each
+depth/stencil macro and 2 mW for each tag macro in every window, so these figures are
+estimates.
+
+IR drop and the share left for the level above
+-----------------------------------------------
+
+The limit is 3% of 0.7 V per rail at 1.25 times virus power, which is 2.4% at virus
+power. The block's two levels share all of it: 1.44% (10.1 mV) from the bumps to the
+tile pins and the top's cells, and 0.96% (6.7 mV) from a tile pin to its cells. Every
+analysis feeds the rails at the bumps as ideal 0.7 V sources, so none of the 3% is
+left for the level above. The package and board must hold the bumps at 0.7 V, and
+their own drop has to be budgeted outside the block's limit.
+
+==================== ======================= ========== ====================== ===========
+Instance             Window                  Limit      Worst drop             Run
+==================== ======================= ========== ====================== ===========
+each tile            shadow phase            0.96%      0.871% on VSS          make signoff
+each tile            OPAQUE and RESOLVE      0.96%      0.417% on VDD          make signoff
+top                  shadow phase            1.44%      2.877% on VDD          make signoff
+top                  OPAQUE and RESOLVE      1.44%      1.799% on VSS          make signoff
+top, sign-off        shadow phase            1.44%      4.70% VDD, 5.14% VSS   top-signoff-6
+==================== ======================= ========== ====================== ===========
+
+The first four rows come from the project's IR maps on top-shift-4, the last from the
+sign-off run. The top is over its share, and its IR fixes have not been run yet. Its
+worst drops lie at the SRAMs of the east and west ends, beyond the outermost bump
+columns.
+
+Views and their checks
+----------------------
+
+``make handoff`` collects every view under ``build/handoff/<level>/`` and checks them
+by reading:
+
+- The tile's abstract matches the routed tile in every pin (name, direction, use,
+  layer and shape) and in its 20 M7 supply straps, which are all pins. All of its M1
+  to M6 metal in ``lane.gds`` lies under an obstruction or a pin, and M7 has no
+  obstruction, so the top can route over the tile there.
+- The top's abstract matches the routed top in its 834 pins and in its 72 M9 supply
+  straps, which are all pins. All metal of M1 to M9 in ``estampie.gds``, the tiles'
+  included, lies under an obstruction or a pin.
+- The tile's SS Liberty gives the routed tile's own SS timing, under its functional
+  constraints without driving cells, within 0.9 ps at every port: 457 setup and 457
+  hold times and 287 output delays in each of the early and late views. It was not
+  compared with the tile's sign-off run, which was not in this build.
+
+Not compared: the top's Liberty views, the TT and FF views of the tile, and the
+three SPEF files, which are one extraction under three names because the kit's
+extraction rules hold a single corner.
