@@ -300,12 +300,14 @@ def lookup(table, templates, point):
     variables = template["variables"]
     if not variables:
         return values[0][0]
+    # A table may give its own index in place of its template's.
+    axes = table["index"] or template["index"]
     first, second = variables[0], variables[1] if len(variables) > 1 else None
-    row, row_fraction = interpolate(template["index"][0], point[first])
+    row, row_fraction = interpolate(axes[0], point[first])
     if second is None:
         line = values[0]
         return line[row] + row_fraction * (line[row + 1] - line[row]) if len(line) > 1 else line[0]
-    column, column_fraction = interpolate(template["index"][1], point[second])
+    column, column_fraction = interpolate(axes[1], point[second])
 
     def at(i, j):
         return values[min(i, len(values) - 1)][min(j, len(values[0]) - 1)]
@@ -358,7 +360,8 @@ def read_liberty(path, cell_name):
                     else:
                         rows = [numbers(line) for line in
                                 next(v for k, v, _ in table if k == "values")]
-                        arc["tables"][item] = {"template": value[0], "values": rows}
+                        index = [numbers(v[0]) for k, v, _ in table if k.startswith("index_")]
+                        arc["tables"][item] = {"template": value[0], "values": rows, "index": index}
                 arcs.append(arc)
             capacitance = next((float(value) for key, value, group in inner
                                 if key == "capacitance" and group is None), 0.0)
