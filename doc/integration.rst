@@ -19,9 +19,9 @@ must be placed so that its bump sites fall on the package's bumps.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract
 obstructs all of the block's metal on every layer, but not the whole outline, so a
-router of the level above could still pass through its gaps. The block was planned with no
-wires over it, and nothing was checked for such wires, so we place a routing blockage
-over the whole outline at the level above.
+router of the level above could still pass through its gaps. The block was planned
+with no wires over it and nothing was checked for such wires, so the level above must
+place a routing blockage over the whole outline.
 
 Pins
 ----
@@ -93,12 +93,13 @@ The port budgets count from this mean arrival, not from the pin:
 
 The registers of the level above that talk to these ports must therefore see their
 clock about one insertion delay after the block's ``clk`` pin, or the level above
-must tighten its own budgets by the difference. The hand-off SDC of each mode carries
-the budgets already resolved against this layout's mean arrival.
+must tighten its own budgets by the difference. The hand-off SDC of each mode refers
+each budget to a register clock pin at this layout's mean arrival.
 
-The block's Liberty views are written in the ``func`` mode only. Their delays from
-``clk`` to the outputs carry no derate, since the level above applies its own, while
-their setup and hold times already hold the block's 5% derates. The SS view gives
+The block's Liberty views are written in the ``func`` mode only. As measured on the
+tile's views, their delays from ``clk`` to the outputs carry no derate, since the
+level above applies its own, while their setup and hold times already hold the
+block's 5% derates. The SS view gives
 772.4 ps as the minimum period of ``clk``, because setup at SS is still open (-242.1
 ps in top-signoff-6).
 
@@ -148,12 +149,13 @@ capture     1             0           ``scan_clk`` on both domains
 =========== ============= =========== ================================================
 
 ``test_mode`` is static in functional operation. In test mode the reset pins bypass
-the reset synchronizers and reach the registers directly. With ``scan_en`` at 0,
+the reset synchronizers. With ``scan_en`` at 0,
 ``scan_in`` is not read and ``scan_out`` has no defined value, so it must not be
 sampled.
 
 The block has 41 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Every flop
-is a scan flop with an inverting output, so the data inverts once at each flop. Chain
+in a chain is a scan flop with an inverting output, so the data inverts once at each
+flop. Chain
 lengths are those that ``make scan-shift-lane`` and ``make scan-shift-estampie``
 shifted in the ``make signoff`` run (top-signoff-6):
 
@@ -182,8 +184,8 @@ OPAQUE and RESOLVE    266.0               3.35 to 3.42
 ===================== =================== ===============================
 
 The whole run of top-signoff-6 gives 535.2 mW for the shadow window, with each lane
-at the 35.66 mW of its own run (lane-signoff-5). The SRAMs count 3 mW for each
-depth/stencil macro and 2 mW for each tag macro in every window, so these figures are
+at the 35.66 mW of its own run (lane-signoff-5). The SRAMs count at fixed values,
+3 mW for each depth/stencil macro and 2 mW for each tag macro, so these figures are
 estimates.
 
 IR drop and the share left for the level above
@@ -207,9 +209,9 @@ top, sign-off        shadow phase            1.44%      4.70% VDD, 5.14% VSS   t
 ==================== ======================= ========== ====================== ===========
 
 The first four rows come from the project's IR maps on top-shift-4, the last from the
-sign-off run. The top is over its share, and its IR fixes have not been run yet. Its
-worst drops lie at the SRAMs of the east and west ends, beyond the outermost bump
-columns.
+sign-off run. The top is over its share, and its IR fixes have not been run yet. In
+sign-off its worst drops lie at the SRAMs of the east and west ends, beyond the
+outermost bump columns.
 
 Views and their checks
 ----------------------
