@@ -270,3 +270,26 @@ reasons.
      - drc 9 rules
      - 7,716
      - ``2026-12-23-make-signoff.rst``
+   * - handoff-1
+     - both
+     - ``make handoff`` on the routed lane-signoff-5 and top-shift-4 databases: views
+       collected, abstracts and the tile's SS Liberty checked, all pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-handoff.rst``
+   * - handoff-clean
+     - both
+     - ``make handoff`` from a fresh clone with an empty build folder: both levels
+       synthesized and laid out, every view built and checked, manifests equal to
+       handoff-1
+     - -221.7 (top, ECO stage report, before the ECO)
+     - \-
+     - +8.2 (top, ECO stage report)
+     - 0 global; 2,232 router markers (top)
+     - \-
+     - \-
+     - ``2026-12-23-handoff.rst``
