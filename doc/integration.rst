@@ -130,12 +130,26 @@ Reset          Minimum low time       Release
    ENABLE = 1. ENABLE must be written last, because the block takes no configuration
    before it.
 3. Wait for ``prim_ready``. The block clears its SRAMs in 128 cycles before it rises.
+   STATUS.RUNNING reads 1 once the clear walk has been issued.
 4. Send each tile's OPAQUE primitives, then its shadow primitives, then RESOLVE. The
    next tile's commands may follow the RESOLVE at once.
 
 A ``clk`` reset alone repeats steps 3 and 4 with the configuration that the ring side
 still holds. After a ring reset alone rendering goes on, and software must repeat step
 2 before the configuration can change again.
+
+Neighbouring blocks
+-------------------
+
+The tiler and the shader dispatcher must keep these rules, which the interface
+specification states in full:
+
+- The tiler applies the tie rule of its API by subtracting one from c of every edge
+  that must not own its boundary, because the block covers every sample with E >= 0.
+- Slopes are given as a mantissa and a shared exponent (``zexp`` 0 to 12), chosen so
+  that the mantissa uses its range.
+- ``prim_valid`` and ``prim_data`` are held until the command is accepted.
+  ``res_ready`` may be driven low at any time.
 
 Scan and test mode
 ------------------
