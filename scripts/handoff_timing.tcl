@@ -25,7 +25,7 @@ set clock_port [get_ports clk]
 set inputs [lsearch -all -inline -not -exact [all_inputs] $clock_port]
 set_input_delay 0 -clock $clock $inputs
 set_output_delay 0 -clock $clock [all_outputs]
-# Outputs are compared at one load, which the Liberty tables are read at too.
+# Outputs are timed at one outside load, at which the Liberty check reads the tables.
 set output_load 5.0
 set_load $output_load [all_outputs]
 
