@@ -2,7 +2,7 @@ H := $(BUILD)/handoff
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 HANDOFF_MODES := func shift
 
-.PHONY: handoff handoff-lane handoff-estampie handoff-fails handoff-picture
+.PHONY: handoff handoff-lane handoff-estampie handoff-fails handoff-picture handoff-liberty-estampie
 
 handoff: handoff-lane handoff-estampie
 
@@ -42,16 +42,18 @@ $(H)/%/views.done: $(H)/%/stamps/views.hash $(BUILD)/%/6_eco.odb
 	  || { tail -20 $(H)/$*/logs/views.log; exit 1; }
 	@touch $@
 
-# TILE TIMING AT SS
-# The routed tile's own setup, hold and output delays at each port, for the Liberty
+# PORT TIMING AT SS
+# The routed level's own setup, hold and output delays at each port, for the Liberty
 # check.
-$(H)/lane/stamps/timing.hash: $(L)/6_eco.def FORCE
-	$(call refresh,$@,$< scripts/handoff_timing.tcl $(STAGE_COMMON) constraints/lane_func.sdc,ss)
+.PRECIOUS: $(H)/%/stamps/timing.hash
 
-$(H)/lane/check/lane_ss_ports.txt: $(H)/lane/stamps/timing.hash $(L)/6_eco.odb
-	@mkdir -p $(H)/lane/logs $(H)/lane/check
-	@env HANDOFF_DIR=$(H)/lane $(call layout_run,lane,scripts/handoff_timing.tcl,$(H)/lane/logs/timing.log) \
-	  || { tail -20 $(H)/lane/logs/timing.log; exit 1; }
+$(H)/%/stamps/timing.hash: $(BUILD)/%/6_eco.def FORCE
+	$(call refresh,$@,$< scripts/handoff_timing.tcl $(STAGE_COMMON) constraints/$*_func.sdc,ss)
+
+$(H)/%/check/ss_ports.txt: $(H)/%/stamps/timing.hash $(BUILD)/%/6_eco.odb
+	@mkdir -p $(H)/$*/logs $(H)/$*/check
+	@env HANDOFF_DIR=$(H)/$* $(call layout_run,$*,scripts/handoff_timing.tcl,$(H)/$*/logs/timing.log) \
+	  || { tail -20 $(H)/$*/logs/timing.log; exit 1; }
 
 # CHECKS
 # The abstract must match the routed tile in its pins, its M7 supply pins and its
@@ -64,10 +66,17 @@ $(H)/lane/check/abstract.log: $(H)/lane/views.done $(H)/lane/flow.done scripts/c
 	  --lyt $(KLAYOUT_TECH) --cover M1 M2 M3 M4 M5 M6 --open M7 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && tail -1 $@
 
-$(H)/lane/check/liberty.log: $(H)/lane/check/lane_ss_ports.txt $(H)/lane/flow.done scripts/check_handoff.py mk/handoff.mk
+$(H)/lane/check/liberty.log: $(H)/lane/check/ss_ports.txt $(H)/lane/flow.done scripts/check_handoff.py mk/handoff.mk
 	python3 scripts/check_handoff.py liberty --level lane --liberty $(H)/lane/lane_ss.lib \
 	  --ports $< --sdc constraints/lane_func.sdc --tolerance 2 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@ && tail -5 $@
+
+# The top's SS Liberty is read in the same way. The target stays out of make handoff,
+# because the view misses the routed top's own timing (signoff/pending).
+handoff-liberty-estampie: $(H)/estampie/check/ss_ports.txt $(H)/estampie/flow.done
+	python3 scripts/check_handoff.py liberty --level estampie --liberty $(H)/estampie/estampie_ss.lib \
+	  --ports $< --sdc constraints/estampie_func.sdc --tolerance 2 > $(H)/estampie/check/liberty.log \
+	  || { grep -m5 "^FAIL" $(H)/estampie/check/liberty.log; tail -6 $(H)/estampie/check/liberty.log; exit 1; }
 
 # The top's abstract must cover all of its metal, the tiles' included, on M1 to M9.
 # Reading the merged GDS flat takes a few minutes and about 5 GB.
@@ -116,9 +125,9 @@ handoff-fails: $(H)/lane/check/abstract.log $(H)/lane/check/liberty.log $(H)/lan
 	  $(H)/lane/lane.lef > $(HB)/supply.lef
 	$(call handoff_broken_abstract,supply,"^FAIL supply VSS on M7: routed wires outside the abstract's pins: 1")
 	@if python3 scripts/check_handoff.py liberty --level lane --liberty $(H)/lane/lane_ff.lib \
-	    --ports $(H)/lane/check/lane_ss_ports.txt --sdc constraints/lane_func.sdc --tolerance 2 \
+	    --ports $(H)/lane/check/ss_ports.txt --sdc constraints/lane_func.sdc --tolerance 2 \
 	    > $(HB)/liberty.log; then echo "the Liberty check passed the FF view"; exit 1; fi
-	@grep -m1 "^FAIL setup of .* ps in the view, .* ps in the tile" $(HB)/liberty.log
+	@grep -m1 "^FAIL setup of .* ps in the view, .* ps in the layout" $(HB)/liberty.log
 	@echo "the Liberty check rejected the FF view"
 	@mkdir -p $(HB)/views && cp $(H)/lane/lane_func.sdc $(H)/lane/lane.lef $(HB)/views/
 	@if python3 scripts/check_handoff.py manifest --level lane --dir $(HB)/views \

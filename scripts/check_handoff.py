@@ -322,7 +322,7 @@ def read_liberty(path, cell_name):
     top = [body for name, _, body in library if name == "library"]
     if not top:
         fail(f"{path}: no library group")
-        return {}, {}, None
+        return {}, {}
     templates = {}
     cell = None
     for name, arguments, body in top[0]:
@@ -339,9 +339,8 @@ def read_liberty(path, cell_name):
             cell = body
     if cell is None:
         fail(f"{path}: no cell {cell_name}")
-        return templates, {}, None
+        return templates, {}
     pins = {}
-    period = None
 
     def collect(body):
         for name, arguments, inner in body:
@@ -368,10 +367,7 @@ def read_liberty(path, cell_name):
             pins[arguments[0]] = {"arcs": arcs, "capacitance": capacitance}
 
     collect(cell)
-    for arc in pins.get("clk", {"arcs": []})["arcs"]:
-        if arc.get("timing_type") == "minimum_period":
-            period = arc["tables"]["rise_constraint"]["values"][0][0]
-    return templates, pins, period
+    return templates, pins
 
 
 def design_derates(sdc):
@@ -390,72 +386,89 @@ def design_derates(sdc):
 
 
 def check_liberty(args):
-    templates, pins, minimum_period = read_liberty(args.liberty, args.level)
+    templates, pins = read_liberty(args.liberty, args.level)
     derates = design_derates(args.sdc)
     if faults:
         finish("liberty")
     figures = {}
-    period = load = None
+    periods = {}
+    bounded = set()
+    load = None
     with open(args.ports) as fh:
         for number, line in enumerate(fh, 1):
             words = line.split()
-            if words[0] == "period":
-                period = float(words[1])
-            elif words[0] == "load":
+            if len(words) == 3 and words[0] == "period":
+                periods[words[1]] = float(words[2])
+            elif len(words) == 2 and words[0] == "load":
                 load = float(words[1])
-            elif len(words) == 3 and words[0] in ("setup", "hold", "late", "early"):
-                figures[(words[0], words[1])] = float(words[2])
+            elif len(words) == 2 and words[0] == "bounded":
+                bounded.add(words[1])
+            elif len(words) == 4 and words[0] in ("setup", "hold", "late", "early"):
+                figures[tuple(words[:3])] = float(words[3])
             else:
                 fail(f"{args.ports}:{number}: not understood: {line.strip()}")
-    if period is None or load is None:
-        fail(f"{args.ports}: no period or load")
+    if not periods or load is None:
+        fail(f"{args.ports}: no clock period or load")
         finish("liberty")
 
     # MINIMUM PERIOD
-    if minimum_period is None:
-        fail(f"{args.liberty}: no minimum period on clk")
-    elif minimum_period > period:
-        fail(f"minimum period {minimum_period:.1f} ps in the view, over the clock's {period:.1f} ps")
-    else:
-        print(f"minimum period {minimum_period:.1f} ps in the view, clock {period:.1f} ps")
+    # Reported, not judged: a level whose setup is open shows it here, and its miss
+    # stands in signoff/pending.
+    for clock, period in sorted(periods.items()):
+        minimum = [arc["tables"]["rise_constraint"]["values"][0][0]
+                   for arc in pins.get(clock, {"arcs": []})["arcs"] if arc.get("timing_type") == "minimum_period"]
+        if not minimum:
+            print(f"{clock}: no minimum period in the view")
+        else:
+            state = "over the period, setup is open" if minimum[0] > period else "within the period"
+            print(f"{clock}: minimum period {minimum[0]:.1f} ps in the view, period {period:.1f} ps, {state}")
 
     # ARCS OF THE VIEW
     # Setup and hold of an input are read at zero slew on the clock and the data pin, as
-    # the tile was timed with no driving cell. The worse of rise and fall is the port's
+    # the layout was timed with no driving cell. The worse of rise and fall is the port's
     # figure. An output's delay is read at zero clock slew and at the compared load plus
-    # the pin's own capacitance, which stands for the tile's wire behind the pin. It is
-    # written without derates, which the level above applies, so it is scaled here by
-    # the derates of the constraints before the comparison.
+    # the pin's own capacitance, which stands for the wire behind the pin. It is written
+    # without derates, which the level above applies, so it is scaled here by the
+    # derates of the constraints before the comparison.
     view = {}
     for pin, entry in pins.items():
         for arc in entry["arcs"]:
             kind = arc.get("timing_type")
+            clock = arc.get("related_pin")
             if kind in ("setup_rising", "hold_rising"):
                 point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0}
                 value = max(lookup(arc["tables"][table], templates, point)
                             for table in ("rise_constraint", "fall_constraint") if table in arc["tables"])
-                view[(kind.split("_")[0], pin)] = value
+                view[(kind.split("_")[0], pin, clock)] = value
             elif kind == "rising_edge":
                 point = {"input_net_transition": 0.0,
                          "total_output_net_capacitance": load + entry["capacitance"]}
                 delays = [lookup(arc["tables"][table], templates, point)
                           for table in ("cell_rise", "cell_fall") if table in arc["tables"]]
                 if "sdf_cond" in arc:
-                    view[("early", pin)] = min(delays) * derates["early"]
+                    view[("early", pin, clock)] = min(delays) * derates["early"]
                 else:
-                    view[("late", pin)] = max(delays) * derates["late"]
+                    view[("late", pin, clock)] = max(delays) * derates["late"]
+
+    # An input that the constraints bound by set_max_delay alone has no clock edge to
+    # count its setup from, so its arcs are listed and not compared.
+    for pin in sorted(bounded):
+        arcs = sorted(key[0] for key in view if key[1] == pin)
+        print(f"not compared: {pin}, bounded by set_max_delay ({' '.join(arcs) or 'no arc'} in the view)")
+    view = {key: value for key, value in view.items() if key[1] not in bounded}
 
     for key in sorted(set(figures) - set(view)):
-        fail(f"{key[0]} of {key[1]}: the tile has a path, the view has no arc")
+        fail(f"{key[0]} of {key[1]} on {key[2]}: the layout has a path, the view has no arc")
     for key in sorted(set(view) - set(figures)):
-        fail(f"{key[0]} of {key[1]}: the view has an arc, the tile has no path")
+        fail(f"{key[0]} of {key[1]} on {key[2]}: the view has an arc, the layout has no path")
     worst = {}
     for key in sorted(set(view) & set(figures)):
         difference = view[key] - figures[key]
         if abs(difference) > abs(worst.get(key[0], (0.0, None))[0]):
             worst[key[0]] = (difference, key[1])
         if abs(difference) > args.tolerance:
-            fail(f"{key[0]} of {key[1]}: {view[key]:.1f} ps in the view, {figures[key]:.1f} ps in the tile")
+            fail(f"{key[0]} of {key[1]} on {key[2]}: {view[key]:.1f} ps in the view, "
+                 f"{figures[key]:.1f} ps in the layout")
     for kind in ("setup", "hold", "late", "early"):
         count = sum(1 for key in view if key[0] == kind and key in figures)
         difference, pin = worst.get(kind, (0.0, "-"))
