@@ -96,12 +96,18 @@ clock about one insertion delay after the block's ``clk`` pin, or the level abov
 must tighten its own budgets by the difference. The hand-off SDC of each mode refers
 each budget to a register clock pin at this layout's mean arrival.
 
-The block's Liberty views are written in the ``func`` mode only. As measured on the
-tile's views, their delays from ``clk`` to the outputs carry no derate, since the
-level above applies its own, while their setup and hold times already hold the
-block's 5% derates. The SS view gives
+The block's Liberty views are written in the ``func`` mode only. Their delays from
+``clk`` to the outputs carry no derate, since the level above applies its own, while
+their setup and hold times already hold the block's 5% derates. The SS view gives
 772.4 ps as the minimum period of ``clk``, because setup at SS is still open (-242.1
 ps in top-signoff-6).
+
+The SS view does not yet match the routed block's own timing. Its setup times at the
+inputs are 4.7 to 36.3 ps smaller than the block needs at ``prim_data``,
+``prim_valid`` and ``scan_in``, and off by -26.4 to +23.6 ps at ``ring_in_*``
+(handoff-1, ``make handoff-liberty-estampie``). Its hold times and output delays agree
+within 4 ps. Until the views are written again, the level above should take the input
+setup times of the SS view as optimistic by up to 37 ps.
 
 Resets
 ------
@@ -244,7 +250,8 @@ by reading:
   constraints without driving cells, within 0.9 ps at every port: 457 setup and 457
   hold times and 287 output delays in each of the early and late views. It was not
   compared with the tile's sign-off run, which was not in this build.
+- The top's SS Liberty, compared in the same way, misses at 347 ports (above).
 
-Not compared: the top's Liberty views, the TT and FF views of the tile, and the
-three SPEF files, which are one extraction under three names because the kit's
-extraction rules hold a single corner.
+Not compared: the TT and FF views of either level, and the three SPEF files, which
+are one extraction under three names because the kit's extraction rules hold a single
+corner.
