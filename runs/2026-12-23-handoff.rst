@@ -56,6 +56,41 @@ check is 2 ps. From ``build/handoff/lane/check/liberty.log``::
     early: 287 arcs compared, largest difference -0.87 ps at res_data[2]
     liberty: pass
 
+The top's Liberty view
+----------------------
+
+``make handoff-liberty-estampie`` reads the top's SS view in the same way, each port
+on its own clock, with setup counted from the capturing edge so that the two-cycle
+scan inputs come out right. ``rst_n`` and ``ring_rst_n`` are bounded by
+set_max_delay alone, have no clock edge to count from, and are listed, not compared.
+On handoff-1 the check fails at 347 ports:
+
+=============================== ======= ====================================
+Ports                           Misses  View less layout (ps)
+=============================== ======= ====================================
+setup, ``prim_data``            256     -18.7 to -4.7
+setup, ``prim_valid``           1       -7.6
+setup, ``scan_in[31:0]``        32      -36.3 to -7.8
+setup, ``scan_in[40:32]``       9       -15.9 to -9.9
+setup, ``ring_in_*``            47      -26.4 to +23.6
+late delay, ``prim_ready``,     2       +2.2, +3.9
+``res_valid``
+hold, 348 inputs                0       largest -0.00
+early delay, 477 outputs        0       largest -0.95
+=============================== ======= ====================================
+
+The tile's views are written after the ``abstract`` hook (``tools/README.rst``,
+Hooks), which drops the timing margins that placement keeps in the database. The top's
+final stage writes its views without it. To test this as the cause we wrote a scratch
+SS view of the same database with the hook sourced first, in ``/tmp`` and outside the
+flow. It passed the same check, with the largest differences at 0.01 ps (setup), 0.00
+ps (hold), 1.50 ps (late) and 0.95 ps (early). The fix is that one line in
+``flow/estampie/final.tcl``, which this work does not change, because that stage
+belongs to the flow. Until then the top's SS view promises up to 36 ps more setup at
+its inputs than the top has, and the miss stands in ``signoff/pending`` under
+``handoff-liberty-estampie``. The target stays out of ``make handoff`` so that the
+views still build.
+
 Abstract checks
 ---------------
 
@@ -115,15 +150,16 @@ view and passed every check in 16 minutes, at a peak of 4.7 GB (the top's abstra
 check). Its two manifests equal those of handoff-1 line for line, so all 24 views came
 out the same to the byte. The rebuilt top's ECO stage reports 2,232 router markers
 and -221.7 ps of setup slack before the ECO, and its ``6_eco.def`` equals that of
-handoff-1. The later reading of a Liberty table's own index (893e23c) was run
-on handoff-1 only, where it gave the same figures.
+handoff-1. The later changes to the Liberty check (a table's own index, a clock for each port,
+the top's view) were run on handoff-1 only, where the tile's figures stayed the same.
 
 Not checked
 -----------
 
-- The top's Liberty views and the tile's TT and FF views were not compared with any
-  timing. The tile's SS view was compared with the layout tool's timing of the routed
-  tile, not with its sign-off run, which was not in this build.
+- The TT and FF views of either level were not compared with any timing. The SS views
+  were compared with the layout tool's timing of the routed levels, not with their
+  sign-off runs, which were not in this build.
+- The top's SS view fails its comparison (above) and is handed off as it is.
 - The three SPEF files of each level are one extraction under three names, since the
   kit's extraction rules hold a single corner.
 - The written SDC files were read back only by the manifest check (a ``create_clock``
