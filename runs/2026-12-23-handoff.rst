@@ -150,8 +150,11 @@ view and passed every check in 16 minutes, at a peak of 4.7 GB (the top's abstra
 check). Its two manifests equal those of handoff-1 line for line, so all 24 views came
 out the same to the byte. The rebuilt top's ECO stage reports 2,232 router markers
 and -221.7 ps of setup slack before the ECO, and its ``6_eco.def`` equals that of
-handoff-1. The later changes to the Liberty check (a table's own index, a clock for each port,
-the top's view) were run on handoff-1 only, where the tile's figures stayed the same.
+handoff-1. After the later changes to the Liberty check (a table's own index, a clock for each
+port, the top's view) we ran ``make handoff`` again in the same clone at 6d7b4c4. Only
+the tile's port timing was redone, no flow stage's stamp changed, every check passed
+with the figures of handoff-1, and ``make handoff-liberty-estampie`` failed there with
+the same 347 misses.
 
 Not checked
 -----------
