@@ -49,7 +49,7 @@ early output delay, 287 outputs      -24.0 ps (``res_data[25]``)  -0.87 ps
 Each figure is the largest difference between the view and the tile. The limit of the
 check is 2 ps. From ``build/handoff/lane/check/liberty.log``::
 
-    minimum period 652.8 ps in the view, clock 666.0 ps
+    clk: minimum period 652.8 ps in the view, period 666.0 ps, within the period
     setup: 457 arcs compared, largest difference -0.45 ps at cmd_valid
     hold: 457 arcs compared, largest difference +0.01 ps at ds1_rdata[14]
     late: 287 arcs compared, largest difference -0.63 ps at res_data[2]
@@ -65,28 +65,27 @@ scan inputs come out right. ``rst_n`` and ``ring_rst_n`` are bounded by
 set_max_delay alone, have no clock edge to count from, and are listed, not compared.
 On handoff-1 the check fails at 347 ports:
 
-=============================== ======= ====================================
-Ports                           Misses  View less layout (ps)
-=============================== ======= ====================================
-setup, ``prim_data``            256     -18.7 to -4.7
-setup, ``prim_valid``           1       -7.6
-setup, ``scan_in[31:0]``        32      -36.3 to -7.8
-setup, ``scan_in[40:32]``       9       -15.9 to -9.9
-setup, ``ring_in_*``            47      -26.4 to +23.6
-late delay, ``prim_ready``,     2       +2.2, +3.9
-``res_valid``
-hold, 348 inputs                0       largest -0.00
-early delay, 477 outputs        0       largest -0.95
-=============================== ======= ====================================
+========================================= ====== =====================
+Ports                                     Misses View less layout (ps)
+========================================= ====== =====================
+setup, ``prim_data``                      256    -18.7 to -4.7
+setup, ``prim_valid``                     1      -7.6
+setup, ``scan_in[31:0]``                  32     -36.3 to -7.8
+setup, ``scan_in[40:32]``                 9      -15.9 to -9.9
+setup, ``ring_in_*``                      47     -26.4 to +23.6
+late delay, ``prim_ready``, ``res_valid`` 2      +2.2, +3.9
+hold, 348 inputs                          0      largest -0.00
+early delay, 477 outputs                  0      largest -0.95
+========================================= ====== =====================
 
 The tile's views are written after the ``abstract`` hook (``tools/README.rst``,
 Hooks), which drops the timing margins that placement keeps in the database. The top's
 final stage writes its views without it. To test this as the cause we wrote a scratch
 SS view of the same database with the hook sourced first, in ``/tmp`` and outside the
 flow. It passed the same check, with the largest differences at 0.01 ps (setup), 0.00
-ps (hold), 1.50 ps (late) and 0.95 ps (early). The fix is that one line in
-``flow/estampie/final.tcl``, which this work does not change, because that stage
-belongs to the flow. Until then the top's SS view promises up to 36 ps more setup at
+ps (hold), 1.50 ps (late) and 0.95 ps (early). The fix is one line in
+``flow/estampie/final.tcl`` that sources the hook before the views are written. This
+work does not change that stage, because it belongs to the flow. Until then the top's SS view promises up to 36 ps more setup at
 its inputs than the top has, and the miss stands in ``signoff/pending`` under
 ``handoff-liberty-estampie``. The target stays out of ``make handoff`` so that the
 views still build.
@@ -136,7 +135,7 @@ its own reason::
     FAIL pin clk: layer M4 in the abstract, M5 in the layout
     FAIL M3: 847.883 um2 of metal in 81719 pieces lies outside the abstract's obstructions and pins, ...
     FAIL supply VSS on M7: routed wires outside the abstract's pins: 1
-    FAIL setup of cmd_data[0]: -4.5 ps in the view, 30.4 ps in the tile
+    FAIL setup of cmd_data[0] on clk: -4.5 ps in the view, 30.4 ps in the layout
     FAIL lane_shift.sdc: missing or empty
 
 The fourth case is the tile's FF view offered as its SS view.
@@ -150,7 +149,9 @@ view and passed every check in 16 minutes, at a peak of 4.7 GB (the top's abstra
 check). Its two manifests equal those of handoff-1 line for line, so all 24 views came
 out the same to the byte. The rebuilt top's ECO stage reports 2,232 router markers
 and -221.7 ps of setup slack before the ECO, and its ``6_eco.def`` equals that of
-handoff-1. After the later changes to the Liberty check (a table's own index, a clock for each
+handoff-1.
+
+After the later changes to the Liberty check (a table's own index, a clock for each
 port, the top's view) we ran ``make handoff`` again in the same clone at 6d7b4c4. Only
 the tile's port timing was redone, no flow stage's stamp changed, every check passed
 with the figures of handoff-1, and ``make handoff-liberty-estampie`` failed there with
