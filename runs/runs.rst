@@ -273,7 +273,8 @@ reasons.
    * - handoff-1
      - both
      - ``make handoff`` on the routed lane-signoff-5 and top-shift-4 databases: views
-       collected, abstracts and the tile's SS Liberty checked, all pass
+       collected, abstracts and the tile's SS Liberty checked, all pass; the top's SS
+       Liberty misses its routed timing at 347 ports (setup up to 36.3 ps)
      - \-
      - \-
      - \-
