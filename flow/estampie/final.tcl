@@ -2,6 +2,8 @@ set stage_corners ss
 source [file dirname [info script]]/../common/setup.tcl
 
 read_db $build/6_eco.odb
+# The timing views carry the plain delays, as the tile's do, and not the placement's aim.
+stage_hook abstract
 
 if {![info exists ::env(CORNER)]} {
     # NETLIST
