@@ -1,5 +1,6 @@
 set stage_corners {ss ff}
 source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/route_steps.tcl
 
 # DATABASE
 read_db $build/5_route.odb
@@ -15,14 +16,6 @@ unset_dont_use $hold_cells
 
 # CELLS BEFORE
 set block [ord::get_db_block]
-proc cell_state {block} {
-    set state [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match FILLER* [[$inst getMaster] getName]]} continue
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $state
-}
 set before [cell_state $block]
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
@@ -39,41 +32,12 @@ if {$hold_slack < 0} { repair_timing -hold -hold_margin [plan hold_margin] -max_
 detailed_placement
 
 # CHANGED NETS
-# A net whose cells were added, resized or moved loses its wires, so that the router
-# draws it again from new guides.
-set after [cell_state $block]
-set changed {}
-dict for {name state} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} { lappend changed $name }
-}
-set removed [llength [lmap name [dict keys $before] { expr {[dict exists $after $name] ? [continue] : $name} }]]
-set nets {}
-foreach name $changed {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-    }
-}
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
+lassign [unroute_changed $block $before [cell_state $block]] changed removed rerouted
 global_route -end_incremental
 
 # ROUTE
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 \
-    -droute_time_limit 900 -verbose 1 {*}$route_options
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-
-drt::check_drc -output_file $build/reports/eco_check_drc.rpt
-set markers 0
-set fh [open $build/reports/eco_check_drc.rpt]
-foreach line [split [read $fh] \n] {
-    if {[string match "violation type:*" $line]} { incr markers }
-}
-close $fh
+route_in_detail $build/reports/eco_drc.rpt
+set markers [fill_and_check $build/reports/eco_check_drc.rpt]
 
 # OUTPUTS
 write_db $build/6_eco.odb
@@ -85,7 +49,7 @@ puts $out [format "slack_before      setup %.1f ps, hold %.1f ps, limit violatio
     [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_misses]
 puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
-puts $out "nets_rerouted     [dict size $nets]"
+puts $out "nets_rerouted     $rerouted"
 puts $out "router_markers    $markers"
 close $out
 
@@ -95,9 +59,4 @@ foreach corner {ss tt ff} {
     exec env CORNER=$corner STAGE=6_eco REPORT=eco_clock \
         [info nameofexecutable] -exit $flow_dir/common/clock_report.tcl >@ stdout 2>@ stderr
 }
-foreach mode {func shift} {
-    foreach corner {ss ff} {
-        exec env MODE=$mode CORNER=$corner STAGE=6_eco \
-            [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
-    }
-}
+check_modes 6_eco
