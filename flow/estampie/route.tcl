@@ -13,6 +13,46 @@ stage_hook top_route
 unset_dont_use $hold_cells
 set hold_margin 2
 
+# PIN ACCESS
+# The depth/stencil macros' M4 pins end 0.024 um short of the macros' own M4 supply
+# stripes, and the tiles' M5 pins stand in a strip of M5 obstruction with M6 obstructed
+# behind them. A via dropped onto such a pin breaks spacing to the block's own metal,
+# which the router did wherever no grid strap happened to cover the pin column. Cut
+# blockages over the pin columns leave only the straight exit along the pin's track.
+# They reach 0.012 um into a macro, which blocks every cut on the pin and keeps clear of
+# the grid's vias on the stripe ends behind it.
+proc block_cuts {layers x0 y0 x1 y1} {
+    foreach layer $layers {
+        odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+            [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+            [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    }
+}
+
+set pin_depth 0.012
+set pin_reach 0.072
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}] \
+        x0 y0 x1 y1
+    if {$master eq "fakeregfile_128x64"} {
+        if {[$inst getOrient] in {R180 MY}} {
+            block_cuts V4 [expr {$x1 - $pin_depth}] $y0 [expr {$x1 + $pin_reach}] $y1
+        } else {
+            block_cuts V4 [expr {$x0 - $pin_reach}] $y0 [expr {$x0 + $pin_depth}] $y1
+        }
+    } elseif {$master eq "lane"} {
+        # The tile pins run 0.084 um into the tile from its spine-facing edge.
+        set tile_depth 0.200
+        if {[$inst getOrient] eq "R0"} {
+            block_cuts {V4 V5} $x0 [expr {$y0 - $pin_reach}] $x1 [expr {$y0 + $tile_depth}]
+        } else {
+            block_cuts {V4 V5} $x0 [expr {$y1 - $tile_depth}] $x1 [expr {$y1 + $pin_reach}]
+        }
+    }
+}
+
 # GLOBAL ROUTE
 # M8 and M9 carry the grid alone. An overflow stops the stage here, with the congestion
 # report for the placement.
