@@ -135,297 +135,297 @@ from = ["rst_n", "ring_rst_n"]
 reason = "the assertion passes the synchronizers' asynchronous clear at once, as the interface specification requires; release comes only from their second stage on the clock, so the registers and clock gate enables that it reaches see the asynchronous edge only while they are being reset"
 
 # POWER
-# Feed points where the bumps land on the M9 straps, written by the floorplan.
+# Feed points where the bumps land on the M9 mesh, written by the floorplan.
 [power.sources]
 VDD = [
-  ["M9", 34.797, 24.165],
-  ["M9", 34.797, 28.165],
-  ["M9", 34.797, 32.165],
-  ["M9", 34.797, 36.165],
-  ["M9", 39.130, 24.165],
-  ["M9", 39.130, 28.165],
-  ["M9", 39.130, 32.165],
-  ["M9", 39.130, 36.165],
-  ["M9", 34.797, 124.165],
-  ["M9", 34.797, 128.165],
-  ["M9", 34.797, 132.165],
-  ["M9", 34.797, 136.165],
-  ["M9", 39.130, 124.165],
-  ["M9", 39.130, 128.165],
-  ["M9", 39.130, 132.165],
-  ["M9", 39.130, 136.165],
-  ["M9", 84.797, 74.165],
-  ["M9", 84.797, 78.165],
-  ["M9", 84.797, 82.165],
-  ["M9", 84.797, 86.165],
-  ["M9", 89.130, 74.165],
-  ["M9", 89.130, 78.165],
-  ["M9", 89.130, 82.165],
-  ["M9", 89.130, 86.165],
-  ["M9", 84.797, 174.165],
-  ["M9", 84.797, 178.165],
-  ["M9", 84.797, 182.165],
-  ["M9", 84.797, 186.165],
-  ["M9", 89.130, 174.165],
-  ["M9", 89.130, 178.165],
-  ["M9", 89.130, 182.165],
-  ["M9", 89.130, 186.165],
-  ["M9", 134.797, 24.165],
-  ["M9", 134.797, 28.165],
-  ["M9", 134.797, 32.165],
-  ["M9", 134.797, 36.165],
-  ["M9", 139.130, 24.165],
-  ["M9", 139.130, 28.165],
-  ["M9", 139.130, 32.165],
-  ["M9", 139.130, 36.165],
-  ["M9", 134.797, 124.165],
-  ["M9", 134.797, 128.165],
-  ["M9", 134.797, 132.165],
-  ["M9", 134.797, 136.165],
-  ["M9", 139.130, 124.165],
-  ["M9", 139.130, 128.165],
-  ["M9", 139.130, 132.165],
-  ["M9", 139.130, 136.165],
-  ["M9", 184.797, 74.165],
-  ["M9", 184.797, 78.165],
-  ["M9", 184.797, 82.165],
-  ["M9", 184.797, 86.165],
-  ["M9", 189.130, 74.165],
-  ["M9", 189.130, 78.165],
-  ["M9", 189.130, 82.165],
-  ["M9", 189.130, 86.165],
-  ["M9", 184.797, 174.165],
-  ["M9", 184.797, 178.165],
-  ["M9", 184.797, 182.165],
-  ["M9", 184.797, 186.165],
-  ["M9", 189.130, 174.165],
-  ["M9", 189.130, 178.165],
-  ["M9", 189.130, 182.165],
-  ["M9", 189.130, 186.165],
-  ["M9", 234.797, 24.165],
-  ["M9", 234.797, 28.165],
-  ["M9", 234.797, 32.165],
-  ["M9", 234.797, 36.165],
-  ["M9", 239.130, 24.165],
-  ["M9", 239.130, 28.165],
-  ["M9", 239.130, 32.165],
-  ["M9", 239.130, 36.165],
-  ["M9", 234.797, 124.165],
-  ["M9", 234.797, 128.165],
-  ["M9", 234.797, 132.165],
-  ["M9", 234.797, 136.165],
-  ["M9", 239.130, 124.165],
-  ["M9", 239.130, 128.165],
-  ["M9", 239.130, 132.165],
-  ["M9", 239.130, 136.165],
-  ["M9", 284.797, 74.165],
-  ["M9", 284.797, 78.165],
-  ["M9", 284.797, 82.165],
-  ["M9", 284.797, 86.165],
-  ["M9", 289.130, 74.165],
-  ["M9", 289.130, 78.165],
-  ["M9", 289.130, 82.165],
-  ["M9", 289.130, 86.165],
-  ["M9", 284.797, 174.165],
-  ["M9", 284.797, 178.165],
-  ["M9", 284.797, 182.165],
-  ["M9", 284.797, 186.165],
-  ["M9", 289.130, 174.165],
-  ["M9", 289.130, 178.165],
-  ["M9", 289.130, 182.165],
-  ["M9", 289.130, 186.165],
-  ["M9", 334.797, 24.165],
-  ["M9", 334.797, 28.165],
-  ["M9", 334.797, 32.165],
-  ["M9", 334.797, 36.165],
-  ["M9", 339.130, 24.165],
-  ["M9", 339.130, 28.165],
-  ["M9", 339.130, 32.165],
-  ["M9", 339.130, 36.165],
-  ["M9", 334.797, 124.165],
-  ["M9", 334.797, 128.165],
-  ["M9", 334.797, 132.165],
-  ["M9", 334.797, 136.165],
-  ["M9", 339.130, 124.165],
-  ["M9", 339.130, 128.165],
-  ["M9", 339.130, 132.165],
-  ["M9", 339.130, 136.165],
-  ["M9", 384.797, 74.165],
-  ["M9", 384.797, 78.165],
-  ["M9", 384.797, 82.165],
-  ["M9", 384.797, 86.165],
-  ["M9", 389.130, 74.165],
-  ["M9", 389.130, 78.165],
-  ["M9", 389.130, 82.165],
-  ["M9", 389.130, 86.165],
-  ["M9", 384.797, 174.165],
-  ["M9", 384.797, 178.165],
-  ["M9", 384.797, 182.165],
-  ["M9", 384.797, 186.165],
-  ["M9", 389.130, 174.165],
-  ["M9", 389.130, 178.165],
-  ["M9", 389.130, 182.165],
-  ["M9", 389.130, 186.165],
-  ["M9", 434.797, 24.165],
-  ["M9", 434.797, 28.165],
-  ["M9", 434.797, 32.165],
-  ["M9", 434.797, 36.165],
-  ["M9", 439.130, 24.165],
-  ["M9", 439.130, 28.165],
-  ["M9", 439.130, 32.165],
-  ["M9", 439.130, 36.165],
-  ["M9", 434.797, 124.165],
-  ["M9", 434.797, 128.165],
-  ["M9", 434.797, 132.165],
-  ["M9", 434.797, 136.165],
-  ["M9", 439.130, 124.165],
-  ["M9", 439.130, 128.165],
-  ["M9", 439.130, 132.165],
-  ["M9", 439.130, 136.165],
+  ["M9", 46.070, 24.165],
+  ["M9", 46.070, 28.165],
+  ["M9", 46.070, 32.165],
+  ["M9", 46.070, 36.165],
+  ["M9", 39.820, 24.165],
+  ["M9", 39.820, 28.165],
+  ["M9", 39.820, 32.165],
+  ["M9", 39.820, 36.165],
+  ["M9", 46.070, 124.165],
+  ["M9", 46.070, 128.165],
+  ["M9", 46.070, 132.165],
+  ["M9", 46.070, 136.165],
+  ["M9", 39.820, 124.165],
+  ["M9", 39.820, 128.165],
+  ["M9", 39.820, 132.165],
+  ["M9", 39.820, 136.165],
+  ["M9", 96.070, 74.165],
+  ["M9", 96.070, 78.165],
+  ["M9", 96.070, 82.165],
+  ["M9", 96.070, 86.165],
+  ["M9", 89.820, 74.165],
+  ["M9", 89.820, 78.165],
+  ["M9", 89.820, 82.165],
+  ["M9", 89.820, 86.165],
+  ["M9", 96.070, 174.165],
+  ["M9", 96.070, 178.165],
+  ["M9", 96.070, 182.165],
+  ["M9", 96.070, 186.165],
+  ["M9", 89.820, 174.165],
+  ["M9", 89.820, 178.165],
+  ["M9", 89.820, 182.165],
+  ["M9", 89.820, 186.165],
+  ["M9", 146.070, 24.165],
+  ["M9", 146.070, 28.165],
+  ["M9", 146.070, 32.165],
+  ["M9", 146.070, 36.165],
+  ["M9", 139.820, 24.165],
+  ["M9", 139.820, 28.165],
+  ["M9", 139.820, 32.165],
+  ["M9", 139.820, 36.165],
+  ["M9", 146.070, 124.165],
+  ["M9", 146.070, 128.165],
+  ["M9", 146.070, 132.165],
+  ["M9", 146.070, 136.165],
+  ["M9", 139.820, 124.165],
+  ["M9", 139.820, 128.165],
+  ["M9", 139.820, 132.165],
+  ["M9", 139.820, 136.165],
+  ["M9", 196.070, 74.165],
+  ["M9", 196.070, 78.165],
+  ["M9", 196.070, 82.165],
+  ["M9", 196.070, 86.165],
+  ["M9", 189.820, 74.165],
+  ["M9", 189.820, 78.165],
+  ["M9", 189.820, 82.165],
+  ["M9", 189.820, 86.165],
+  ["M9", 196.070, 174.165],
+  ["M9", 196.070, 178.165],
+  ["M9", 196.070, 182.165],
+  ["M9", 196.070, 186.165],
+  ["M9", 189.820, 174.165],
+  ["M9", 189.820, 178.165],
+  ["M9", 189.820, 182.165],
+  ["M9", 189.820, 186.165],
+  ["M9", 246.070, 24.165],
+  ["M9", 246.070, 28.165],
+  ["M9", 246.070, 32.165],
+  ["M9", 246.070, 36.165],
+  ["M9", 239.820, 24.165],
+  ["M9", 239.820, 28.165],
+  ["M9", 239.820, 32.165],
+  ["M9", 239.820, 36.165],
+  ["M9", 246.070, 124.165],
+  ["M9", 246.070, 128.165],
+  ["M9", 246.070, 132.165],
+  ["M9", 246.070, 136.165],
+  ["M9", 239.820, 124.165],
+  ["M9", 239.820, 128.165],
+  ["M9", 239.820, 132.165],
+  ["M9", 239.820, 136.165],
+  ["M9", 296.070, 74.165],
+  ["M9", 296.070, 78.165],
+  ["M9", 296.070, 82.165],
+  ["M9", 296.070, 86.165],
+  ["M9", 289.820, 74.165],
+  ["M9", 289.820, 78.165],
+  ["M9", 289.820, 82.165],
+  ["M9", 289.820, 86.165],
+  ["M9", 296.070, 174.165],
+  ["M9", 296.070, 178.165],
+  ["M9", 296.070, 182.165],
+  ["M9", 296.070, 186.165],
+  ["M9", 289.820, 174.165],
+  ["M9", 289.820, 178.165],
+  ["M9", 289.820, 182.165],
+  ["M9", 289.820, 186.165],
+  ["M9", 346.070, 24.165],
+  ["M9", 346.070, 28.165],
+  ["M9", 346.070, 32.165],
+  ["M9", 346.070, 36.165],
+  ["M9", 339.820, 24.165],
+  ["M9", 339.820, 28.165],
+  ["M9", 339.820, 32.165],
+  ["M9", 339.820, 36.165],
+  ["M9", 346.070, 124.165],
+  ["M9", 346.070, 128.165],
+  ["M9", 346.070, 132.165],
+  ["M9", 346.070, 136.165],
+  ["M9", 339.820, 124.165],
+  ["M9", 339.820, 128.165],
+  ["M9", 339.820, 132.165],
+  ["M9", 339.820, 136.165],
+  ["M9", 396.070, 74.165],
+  ["M9", 396.070, 78.165],
+  ["M9", 396.070, 82.165],
+  ["M9", 396.070, 86.165],
+  ["M9", 389.820, 74.165],
+  ["M9", 389.820, 78.165],
+  ["M9", 389.820, 82.165],
+  ["M9", 389.820, 86.165],
+  ["M9", 396.070, 174.165],
+  ["M9", 396.070, 178.165],
+  ["M9", 396.070, 182.165],
+  ["M9", 396.070, 186.165],
+  ["M9", 389.820, 174.165],
+  ["M9", 389.820, 178.165],
+  ["M9", 389.820, 182.165],
+  ["M9", 389.820, 186.165],
+  ["M9", 446.070, 24.165],
+  ["M9", 446.070, 28.165],
+  ["M9", 446.070, 32.165],
+  ["M9", 446.070, 36.165],
+  ["M9", 439.820, 24.165],
+  ["M9", 439.820, 28.165],
+  ["M9", 439.820, 32.165],
+  ["M9", 439.820, 36.165],
+  ["M9", 446.070, 124.165],
+  ["M9", 446.070, 128.165],
+  ["M9", 446.070, 132.165],
+  ["M9", 446.070, 136.165],
+  ["M9", 439.820, 124.165],
+  ["M9", 439.820, 128.165],
+  ["M9", 439.820, 132.165],
+  ["M9", 439.820, 136.165],
 ]
 VSS = [
-  ["M9", 47.963, 74.165],
-  ["M9", 47.963, 78.165],
-  ["M9", 47.963, 82.165],
-  ["M9", 47.963, 86.165],
-  ["M9", 43.630, 74.165],
-  ["M9", 43.630, 78.165],
-  ["M9", 43.630, 82.165],
-  ["M9", 43.630, 86.165],
-  ["M9", 47.963, 174.165],
-  ["M9", 47.963, 178.165],
-  ["M9", 47.963, 182.165],
-  ["M9", 47.963, 186.165],
-  ["M9", 43.630, 174.165],
-  ["M9", 43.630, 178.165],
-  ["M9", 43.630, 182.165],
-  ["M9", 43.630, 186.165],
-  ["M9", 97.963, 24.165],
-  ["M9", 97.963, 28.165],
-  ["M9", 97.963, 32.165],
-  ["M9", 97.963, 36.165],
-  ["M9", 93.630, 24.165],
-  ["M9", 93.630, 28.165],
-  ["M9", 93.630, 32.165],
-  ["M9", 93.630, 36.165],
-  ["M9", 97.963, 124.165],
-  ["M9", 97.963, 128.165],
-  ["M9", 97.963, 132.165],
-  ["M9", 97.963, 136.165],
-  ["M9", 93.630, 124.165],
-  ["M9", 93.630, 128.165],
-  ["M9", 93.630, 132.165],
-  ["M9", 93.630, 136.165],
-  ["M9", 147.963, 74.165],
-  ["M9", 147.963, 78.165],
-  ["M9", 147.963, 82.165],
-  ["M9", 147.963, 86.165],
-  ["M9", 143.630, 74.165],
-  ["M9", 143.630, 78.165],
-  ["M9", 143.630, 82.165],
-  ["M9", 143.630, 86.165],
-  ["M9", 147.963, 174.165],
-  ["M9", 147.963, 178.165],
-  ["M9", 147.963, 182.165],
-  ["M9", 147.963, 186.165],
-  ["M9", 143.630, 174.165],
-  ["M9", 143.630, 178.165],
-  ["M9", 143.630, 182.165],
-  ["M9", 143.630, 186.165],
-  ["M9", 197.963, 24.165],
-  ["M9", 197.963, 28.165],
-  ["M9", 197.963, 32.165],
-  ["M9", 197.963, 36.165],
-  ["M9", 193.630, 24.165],
-  ["M9", 193.630, 28.165],
-  ["M9", 193.630, 32.165],
-  ["M9", 193.630, 36.165],
-  ["M9", 197.963, 124.165],
-  ["M9", 197.963, 128.165],
-  ["M9", 197.963, 132.165],
-  ["M9", 197.963, 136.165],
-  ["M9", 193.630, 124.165],
-  ["M9", 193.630, 128.165],
-  ["M9", 193.630, 132.165],
-  ["M9", 193.630, 136.165],
-  ["M9", 247.963, 74.165],
-  ["M9", 247.963, 78.165],
-  ["M9", 247.963, 82.165],
-  ["M9", 247.963, 86.165],
-  ["M9", 243.630, 74.165],
-  ["M9", 243.630, 78.165],
-  ["M9", 243.630, 82.165],
-  ["M9", 243.630, 86.165],
-  ["M9", 247.963, 174.165],
-  ["M9", 247.963, 178.165],
-  ["M9", 247.963, 182.165],
-  ["M9", 247.963, 186.165],
-  ["M9", 243.630, 174.165],
-  ["M9", 243.630, 178.165],
-  ["M9", 243.630, 182.165],
-  ["M9", 243.630, 186.165],
-  ["M9", 297.963, 24.165],
-  ["M9", 297.963, 28.165],
-  ["M9", 297.963, 32.165],
-  ["M9", 297.963, 36.165],
-  ["M9", 293.630, 24.165],
-  ["M9", 293.630, 28.165],
-  ["M9", 293.630, 32.165],
-  ["M9", 293.630, 36.165],
-  ["M9", 297.963, 124.165],
-  ["M9", 297.963, 128.165],
-  ["M9", 297.963, 132.165],
-  ["M9", 297.963, 136.165],
-  ["M9", 293.630, 124.165],
-  ["M9", 293.630, 128.165],
-  ["M9", 293.630, 132.165],
-  ["M9", 293.630, 136.165],
-  ["M9", 347.963, 74.165],
-  ["M9", 347.963, 78.165],
-  ["M9", 347.963, 82.165],
-  ["M9", 347.963, 86.165],
-  ["M9", 343.630, 74.165],
-  ["M9", 343.630, 78.165],
-  ["M9", 343.630, 82.165],
-  ["M9", 343.630, 86.165],
-  ["M9", 347.963, 174.165],
-  ["M9", 347.963, 178.165],
-  ["M9", 347.963, 182.165],
-  ["M9", 347.963, 186.165],
-  ["M9", 343.630, 174.165],
-  ["M9", 343.630, 178.165],
-  ["M9", 343.630, 182.165],
-  ["M9", 343.630, 186.165],
-  ["M9", 397.963, 24.165],
-  ["M9", 397.963, 28.165],
-  ["M9", 397.963, 32.165],
-  ["M9", 397.963, 36.165],
-  ["M9", 393.630, 24.165],
-  ["M9", 393.630, 28.165],
-  ["M9", 393.630, 32.165],
-  ["M9", 393.630, 36.165],
-  ["M9", 397.963, 124.165],
-  ["M9", 397.963, 128.165],
-  ["M9", 397.963, 132.165],
-  ["M9", 397.963, 136.165],
-  ["M9", 393.630, 124.165],
-  ["M9", 393.630, 128.165],
-  ["M9", 393.630, 132.165],
-  ["M9", 393.630, 136.165],
-  ["M9", 447.963, 74.165],
-  ["M9", 447.963, 78.165],
-  ["M9", 447.963, 82.165],
-  ["M9", 447.963, 86.165],
-  ["M9", 443.630, 74.165],
-  ["M9", 443.630, 78.165],
-  ["M9", 443.630, 82.165],
-  ["M9", 443.630, 86.165],
-  ["M9", 447.963, 174.165],
-  ["M9", 447.963, 178.165],
-  ["M9", 447.963, 182.165],
-  ["M9", 447.963, 186.165],
-  ["M9", 443.630, 174.165],
-  ["M9", 443.630, 178.165],
-  ["M9", 443.630, 182.165],
-  ["M9", 443.630, 186.165],
+  ["M9", 42.945, 74.165],
+  ["M9", 42.945, 78.165],
+  ["M9", 42.945, 82.165],
+  ["M9", 42.945, 86.165],
+  ["M9", 36.695, 74.165],
+  ["M9", 36.695, 78.165],
+  ["M9", 36.695, 82.165],
+  ["M9", 36.695, 86.165],
+  ["M9", 42.945, 174.165],
+  ["M9", 42.945, 178.165],
+  ["M9", 42.945, 182.165],
+  ["M9", 42.945, 186.165],
+  ["M9", 36.695, 174.165],
+  ["M9", 36.695, 178.165],
+  ["M9", 36.695, 182.165],
+  ["M9", 36.695, 186.165],
+  ["M9", 92.945, 24.165],
+  ["M9", 92.945, 28.165],
+  ["M9", 92.945, 32.165],
+  ["M9", 92.945, 36.165],
+  ["M9", 86.695, 24.165],
+  ["M9", 86.695, 28.165],
+  ["M9", 86.695, 32.165],
+  ["M9", 86.695, 36.165],
+  ["M9", 92.945, 124.165],
+  ["M9", 92.945, 128.165],
+  ["M9", 92.945, 132.165],
+  ["M9", 92.945, 136.165],
+  ["M9", 86.695, 124.165],
+  ["M9", 86.695, 128.165],
+  ["M9", 86.695, 132.165],
+  ["M9", 86.695, 136.165],
+  ["M9", 142.945, 74.165],
+  ["M9", 142.945, 78.165],
+  ["M9", 142.945, 82.165],
+  ["M9", 142.945, 86.165],
+  ["M9", 136.695, 74.165],
+  ["M9", 136.695, 78.165],
+  ["M9", 136.695, 82.165],
+  ["M9", 136.695, 86.165],
+  ["M9", 142.945, 174.165],
+  ["M9", 142.945, 178.165],
+  ["M9", 142.945, 182.165],
+  ["M9", 142.945, 186.165],
+  ["M9", 136.695, 174.165],
+  ["M9", 136.695, 178.165],
+  ["M9", 136.695, 182.165],
+  ["M9", 136.695, 186.165],
+  ["M9", 192.945, 24.165],
+  ["M9", 192.945, 28.165],
+  ["M9", 192.945, 32.165],
+  ["M9", 192.945, 36.165],
+  ["M9", 186.695, 24.165],
+  ["M9", 186.695, 28.165],
+  ["M9", 186.695, 32.165],
+  ["M9", 186.695, 36.165],
+  ["M9", 192.945, 124.165],
+  ["M9", 192.945, 128.165],
+  ["M9", 192.945, 132.165],
+  ["M9", 192.945, 136.165],
+  ["M9", 186.695, 124.165],
+  ["M9", 186.695, 128.165],
+  ["M9", 186.695, 132.165],
+  ["M9", 186.695, 136.165],
+  ["M9", 242.945, 74.165],
+  ["M9", 242.945, 78.165],
+  ["M9", 242.945, 82.165],
+  ["M9", 242.945, 86.165],
+  ["M9", 236.695, 74.165],
+  ["M9", 236.695, 78.165],
+  ["M9", 236.695, 82.165],
+  ["M9", 236.695, 86.165],
+  ["M9", 242.945, 174.165],
+  ["M9", 242.945, 178.165],
+  ["M9", 242.945, 182.165],
+  ["M9", 242.945, 186.165],
+  ["M9", 236.695, 174.165],
+  ["M9", 236.695, 178.165],
+  ["M9", 236.695, 182.165],
+  ["M9", 236.695, 186.165],
+  ["M9", 292.945, 24.165],
+  ["M9", 292.945, 28.165],
+  ["M9", 292.945, 32.165],
+  ["M9", 292.945, 36.165],
+  ["M9", 286.695, 24.165],
+  ["M9", 286.695, 28.165],
+  ["M9", 286.695, 32.165],
+  ["M9", 286.695, 36.165],
+  ["M9", 292.945, 124.165],
+  ["M9", 292.945, 128.165],
+  ["M9", 292.945, 132.165],
+  ["M9", 292.945, 136.165],
+  ["M9", 286.695, 124.165],
+  ["M9", 286.695, 128.165],
+  ["M9", 286.695, 132.165],
+  ["M9", 286.695, 136.165],
+  ["M9", 342.945, 74.165],
+  ["M9", 342.945, 78.165],
+  ["M9", 342.945, 82.165],
+  ["M9", 342.945, 86.165],
+  ["M9", 336.695, 74.165],
+  ["M9", 336.695, 78.165],
+  ["M9", 336.695, 82.165],
+  ["M9", 336.695, 86.165],
+  ["M9", 342.945, 174.165],
+  ["M9", 342.945, 178.165],
+  ["M9", 342.945, 182.165],
+  ["M9", 342.945, 186.165],
+  ["M9", 336.695, 174.165],
+  ["M9", 336.695, 178.165],
+  ["M9", 336.695, 182.165],
+  ["M9", 336.695, 186.165],
+  ["M9", 392.945, 24.165],
+  ["M9", 392.945, 28.165],
+  ["M9", 392.945, 32.165],
+  ["M9", 392.945, 36.165],
+  ["M9", 386.695, 24.165],
+  ["M9", 386.695, 28.165],
+  ["M9", 386.695, 32.165],
+  ["M9", 386.695, 36.165],
+  ["M9", 392.945, 124.165],
+  ["M9", 392.945, 128.165],
+  ["M9", 392.945, 132.165],
+  ["M9", 392.945, 136.165],
+  ["M9", 386.695, 124.165],
+  ["M9", 386.695, 128.165],
+  ["M9", 386.695, 132.165],
+  ["M9", 386.695, 136.165],
+  ["M9", 442.945, 74.165],
+  ["M9", 442.945, 78.165],
+  ["M9", 442.945, 82.165],
+  ["M9", 442.945, 86.165],
+  ["M9", 436.695, 74.165],
+  ["M9", 436.695, 78.165],
+  ["M9", 436.695, 82.165],
+  ["M9", 436.695, 86.165],
+  ["M9", 442.945, 174.165],
+  ["M9", 442.945, 178.165],
+  ["M9", 442.945, 182.165],
+  ["M9", 442.945, 186.165],
+  ["M9", 436.695, 174.165],
+  ["M9", 436.695, 178.165],
+  ["M9", 436.695, 182.165],
+  ["M9", 436.695, 186.165],
 ]

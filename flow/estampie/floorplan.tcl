@@ -524,32 +524,31 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
-# Bumps sit on a 50 um checkerboard centred on the die, VDD at the lower-left site.
-# Under each bump column M9 runs a VDD strap on the west and a VSS strap on the east,
-# each 15 um wide. M9 allows 2 um at most, so a strap is four 2 um wires. pdngen
-# dropped wires at gaps of 1.25 and 1.5 um, hence the wider gaps.
+# BUMP MESH
+# The package's bumps stand 9 by 4 on a 50 um checkerboard centred on the die, VDD at
+# the lower-left site. M8 and M9 are meshes of 2 um wires, their width limit, with VDD
+# and VSS alternating. The deck wants 1 um between M8 or M9 edges longer than 1 um, so
+# a gap of 1.125 um gives a pitch of 6.25 um, which divides the bump pitch, and each net
+# covers 32% of both layers. The M9 pairs stand a quarter pitch off the bump columns,
+# so that every pad covers two whole wires of its own net.
 set bump_pitch 50.0
-set strap_w 15.0
-set wire_w 2.0
-set wires 4
-set wire_pitch [expr {($strap_w - $wire_w) / ($wires - 1)}]
-set strap_gap 2.5
-set pad_radius 8.0          ;# 16 um bump pad
-set columns [expr {int(($die_w - 2 * $left - 2 * $strap_w - $strap_gap) / $bump_pitch) + 1}]
-set rows [expr {int(($die_h - 2 * $pad_radius) / $bump_pitch) + 1}]
-set bump_x0 [expr {($die_w - ($columns - 1) * $bump_pitch) / 2}]
-set bump_y0 [expr {($die_h - ($rows - 1) * $bump_pitch) / 2}]
+set bump_columns 9
+set bump_rows 4
+set pad_radius 8.0                  ;# 16 um bump pad
+set bump_x0 [expr {($die_w - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_h - ($bump_rows - 1) * $bump_pitch) / 2}]
 
-for {set wire 0} {$wire < $wires} {incr wire} {
-  set offset [expr {$strap_gap / 2 + $wire_w / 2 + $wire * $wire_pitch}]
-  foreach net {VDD VSS} x [list [expr {$bump_x0 - $offset}] [expr {$bump_x0 + $offset}]] {
-    add_pdn_stripe -grid top -layer M9 -width $wire_w -pitch $bump_pitch -nets $net \
-      -offset [expr {$x - $core_edge}] -number_of_straps $columns -extend_to_boundary
-  }
-}
+set mesh_width 2.0
+set mesh_gap 1.125
+set mesh_pitch [expr {2 * ($mesh_width + $mesh_gap)}]
+set vdd_x [expr {$bump_x0 - 1.56}]
+set m9_offset [expr {fmod($vdd_x - $core_edge, $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+  -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
+  -offset $m9_offset -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -567,24 +566,48 @@ define_pdn_grid -macro -name tile -cells lane -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M7 M8}
 
 # The tiles obstruct only M1 to M6, so pdngen would run the top's M7 straps over them
-# where the tile pins of the same net lie. Temporary M7 obstructions keep the straps to
-# the spine and channels, which leaves M7 over the tiles to the top's signals.
-set tile_keepouts [dict values [dict map {lane inst} $tiles {
+# where the tile pins of the same net lie. It also threaded M5 and M6 straps through
+# the gaps of the tiles' obstruction, 0.024 um from it. Temporary obstructions on M5 to
+# M7 keep the straps to the spine and channels, which leaves M7 over the tiles to the
+# top's signals.
+set tile_keepouts {}
+dict for {lane inst} $tiles {
   set box [$inst getBBox]
-  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
+  foreach layer {M5 M6 M7} {
+    lappend tile_keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
 foreach keepout $tile_keepouts {
   odb::dbObstruction_destroy $keepout
 }
 
+# MESH CHECK
+# pdngen drops a stripe that it cannot fit without a word in the log, so the wires of
+# each mesh layer are counted against the pitch.
+foreach layer {M8 M9} span [list $die_h $die_w] {
+  set expected [expr {2 * int(($span - 2 * $core_edge) / $mesh_pitch)}]
+  foreach net {VDD VSS} {
+    set count 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} { incr count }
+      }
+    }
+    dict set mesh_wires $layer $net $count
+  }
+  set found [expr {[dict get $mesh_wires $layer VDD] + [dict get $mesh_wires $layer VSS]}]
+  puts "mesh $layer: [dict get $mesh_wires $layer VDD] VDD and [dict get $mesh_wires $layer VSS] VSS wires"
+  if {$found < $expected - 1} {
+    error "mesh $layer has $found wires, $expected expected at a pitch of $mesh_pitch um"
+  }
+}
+
 # BUMP FEED POINTS
-# A bump lands on every M9 wire of its own net under its pad, at points 4 um apart
-# along the wire. The wires are read back from the grid, so a strap that pdngen
-# dropped gives no feed point. The stripe offsets count from the core's corner; taken
-# from the tiles' margin, they put the strap pairs 4.1 um west of the bump columns, so
-# a VDD bump met one wire and a VSS bump three, and the top's whole run read 8.0% of
-# drop on VDD.
+# A bump lands on the M9 wires of its own net at points 4 um apart along each wire,
+# where they lie under its pad. The wires are read back from the grid, so a wire that
+# pdngen dropped gives no feed point.
 set feed [open $build/bump_sources.toml w]
 puts $feed "\[power.sources\]"
 foreach net {VDD VSS} {
@@ -598,8 +621,8 @@ foreach net {VDD VSS} {
     }
   }
   set points {}
-  for {set column 0} {$column < $columns} {incr column} {
-    for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $bump_columns} {incr column} {
+    for {set row 0} {$row < $bump_rows} {incr row} {
       set bump_net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
       if {$bump_net ne $net} continue
       set x [expr {$bump_x0 + $column * $bump_pitch}]
@@ -607,10 +630,9 @@ foreach net {VDD VSS} {
       set landed 0
       foreach wire $wires_of_net {
         lassign $wire wire_x y0 y1
-        if {abs($wire_x - $x) > $pad_radius} continue
         foreach step {-6.0 -2.0 2.0 6.0} {
           set point_y [expr {$y + $step}]
-          if {$point_y < $y0 || $point_y > $y1} continue
+          if {hypot($wire_x - $x, $step) > $pad_radius || $point_y < $y0 || $point_y > $y1} continue
           lappend points [format {["M9", %.3f, %.3f]} $wire_x $point_y]
           incr landed
         }
@@ -646,8 +668,8 @@ close $report
 set report [open $build/reports/floorplan_outline.rpt w]
 puts $report [format "die %.3f x %.3f um, spine %.3f um, tile pitch %.3f um" $die_w $die_h \
   $spine_h $tile_pitch]
-puts $report [format "bumps %d x %d from (%.3f, %.3f), pitch %.1f um" $columns $rows $bump_x0 \
-  $bump_y0 $bump_pitch]
+puts $report [format "bumps %d x %d from (%.3f, %.3f), pitch %.1f um" $bump_columns $bump_rows \
+  $bump_x0 $bump_y0 $bump_pitch]
 puts $report "rows [llength [$block getRows]]"
 close $report
 report_design_area
