@@ -46,10 +46,12 @@ if {$routed} {
 }
 
 # GRID RESISTANCE
-# setRC.tcl stops at M7. The grid analysis stops without M8 and M9 (PSM-0021), so they
-# take the kit's extraction rules at their least width, in the same units.
-set_layer_rc -layer M8 -resistance 8.44656e-03
-set_layer_rc -layer M9 -resistance 8.89465e-03
+# setRC.tcl stops at M7, and the grid analysis stops without M8 and M9 (PSM-0021). The
+# kit gives them no figure, so they take M7's 0.401 ohm a square (12.53 ohm/um at its
+# 0.032 um width), as sign-off does. The extraction rules' 8.4 and 8.9 ohm/um read the
+# top's drop 11 to 16% low on these layers.
+set_layer_rc -layer M8 -resistance 1.0025e-02
+set_layer_rc -layer M9 -resistance 1.0025e-02
 
 # FEED POINTS
 # A tile is fed along its M7 pins, as the top's straps land on them, by squares a micron
@@ -119,9 +121,11 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
 }
 
 # FIXED POWERS
-# The SRAMs count the fixed power of the sign-off limits in both windows. Each tile of
-# the top draws what its own map of the same window found.
+# The SRAMs count the fixed power of the sign-off limits in both windows, on top of
+# their Liberty power under the window's activity, which is set once that is read.
+# Each tile of the top draws what its own map of the same window found.
 set fixed_watts 0.0
+set sram_watts [dict create]
 if {$level eq "estampie"} {
     set fh [open $::env(IR_FEEDS)/macros.tsv]
     set macro_watts [dict create]
@@ -141,6 +145,9 @@ if {$level eq "estampie"} {
             close $fh
         } elseif {[dict exists $macro_watts $master]} {
             set watts [dict get $macro_watts $master]
+            dict set sram_watts $name $watts
+            set fixed_watts [expr {$fixed_watts + $watts}]
+            continue
         } else {
             continue
         }
@@ -214,6 +221,10 @@ foreach run $runs {
     lassign $run name vcd scope
     set share [read_activity $vcd $scope]
     set cell_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
+    dict for {sram watts} $sram_watts {
+        set liberty_watts [lindex [sta::instance_power [get_cells $sram] [sta::cmd_scene]] 3]
+        set_pdnsim_inst_power -inst $sram -power [expr {$liberty_watts + $watts}] -corner tt
+    }
     set watts [expr {$cell_watts + $fixed_watts}]
     set fh [open $out_dir/$name.power w]
     puts $fh $watts
