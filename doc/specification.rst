@@ -341,10 +341,19 @@ pins, where their clock, scan and buffer wiring overflowed the global route alon
 Power grid and IR drop
 ----------------------
 
-M8 and M9 carry power only. The package's bumps form a fixed 50 um VDD/VSS
-checkerboard, with VDD at the die's lower-left bump site. M9 runs VDD and VSS straps
-in pairs under each bump column so that each bump's pad lands on a strap of its own
-net. Those landing points are the feed points given to sign-off.
+M8 and M9 carry power only. The package's bumps stand 9 by 4 on a fixed 50 um VDD/VSS
+checkerboard centred on the die, with VDD at the die's lower-left bump site, so each
+rail has 18 bumps. M8 (horizontal) and M9 (vertical) are meshes over the whole die of
+2 um wires, the layers' width limit, with VDD and VSS alternating. The deck asks 1 um
+between M8 or M9 edges longer than 1 um, so we leave 1.125 um, which gives a pitch of
+6.25 um for a VDD and VSS pair. That pitch divides the bump pitch, and the M9 pairs
+stand a quarter pitch off every bump column, so each pad covers two whole wires of its
+own net. A bump lands on those wires at points 4 um apart under its pad (8 points a
+bump, 144 a rail), and the floorplan writes them as the feed points for sign-off.
+Every crossing from M9 down to M7 has a full via array. M7 carries straps of 0.544 um
+at 5.4 um pitch in the spine and the channels, and none over the tiles, whose M7
+holds their supply pins and the top's signals. M5 and M6 straps and the M1/M2 rails
+feed the top's cells and the SRAMs.
 
 The limit is 3% per rail at 1.25 times virus power. Static drop is linear in current,
 so this is 2.4% at virus power, which is what sign-off measures. The drops of the
@@ -357,11 +366,54 @@ top      1.44% (10.1 mV) bump to tile pin and the top's cells, on M7 to M9
 tile     0.96% (6.7 mV)  tile pin to cell; every tile strap costs interpolator tracks
 ======== ============ ================================================================
 
-The top carries the larger share because its M8 and M9 cost no signal tracks. At
-about 4 W/mm2 of virus power, one feed point per bump leaves the top at 7 to 11 mV,
-so M8 is planned near its width limit and each M9 strap under a bump column about
-15 um wide. The tile keeps unused strap sites for the IR fix stage. The 1R1W macros
-count 3 mW each and the single-port macros 2 mW.
+The top carries the larger share because its M8 and M9 cost no signal tracks. The
+tile keeps unused strap sites for the IR fix stage. The 1R1W macros count 3 mW each
+and the single-port macros 2 mW.
+
+Expected drop at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit gives M7 0.401 ohm a square (12.5 ohm/um at its 0.032 um width) and M8 and M9
+no figure, so M8 and M9 are taken at M7's value, as sign-off does. The virus drew
+535 mW in top-signoff-6, that is 0.765 A a rail, or 42.5 mA a bump. Each bump feeds
+about 5,640 um2 (the die over 18 bumps).
+
+- One rail covers 2 / 6.25 = 32% of M8 and of M9, so its mesh has 1.25 ohm a square
+  in x and in y.
+- A bump spreads its current into the mesh from its landing points. For a round cell
+  of radius R = 42.4 um around a contact of radius a, the drop from the contact to the
+  cell edge is I Rs / 2 pi (ln(R / a) - 1/2). With I = 42.5 mA, Rs = 1.25 ohm and a
+  between 4 um (half the landed length of a wire) and 8 um (the pad), this is 9.9 to
+  15.7 mV.
+- The bump array leaves 41 um of die beyond the outer columns and 30 um beyond the
+  outer rows, which a bump feeds from one side only, so the drop at the die's ends is
+  larger still.
+- The drop from M8 down through M7 to M5 and the cells comes on top.
+
+The interior alone therefore takes about the whole share of 10.1 mV at 535 mW. A
+sheet model of M8 and M9 (``scripts/ir_mesh.py``, with the current spread evenly over
+the die) compares the two grids at 535 mW:
+
+======================================== =============== ===============
+Figure (one rail, M8 and M9 alone)       Column straps   Mesh
+======================================== =============== ===============
+worst, at a die corner                   48.5 mV         29.5 mV
+worst between the outer bump columns     37.6 mV         25.3 mV
+median over the die                      13.3 mV         12.7 mV
+======================================== =============== ===============
+
+The column straps read 32.9 mV at worst and 12.1 mV at the median in top-signoff-6,
+so the model overstates the worst case by about 1.5 times: the lower metal also
+carries current sideways, and the die's corners draw less than the average. Scaled the
+same way, the mesh should read about 20 mV (2.8%) at worst. The IR maps of top-grid-2
+read 21.3 mV (3.05%) at ``u_ds0_ram_7``, at the die's east end
+(``runs/2026-12-23-top-grid.rst``).
+
+The mesh lowers the drop at the ends, but the spreading at the bumps does not change
+with the grid. At this drop the share would hold at about 250 mW of virus power, while
+the tiles (8 x 35.7 mW) and the SRAMs (229 mW with their Liberty power) draw about
+515 mW between them. The top's share is therefore out of reach of the grid alone with
+this bump map.
 
 Timing budgets
 --------------
