@@ -270,3 +270,33 @@ reasons.
      - drc 9 rules
      - 7,716
      - ``2026-12-23-make-signoff.rst``
+   * - top-grid-1
+     - estampie
+     - M8 and M9 mesh, cut blockages over the pin columns; route and ECO
+     - \-
+     - \-
+     - \-
+     - 0 global; 783 / 42 router markers
+     - \-
+     - \-
+     - ``2026-12-23-top-route.rst``
+   * - top-grid-2
+     - estampie
+     - as top-grid-1, with M5 and M6 kept off the tiles; through GDS, extracted timing, IR maps
+     - -146.4 (SS, layout tool)
+     - -2,824
+     - +14.9 (SS)
+     - 0 global; 40 / 40 router markers (tile abstract)
+     - \-
+     - \-
+     - ``2026-12-23-top-route.rst``, ``2026-12-23-top-grid.rst``
+   * - top-signoff-grid-2
+     - estampie
+     - ``--only ir,routing,drc,lvs`` on top-grid-2: routing, drc and lvs clean, ir with the tiles at 0 W (discarded)
+     - \-
+     - \-
+     - \-
+     - no router marker
+     - none beyond a stock block's (216 windows)
+     - \-
+     - ``2026-12-23-top-route.rst``
