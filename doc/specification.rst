@@ -359,12 +359,12 @@ The limit is 3% per rail at 1.25 times virus power. Static drop is linear in cur
 so this is 2.4% at virus power, which is what sign-off measures. The drops of the
 levels add, so we share it:
 
-======== ============ ================================================================
-Level    Share        Reason
-======== ============ ================================================================
+======== =============== =============================================================
+Level    Share           Reason
+======== =============== =============================================================
 top      1.44% (10.1 mV) bump to tile pin and the top's cells, on M7 to M9
 tile     0.96% (6.7 mV)  tile pin to cell; every tile strap costs interpolator tracks
-======== ============ ================================================================
+======== =============== =============================================================
 
 The top carries the larger share because its M8 and M9 cost no signal tracks. The
 tile keeps unused strap sites for the IR fix stage. The 1R1W macros count 3 mW each

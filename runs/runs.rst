@@ -300,3 +300,13 @@ reasons.
      - none beyond a stock block's (216 windows)
      - \-
      - ``2026-12-23-top-route.rst``
+   * - top-signoff-grid-2-ir
+     - estampie
+     - ``--only power,levels,ir`` on top-grid-2: power 251.7 mW with the tiles at 0 W (no whole tile run in the build folder), ir 2.357% VDD; IR maps 3.046% with the tiles
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-top-grid.rst``
