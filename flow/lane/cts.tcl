@@ -17,6 +17,8 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R}
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
 report_cts -out_file $build/reports/cts_tree.rpt
 
+set block [ord::get_db_block]
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean arrival at the registers, which the tree has
 # just set, so the constraints are read again, now for both modes.
@@ -25,15 +27,59 @@ set clock_tree_built 1
 read_both_modes
 estimate_parasitics -placement
 
+# HOLD ENDS BY GROUP
+# Every end below the hold margin in either mode, at its worst scene, is counted by
+# what drives it: the SRAM read data, a shift path into SI, another port or a register.
+proc hold_groups {report title} {
+    set margin [plan hold_margin]
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                          -endpoint_path_count 1 -slack_max $margin] {
+        set end [get_full_name [$path_end endpoint]]
+        set start [get_full_name [$path_end startpoint]]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 1]} {
+            dict set worst $end [list $start $slack]
+        }
+    }
+    set groups [dict create]
+    foreach group {sram_inputs scan link_ports internal} { dict set groups $group {0 0 0.0} }
+    dict for {end figures} $worst {
+        lassign $figures start slack
+        if {[regexp {^(ds0_rdata|ds1_rdata|tag_rdata)\[} $start]} {
+            set group sram_inputs
+        } elseif {[string match */SI $end]} {
+            set group scan
+        } elseif {[string first / $start] < 0 || [string first / $end] < 0} {
+            set group link_ports
+        } else {
+            set group internal
+        }
+        lassign [dict get $groups $group] missing within low
+        if {$slack < 0} { incr missing } else { incr within }
+        dict set groups $group [list $missing $within [expr {min($low, $slack)}]]
+    }
+    set out [open $report a]
+    puts $out "$title"
+    puts $out [format "  %-12s %8s %14s %10s" group missing "within_${margin}ps" worst_ps]
+    dict for {group figures} $groups {
+        puts $out [format "  %-12s %8d %14d %10.1f" $group {*}$figures]
+    }
+    close $out
+}
+
 # REPAIR
 # Hold is repaired with a few ps in hand, which flat timing of the top takes from the
-# tile's own hold. Inputs have a minimum delay of 0 against the mean clock arrival and
-# scan paths run straight from QN to SI, so about 4,700 ends miss hold at FF. The
-# buffer cap of the repair is raised to let it finish.
+# tile's own hold. The buffer cap of the repair is raised to let it finish.
 repair_design {*}$repair_design_options
 repair_timing -setup
+file delete $build/reports/cts_hold_groups.rpt
+hold_groups $build/reports/cts_hold_groups.rpt "before hold repair"
 unset_dont_use $hold_cells
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin [plan hold_margin] -max_buffer_percent 60
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+hold_groups $build/reports/cts_hold_groups.rpt "after hold repair, $hold_buffers cells added"
 
 # LEGALIZATION
 detailed_placement
