@@ -17,14 +17,26 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R}
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
 report_cts -out_file $build/reports/cts_tree.rpt
 
-set block [ord::get_db_block]
-
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean arrival at the registers, which the tree has
 # just set, so the constraints are read again, now for both modes.
 estimate_parasitics -placement
 set clock_tree_built 1
 read_both_modes
+
+# SCAN ORDER BY LEAF
+# The chains were stitched by location before the tree existed. Most shift paths then
+# crossed leaves, and the derates on the two branches cost them their hold.
+source $flow_dir/common/scan_order.tcl
+set block [ord::get_db_block]
+set chains {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} { lappend chains $chain }
+set scan_order [order_chains_by_leaf $chains]
+set scan_flops [llength [lmap inst [$block getInsts] {
+    expr {[string match SDF* [[$inst getMaster] getName]] ? $inst : [continue]} }]]
+if {[dict get $scan_order flops] != $scan_flops} {
+    error "the chains hold [dict get $scan_order flops] of $scan_flops scan flops"
+}
 estimate_parasitics -placement
 
 # HOLD ENDS BY GROUP
@@ -43,7 +55,7 @@ proc hold_groups {report title} {
         }
     }
     set groups [dict create]
-    foreach group {sram_inputs scan link_ports internal} { dict set groups $group {0 0 0.0} }
+    foreach group {sram_inputs scan link_ports internal} { dict set groups $group {0 0 ""} }
     dict for {end figures} $worst {
         lassign $figures start slack
         if {[regexp {^(ds0_rdata|ds1_rdata|tag_rdata)\[} $start]} {
@@ -57,13 +69,16 @@ proc hold_groups {report title} {
         }
         lassign [dict get $groups $group] missing within low
         if {$slack < 0} { incr missing } else { incr within }
-        dict set groups $group [list $missing $within [expr {min($low, $slack)}]]
+        if {$low eq "" || $slack < $low} { set low $slack }
+        dict set groups $group [list $missing $within $low]
     }
     set out [open $report a]
     puts $out "$title"
     puts $out [format "  %-12s %8s %14s %10s" group missing "within_${margin}ps" worst_ps]
     dict for {group figures} $groups {
-        puts $out [format "  %-12s %8d %14d %10.1f" $group {*}$figures]
+        lassign $figures missing within low
+        if {$low eq ""} { set low - } else { set low [format %.1f $low] }
+        puts $out [format "  %-12s %8d %14d %10s" $group $missing $within $low]
     }
     close $out
 }
@@ -73,7 +88,10 @@ proc hold_groups {report title} {
 # tile's own hold. The buffer cap of the repair is raised to let it finish.
 repair_design {*}$repair_design_options
 repair_timing -setup
-file delete $build/reports/cts_hold_groups.rpt
+set out [open $build/reports/cts_hold_groups.rpt w]
+puts $out [format "scan order: %d flops, leaf changes %d before and %d after, %d shift path buffers removed" \
+    {*}[dict values $scan_order]]
+close $out
 hold_groups $build/reports/cts_hold_groups.rpt "before hold repair"
 unset_dont_use $hold_cells
 set cells_before [llength [$block getInsts]]
