@@ -6,6 +6,7 @@ read_db $build/3_place.odb
 read_constraints $root/constraints/lane_func.sdc
 set_routing_layers -signal M2-[plan top_layer]
 set cts_options {}
+set hold_repair_options {}
 stage_hook cts
 
 # CLOCK TREE
@@ -83,6 +84,58 @@ proc hold_groups {report title} {
     close $out
 }
 
+# DELAY CELLS BY GROUP
+# Each cell that the hold repair added is counted by the ends it feeds and the start
+# behind it, through buffers and delay cells, in the groups above.
+proc delay_cell_groups {report cells} {
+    set groups [dict create sram_inputs 0 scan 0 link_ports 0 internal 0]
+    foreach inst $cells {
+        set sinks {}
+        set queue [list [[$inst findITerm Y] getNet]]
+        while {[llength $queue]} {
+            set queue [lassign $queue net]
+            if {[llength [$net getBTerms]]} { lappend sinks port }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+                    lappend queue [[$load findITerm Y] getNet]
+                } else {
+                    lappend sinks [[$iterm getMTerm] getName]
+                }
+            }
+        }
+        set net [[$inst findITerm A] getNet]
+        set start ""
+        while {$start eq ""} {
+            if {[llength [$net getBTerms]]} {
+                set start [[lindex [$net getBTerms] 0] getName]
+                break
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { set start cell; break }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {[regexp {^(ds0_rdata|ds1_rdata|tag_rdata)\[} $start]} {
+            set group sram_inputs
+        } elseif {[llength $sinks] && [lsearch -all -inline -not $sinks SI] eq ""} {
+            set group scan
+        } elseif {$start ne "cell" || "port" in $sinks} {
+            set group link_ports
+        } else {
+            set group internal
+        }
+        dict incr groups $group
+    }
+    set out [open $report a]
+    puts $out "delay cells added by group"
+    dict for {group count} $groups { puts $out [format "  %-12s %8d" $group $count] }
+    close $out
+}
+
 # REPAIR
 # Hold is repaired with a few ps in hand, which flat timing of the top takes from the
 # tile's own hold. The buffer cap of the repair is raised to let it finish.
@@ -94,10 +147,12 @@ puts $out [format "scan order: %d flops, leaf changes %d before and %d after, %d
 close $out
 hold_groups $build/reports/cts_hold_groups.rpt "before hold repair"
 unset_dont_use $hold_cells
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin [plan hold_margin] -max_buffer_percent 60
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-hold_groups $build/reports/cts_hold_groups.rpt "after hold repair, $hold_buffers cells added"
+set cells_before [dict create]
+foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
+repair_timing -hold -hold_margin [plan hold_margin] -max_buffer_percent 60 {*}$hold_repair_options
+set added [lmap inst [$block getInsts] { expr {[dict exists $cells_before [$inst getName]] ? [continue] : $inst} }]
+hold_groups $build/reports/cts_hold_groups.rpt "after hold repair, [llength $added] cells added"
+delay_cell_groups $build/reports/cts_hold_groups.rpt $added
 
 # LEGALIZATION
 detailed_placement
