@@ -396,8 +396,12 @@ rest on these arguments:
   ``scan_clk``.
 - Chain 40 (the ring chain) is timed on ``ring_clk`` in ``func``, as its registers are.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
 The tile's port budgets follow from the floorplan and are the project's own. They
-count from the mean clock arrival at the tile's registers, at SS:
+count from the mean clock arrival at the tile's registers. The latest arrivals are
+taken at SS:
 
 - SRAM read data into the tile: the SRAM clock arrives 100 ps early, the macro's
   clock-to-output is 218 ps typical and 240 ps with its derate, and the wire and one
@@ -413,6 +417,45 @@ count from the mean clock arrival at the tile's registers, at SS:
 
 The tile's SDC takes 200 ps on every input and 250 ps on every output, which covers
 each of these with margin and leaves the rest to the top.
+
+The earliest arrivals set the tile's hold. The SRAM read data cannot change until the
+macro's clock-to-output has passed after its own clock edge, and the top places that
+edge within a fixed window. The top holds every SRAM clock pin 60 to 140 ps ahead of
+the mean arrival at the top registers at FF, and never more than 140 ps ahead at any
+corner. It hangs the tile clock pins so that the tile registers' mean lies within
+30 ps of the top registers' mean. We count the wire from the macro to the tile pin
+as zero. The earliest read data then arrive as follows:
+
+================================================= =========
+Term                                              ps
+================================================= =========
+macro clock-to-output, typical view               +218.0
+early derate of 0.90 on the macro                 -21.8
+SRAM clock pin at most 140 ps before the top      -140.0
+tile registers at most 30 ps after the top        -30.0
+earliest read data against the tile's mean        +26.2
+================================================= =========
+
+Both macros give 218 ps at every input slew and output load, so the table holds for
+``ds0_rdata``, ``ds1_rdata`` and ``tag_rdata`` in both modes, since in ``shift`` the
+top clocks the macros from ``scan_clk`` through the same tree. The hold uncertainty of
+10 ps comes on top of it.
+
+Note that the macro's delay comes from a typical view and does not grow towards SS,
+while the tree's delays do, so an SRAM clock pin that is 140 ps early at FF is
+earlier still at SS. The bound must therefore be met at SS as well. The plan's aim of
+about 100 ps early at SS leaves 40 ps.
+
+The SDCs do not yet take this budget. The tile's sign-off configuration judges each
+port by the first budget entry that matches it, and the entry for every port, which
+comes first, bounds the minimum input delay at 0 in both modes. The read data
+therefore keep a minimum of 0. A minimum of 25 ps in ``func`` alone would save none
+of their delay cells, because the same read-data paths need the padding for
+``shift``.
+
+The other inputs keep a minimum of 0. Each is launched by a top register, whose
+clock-to-output at FF (about 35 ps with derate) less the 30 ps of alignment leaves
+about 5 ps.
 
 Power virus
 -----------
