@@ -1,11 +1,3 @@
-# SCAN ORDER BY LEAF
-# A chain is walked from its scan_in port through SI and QN, passing the buffers that
-# repair put into the shift paths. Its flops are then grouped by the leaf net of the
-# clock tree and the groups follow each other in the order in which the old chain met
-# them, so most shift paths share their clock up to the leaf and the derates leave
-# their hold alone. The first and last flops stay where they are, so the chain keeps
-# its ports and its ends. Buffers left without a load go.
-
 proc scan_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -53,6 +45,12 @@ proc leaf_changes {order} {
     return $changes
 }
 
+# SCAN ORDER BY LEAF
+# Each chain keeps its flops, its first and last flop and its ports. The flops in
+# between are grouped by the leaf net of the clock tree, and the groups follow each
+# other in the order in which the old chain met them, so that most shift paths share
+# their clock down to the leaf and the derates of two branches leave their hold alone.
+# Buffers that only fed the old shift paths are removed.
 proc order_chains_by_leaf {chains} {
     set block [ord::get_db_block]
     set reordered 0
@@ -83,7 +81,10 @@ proc order_chains_by_leaf {chains} {
             lappend order $inst
             set net [[$inst findITerm QN] getNet]
         }
-        if {[llength $order] < 3} continue
+        if {[llength $order] < 3} {
+            incr reordered [llength $order]
+            continue
+        }
         incr changes_before [leaf_changes $order]
         set first [lindex $order 0]
         set last [lindex $order end]
