@@ -270,3 +270,36 @@ reasons.
      - drc 9 rules
      - 7,716
      - ``2026-12-23-make-signoff.rst``
+   * - lane-hold-1
+     - lane
+     - chains ordered by clock leaf, read data at 25 ps in func; GDS, abstract, then
+       ``--only slack,electrical,clocks,sdc`` (lane-signoff-6): sdc FAIL on the read-data minimum
+     - +17.4 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 31,088 cells (68.1%)
+     - ``2026-12-23-lane-hold.rst``
+   * - lane-hold-4
+     - lane
+     - chains ordered by clock leaf, tree stage's hold repair on missed ends only; GDS,
+       abstract, then ``--only slack,electrical,clocks,sdc`` (lane-signoff-7): all pass
+     - +15.8 (SS)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 28,960 cells (66.4%)
+     - ``2026-12-23-lane-hold.rst``
+   * - lane-signoff-8
+     - lane
+     - whole sign-off with ``--record`` on lane-hold-4, SIGNOFF PASS; power 34.98 mW
+       (35.66 in lane-signoff-5), 2,689 delay cells (8,793)
+     - +15.8 (SS)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 5,183 (66.4%)
+     - ``2026-12-23-lane-hold.rst``
