@@ -1,5 +1,5 @@
 Tile hold delay cells
-====================
+=====================
 
 The routed tile of lane-signoff-5 carried 8,793 delay cells (HB1 to HB4) among its
 35,170 cells, nearly all of them put in by the hold repair of the tree stage (8,136
