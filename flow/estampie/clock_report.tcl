@@ -39,7 +39,24 @@ proc midpoint {pin} {
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Registers behind one clock gate, with the deepest count of cells between them.
+proc behind_gate {net {depth 1}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            lappend found [list [midpoint [$inst getName]/CLK] $depth]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            lappend found {*}[behind_gate [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
 set sinks {}
+set gates {}
 foreach clock {clk ring_clk} {
     set registers {}
     set srams {}
@@ -61,6 +78,13 @@ foreach clock {clk ring_clk} {
                 lappend registers [midpoint $pin]
             } elseif {![dict exists $seen [$inst getName]]} {
                 dict set seen [$inst getName] 1
+                if {[string match ICG* [$master getName]]} {
+                    set behind [behind_gate [[$inst findITerm GCLK] getNet]]
+                    if {[llength $behind]} {
+                        set gap [expr {[mean [lmap entry $behind { lindex $entry 0 }]] - [midpoint [$inst getName]/CLK]}]
+                        dict lappend gates $clock [list $gap [tcl::mathfunc::max {*}[lmap entry $behind { lindex $entry 1 }]]]
+                    }
+                }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }
@@ -84,6 +108,13 @@ dict for {clock lists} $sinks {
     puts $out [format "    insertion_min_ps   %.1f" $low]
     puts $out [format "    insertion_max_ps   %.1f" $high]
     puts $out [format "    skew_ps            %.1f" [expr {$high - $low}]]
+    if {[dict exists $gates $clock]} {
+        set gaps [lmap entry [dict get $gates $clock] { lindex $entry 0 }]
+        puts $out [format "    clock_gates        %d" [llength $gaps]]
+        puts $out [format "    gate_gap_mean_ps   %.1f" [mean $gaps]]
+        puts $out [format "    gate_gap_max_ps    %.1f" [tcl::mathfunc::max {*}$gaps]]
+        puts $out [format "    gate_levels_max    %d" [tcl::mathfunc::max {*}[lmap entry [dict get $gates $clock] { lindex $entry 1 }]]]
+    }
     if {[llength $srams]} {
         set early [lmap pin $srams { expr {$register_mean - [midpoint $pin]} }]
         puts $out [format "    sram_pins          %d" [llength $srams]]

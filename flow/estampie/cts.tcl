@@ -11,7 +11,6 @@ stage_hook top_cts
 set block [ord::get_db_block]
 set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
 set sram_early_ss 100.0     ;# and at SS
-set hang_buffer BUFx12_ASAP7_75t_R
 # The repair already keeps the share of hold that switching neighbours take, so the
 # margin covers only the gap to sign-off's extraction. At 5 ps, 2,127 endpoints of the
 # top took a buffer for the margin alone, most of them short shift paths.
@@ -71,24 +70,34 @@ foreach iterm [$clk_root getITerms] {
 puts "block clock pins off the tree: [dict size $sram_pins] SRAMs, [dict size $tile_pins] tiles"
 
 # TILE INSERTION
-# The routed tile's own report gives its mean insertion at SS.
-set tile_insertion ""
+# The routed tile's own report gives its mean insertion at each corner.
+set tile_insertion [dict create]
 set fh [open $build/../lane/reports/eco_clock.rpt]
 set tile_corner ""
 foreach line [split [read $fh] \n] {
     regexp {^corner (\S+)} $line -> tile_corner
-    if {$tile_corner eq "ss" && [regexp {insertion_mean_ps\s+(\S+)} $line -> value]} {
-        set tile_insertion $value
+    if {[regexp {insertion_mean_ps\s+(\S+)} $line -> value]} {
+        dict set tile_insertion $tile_corner $value
     }
 }
 close $fh
-if {$tile_insertion eq ""} { error "no tile insertion at SS" }
+foreach corner {ss ff} {
+    if {![dict exists $tile_insertion $corner]} { error "no tile insertion at $corner" }
+}
 
 # CLOCK TREE
-# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS.
+# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS. Every clock
+# gate is copied for each cluster of its registers, so that it drives them from within
+# a level or two. Left whole, the gates of 300 and more registers sat on top of subtrees
+# of up to six levels, and their enables, some from ports, saw the clock up to 330 ps
+# before the registers did. The copies need the gate cells, which are barred again for
+# the repairs. Clusters of 32 within 60 um took 10 ps off the insertion against 24
+# within 40 um.
 estimate_parasitics -placement
+unset_dont_use ICG*
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
+    -sink_clustering_size 32 -sink_clustering_max_diameter 60 {*}$cts_options
+set_dont_use ICG*
 report_cts -out_file $build/reports/cts_tree.rpt
 estimate_parasitics -placement
 
@@ -157,91 +166,193 @@ set register_mean [register_mean $clk_root $early]
 set register_mean_ss [register_mean $clk_root $late]
 
 # HANG THE BLOCKS
-# Each SRAM and each tile is fed by a buffer of its own that stands next to the driver
-# of a tree net and drives the wire to the block's clock pins. Fed at the block, the
-# long wires loaded the upper levels of the tree and delayed every register by about
-# 170 ps. The SRAMs aim at 70 ps before the register mean at FF, where they must stay
-# at least 60 ps early, and at 100 ps before it at SS. A feed high in the tree drives a
-# long wire, which hardly slows from FF to SS, and so reached the SRAMs 300 ps early at
-# SS and broke the tile's write paths into them. Scoring both corners picks deeper feeds,
-# which slow as the registers do. The tiles aim at the register mean less their own
-# insertion at SS. The
-# feeds are tried in rounds: each buffer moves to the next of the nearest tree nets
-# that arrive 10 to 160 ps before its aim, all arrivals are measured, and every buffer
-# keeps the best feed found.
-proc feed_candidates {aim corner x y} {
+# Each SRAM and each tile is fed by a feed of its own: a buffer beside the driver of a
+# tree net, repeaters at most 60 um apart along the way, and trim buffers at the block.
+# Fed at the block, long wires loaded the upper levels of the tree and delayed every
+# register by about 170 ps.
+# - The SRAMs aim at 70 ps before the register mean at FF and must stay at least 60 ps
+#   early there. Their feeds are RVT, so that they slow from FF to SS a little more
+#   than the tree does and come about 100 ps early at SS, where the tile's write paths
+#   into them end. An SRAM at the die's end that an RVT feed cannot reach in time
+#   from the nearest early nets gets SLVT repeaters, with RVT trims to set its time.
+# - The tiles aim at the register mean less their own insertion, at SS first. Their
+#   repeaters are SLVT, which reaches a tile at the die's end in time and slows from FF
+#   to SS less than the tile's own tree does.
+# Every round measures the arrivals and the register means again, since the feeds load
+# the tree. Each feed then takes trims on or off by the error at its main corner, or
+# moves to the next of the nearest tree nets that arrive early enough, and keeps the
+# best state seen over both corners.
+set repeater_spacing [ord::microns_to_dbu 60]
+set spine_y [expr {round([tcl::mathop::+ {*}[lmap {inst pins} $tile_pins { lindex [centre [lindex $pins 0]] 1 }]] \
+    / double([dict size $tile_pins]))}]
+set feed_cells {sram BUFx24_ASAP7_75t_R tile BUFx24_ASAP7_75t_SL}
+set fast_cell BUFx24_ASAP7_75t_SL
+set trim_cell BUFx4_ASAP7_75t_R
+set trim_step {ff 17.0 ss 33.0}     ;# rough delay of one trim at each corner
+
+proc window_nets {limit corner x y} {
     set found {}
     dict for {name figures} $::tree_nets {
         lassign $figures time_ff time_ss net_x net_y
         set time [expr {$corner eq "ff" ? $time_ff : $time_ss}]
-        if {$time > $aim - 10.0 || $time < $aim - 160.0} continue
+        if {$time > $limit} continue
         lappend found [list $name [expr {abs($net_x - $x) + abs($net_y - $y)}]]
     }
-    if {![llength $found]} { error "no tree net up to 160 ps before [format %.0f $aim] ps at $corner" }
-    lrange [lmap candidate [lsort -real -index 1 $found] { lindex $candidate 0 }] 0 23
+    if {![llength $found]} { error "no tree net before [format %.0f $limit] ps at $corner" }
+    lrange [lmap candidate [lsort -real -index 1 $found] { lindex $candidate 0 }] 0 7
 }
-proc feed {buffer name} {
+
+proc feed {buffer name trims cell_name} {
+    set block [ord::get_db_block]
+    $buffer swapMaster [[ord::get_db] findMaster $cell_name]
+    set prefix [string map {_clock_buffer ""} [$buffer getName]]
+    set block_net [$block findNet ${prefix}_clock]
+    foreach kind {repeater trim} {
+        for {set index 0} {[set cell [$block findInst ${prefix}_clock_${kind}_$index]] ne "NULL"} {incr index} {
+            set net [[$cell findITerm A] getNet]
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $net
+        }
+    }
+    set output [$buffer findITerm Y]
+    $output disconnect
     set input [$buffer findITerm A]
     $input disconnect
-    $input connect [[ord::get_db_block] findNet $name]
+    $input connect [$block findNet $name]
     lassign [lrange [dict get $::tree_nets $name] 2 3] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    set pin [lindex [lmap iterm [$block_net getITerms] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }] 0]
+    lassign [centre $pin] pin_x pin_y
+    # The way runs down to the spine's middle line, along it and out to the pin, since
+    # the tiles stand on either side of the spine and would push a straight way aside.
+    set corners [list [list $x $y] [list $x $::spine_y] [list $pin_x $::spine_y] [list $pin_x $pin_y]]
+    set length 0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        incr length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    }
+    set repeaters [expr {$length / $::repeater_spacing}]
+    set places {}
+    for {set index 0} {$index < $repeaters} {incr index} {
+        set along [expr {double($length) * ($index + 1) / ($repeaters + 1)}]
+        foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+            set span [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+            if {$along <= $span} {
+                set share [expr {$span ? $along / $span : 0.0}]
+                lappend places repeater [list \
+                    [expr {round([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0]))}] \
+                    [expr {round([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1]))}]]
+                break
+            }
+            set along [expr {$along - $span}]
+        }
+    }
+    for {set index 0} {$index < $trims} {incr index} {
+        lappend places trim [list $pin_x $pin_y]
+    }
+
+    set driver $output
+    set counts {repeater 0 trim 0}
+    foreach {kind at} $places {
+        set index [dict get $counts $kind]
+        dict incr counts $kind
+        set master [expr {$kind eq "trim" ? [[ord::get_db] findMaster $::trim_cell] : [$buffer getMaster]}]
+        set net [odb::dbNet_create $block ${prefix}_clock_${kind}_net_$index]
+        $net setSigType CLOCK
+        $driver connect $net
+        set cell [odb::dbInst_create $block $master ${prefix}_clock_${kind}_$index]
+        [$cell findITerm A] connect $net
+        $cell setLocation {*}$at
+        $cell setPlacementStatus PLACED
+        set driver [$cell findITerm Y]
+    }
+    $driver connect $block_net
+}
+
+proc aims {kind} {
+    if {$kind eq "sram"} {
+        return [list ff [expr {$::register_mean - $::sram_early_ff}] [expr {$::register_mean_ss - $::sram_early_ss}]]
+    }
+    list ss [expr {$::register_mean_ss - [dict get $::tile_insertion ss]}] \
+        [expr {$::register_mean - [dict get $::tile_insertion ff]}]
 }
 
 set hangs {}
-proc hang {inst pins aim corner name {aim_ss ""}} {
+proc hang {inst pins kind name} {
     set block [ord::get_db_block]
     lassign [centre [lindex $pins 0]] x y
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::hang_buffer] ${name}_clock_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $::feed_cells $kind]] \
+        ${name}_clock_buffer]
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
-    set candidates [feed_candidates $aim $corner $x $y]
-    [$buffer findITerm Y] connect $net
     foreach iterm $pins { $iterm connect $net }
-    feed $buffer [lindex $candidates 0]
-    lappend ::hangs [dict create buffer $buffer pins $pins aim $aim aim_ss $aim_ss corner $corner \
-        candidates $candidates tried 0 best_score "" best_feed "" best_arrival ""]
+    lassign [aims $kind] corner aim
+    set nets [window_nets [expr {$aim - 10.0}] $corner $x $y]
+    feed $buffer [lindex $nets 0] 0 [dict get $::feed_cells $kind]
+    lappend ::hangs [dict create buffer $buffer pins $pins kind $kind nets $nets net_index 0 trims 0 \
+        cell [dict get $::feed_cells $kind] seen {} done 0 best_score "" best_state "" best_arrivals ""]
 }
 set hung 0
 dict for {inst pins} $sram_pins {
-    hang $inst $pins [expr {$register_mean - $sram_early_ff}] ff sram_$hung \
-        [expr {$register_mean_ss - $sram_early_ss}]
+    hang $inst $pins sram sram_$hung
     incr hung
 }
 dict for {inst pins} $tile_pins {
-    hang $inst $pins [expr {$register_mean_ss - $tile_insertion}] ss [$inst getName]
+    hang $inst $pins tile [$inst getName]
 }
 for {set round 0} {$round < 24} {incr round} {
     detailed_placement
     estimate_parasitics -placement
+    set register_mean [register_mean $clk_root $early]
+    set register_mean_ss [register_mean $clk_root $late]
     set open 0
     set index 0
     foreach entry $hangs {
         dict with entry {
-            set property [expr {$corner eq "ff" ? $early : $late}]
-            set arrival [tcl::mathfunc::max {*}[lmap pin $pins {
-                arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $property }]]
-            set score [expr {abs($arrival - $aim)}]
-            if {$corner eq "ff"} {
-                set arrival_ss [tcl::mathfunc::max {*}[lmap pin $pins {
-                    arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $late }]]
-                set score [expr {$score + abs($arrival_ss - $aim_ss)}]
-                if {$arrival > $register_mean - $sram_early_ff + 10.0} {
-                    set score [expr {$score + 1000.0}]
-                }
+            lassign [aims $kind] corner aim aim_other
+            set arrivals {}
+            foreach property [list $early $late] {
+                lappend arrivals [tcl::mathfunc::max {*}[lmap pin $pins {
+                    arrival [[$pin getInst] getName]/[[$pin getMTerm] getName] $property }]]
             }
+            lassign [expr {$corner eq "ff" ? $arrivals : [lreverse $arrivals]}] arrival arrival_other
+            set score [expr {abs($arrival - $aim) + abs($arrival_other - $aim_other)}]
+            if {$kind eq "sram" && $arrival > $register_mean - $sram_early_ff + 10.0} {
+                set score [expr {$score + 1000.0}]
+            }
+            set state [list [lindex $nets $net_index] $trims $cell]
             if {$best_score eq "" || $score < $best_score} {
                 set best_score $score
-                set best_feed [[[$buffer findITerm A] getNet] getName]
-                set best_arrival $arrival
+                set best_state $state
+                set best_arrivals $arrivals
             }
-            incr tried
-            if {$best_score > 5.0 && $tried < [llength $candidates]} {
-                feed $buffer [lindex $candidates $tried]
-                incr open
+            lappend seen $state
+            set miss [expr {$arrival - $aim}]
+            set step [dict get $trim_step $corner]
+            if {!$done && abs($miss) > 6.0} {
+                if {$miss < 0} {
+                    incr trims [expr {max(1, round(-$miss / $step))}]
+                } elseif {$trims > 0} {
+                    set trims [expr {max(0, $trims - max(1, round($miss / $step)))}]
+                } elseif {$net_index + 1 < [llength $nets]} {
+                    incr net_index
+                } elseif {$cell ne $fast_cell} {
+                    set cell $fast_cell
+                    set net_index 0
+                } else {
+                    set done 1
+                }
+                if {[list [lindex $nets $net_index] $trims $cell] in $seen} { set done 1 }
             } else {
-                feed $buffer $best_feed
+                set done 1
+            }
+            if {$done} {
+                feed $buffer {*}$best_state
+            } else {
+                feed $buffer [lindex $nets $net_index] $trims $cell
+                incr open
             }
         }
         lset hangs $index $entry
@@ -252,10 +363,11 @@ for {set round 0} {$round < 24} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 set out [open $build/reports/cts_hang.rpt w]
+puts $out [format "%-24s %-5s %9s %9s  %s" block kind ff_ps ss_ps feed]
 foreach entry $hangs {
     dict with entry {
-        puts $out [format "%-40s %s aim %6.1f arrival %6.1f feeds tried %2d" [[[lindex $pins 0] getInst] getName] \
-            $corner $aim $best_arrival $tried]
+        puts $out [format "%-24s %-5s %9.1f %9.1f  %s, %d trims, %s" [[[lindex $pins 0] getInst] getName] \
+            $kind {*}$best_arrivals {*}$best_state]
     }
 }
 close $out
