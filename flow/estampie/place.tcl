@@ -26,8 +26,25 @@ foreach net [$block getNets] {
 }
 puts "tile to SRAM nets kept unbuffered: [llength $sram_nets]"
 
+proc centre {object} {
+    set box [$object getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # PORT BUFFERS
+# buffer_ports passes by inputs under case analysis, so scan_clk, which reaches only the
+# clock muxes, gets its buffer by hand. The repair took the buffer of res_ready off
+# again in placement, so every input buffer is kept from then on.
 buffer_ports
+insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_clk_input \
+    -net_name scan_clk_buffered
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+}
 
 # GLOBAL PLACEMENT
 set density 0.6
@@ -88,11 +105,6 @@ foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
         dict lappend flops [clock_domain $inst] $inst
     }
-}
-
-proc centre {object} {
-    set box [$object getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
 # ORDER BY LOCATION
@@ -192,6 +204,66 @@ foreach net [lsort -unique $ties] {
     odb::dbNet_destroy $net
 }
 puts "scan stitch: [llength [dict get $flops clk]] clk and [llength [dict get $flops ring_clk]] ring_clk flops in [llength $chains] chains"
+
+# TEST_MODE TREE
+# test_mode and its inverse are case constants in both modes, so neither the repair nor
+# the extraction of the layout tool sees their slew, which sign-off reads with the
+# constant lifted (0.511 ns at SS behind an INVx1 over 255 um). They get a tree of their
+# own: a buffer at the port, and a branch buffer with its own inverter beside each
+# clock or reset mux that lies far from the port.
+set test_mode_port [$block findBTerm test_mode]
+set test_mode_input [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] test_mode_input]
+set test_mode_net [$test_mode_port getNet]
+set test_mode_buffered [odb::dbNet_create $block test_mode_buffered]
+set port_xy [centre $test_mode_port]
+set test_mode_loads [lmap iterm [$test_mode_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+foreach iterm $test_mode_loads {
+    $iterm disconnect
+    $iterm connect $test_mode_buffered
+}
+[$test_mode_input findITerm A] connect $test_mode_net
+[$test_mode_input findITerm Y] connect $test_mode_buffered
+$test_mode_input setLocation {*}$port_xy
+$test_mode_input setPlacementStatus PLACED
+$test_mode_input setDoNotTouch 1
+
+set inverse_net ""
+foreach iterm $test_mode_loads {
+    if {[string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        set inverse_net [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+set branches 0
+foreach iterm $test_mode_loads {
+    set inst [$iterm getInst]
+    if {[string match INV* [[$inst getMaster] getName]]} continue
+    set xy [centre $inst]
+    if {abs([lindex $xy 0] - [lindex $port_xy 0]) + abs([lindex $xy 1] - [lindex $port_xy 1]) < 40000} continue
+    set name test_mode_branch_$branches
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+    set branch_net [odb::dbNet_create $block ${name}_net]
+    [$branch findITerm A] connect $test_mode_buffered
+    [$branch findITerm Y] connect $branch_net
+    $iterm disconnect
+    $iterm connect $branch_net
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] ${name}_inverse]
+    set inverse_branch [odb::dbNet_create $block ${name}_inverse_net]
+    [$inverter findITerm A] connect $branch_net
+    [$inverter findITerm Y] connect $inverse_branch
+    foreach pin [$inst getITerms] {
+        if {[$pin getNet] eq $inverse_net} {
+            $pin disconnect
+            $pin connect $inverse_branch
+        }
+    }
+    foreach cell [list $branch $inverter] {
+        $cell setLocation {*}$xy
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+    }
+    incr branches
+}
+puts "test_mode tree: a port buffer and $branches branches"
 
 global_placement -incremental -timing_driven -density $density
 
