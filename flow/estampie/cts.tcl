@@ -141,6 +141,20 @@ while {[register_mean $clk_root] - [register_mean $ring_root] > 25.0 && $ring_de
 puts [format "ring tree delayed by %d buffers: ring %.1f ps, clk %.1f ps at SS" $ring_delays \
     [register_mean $ring_root] [register_mean $clk_root]]
 
+# FEED ROOT
+# The feeds that must start at the clock mux hang on a buffer of their own. Hung on the
+# mux output itself, 13 of them slowed the mux and the whole register tree by 50 ps.
+set mux [[driver_of $clk_root] getInst]
+set feed_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clk_feed_root]
+set feed_net [odb::dbNet_create $block clk_feed]
+$feed_net setSigType CLOCK
+[$feed_root findITerm A] connect $clk_root
+[$feed_root findITerm Y] connect $feed_net
+$feed_root setLocation {*}[$mux getLocation]
+$feed_root setPlacementStatus PLACED
+detailed_placement
+estimate_parasitics -placement
+
 # REGISTER TREE
 # The nets of the clk tree ahead of the clock gates, with the arrival at their driver
 # early at FF, where the SRAM hold is closest, and late at SS, where the tiles are
@@ -164,6 +178,7 @@ while {[llength $queue]} {
 }
 set register_mean [register_mean $clk_root $early]
 set register_mean_ss [register_mean $clk_root $late]
+set clk_root_name [$clk_root getName]
 
 # HANG THE BLOCKS
 # Each SRAM and each tile is fed by a feed of its own: a buffer beside the driver of a
@@ -180,8 +195,7 @@ set register_mean_ss [register_mean $clk_root $late]
 #   to SS less than the tile's own tree does.
 # Every round measures the arrivals and the register means again, since the feeds load
 # the tree. Each feed then takes trims on or off by the error at its main corner, or
-# moves to the next of the nearest tree nets that arrive early enough, and keeps the
-# best state seen over both corners.
+# moves to the next earlier tree net, and keeps the best state seen over both corners.
 set repeater_spacing [ord::microns_to_dbu 60]
 set spine_y [expr {round([tcl::mathop::+ {*}[lmap {inst pins} $tile_pins { lindex [centre [lindex $pins 0]] 1 }]] \
     / double([dict size $tile_pins]))}]
@@ -190,16 +204,25 @@ set fast_cell BUFx24_ASAP7_75t_SL
 set trim_cell BUFx4_ASAP7_75t_R
 set trim_step {ff 17.0 ss 33.0}     ;# rough delay of one trim at each corner
 
-proc window_nets {limit corner x y} {
+# The nets that a feed may hang on, latest first by a rough guess of the arrival at the
+# block, so that a feed that comes late moves to an earlier net and one that comes
+# early takes trims.
+proc window_nets {aim corner x y} {
+    set stage [dict get {ss 40.0 ff 22.0} $corner]
     set found {}
     dict for {name figures} $::tree_nets {
+        if {$name eq $::clk_root_name} continue
         lassign $figures time_ff time_ss net_x net_y
         set time [expr {$corner eq "ff" ? $time_ff : $time_ss}]
-        if {$time > $limit} continue
-        lappend found [list $name [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+        set guess [expr {$time + (1 + (abs($net_x - $x) + abs($net_y - $y)) / $::repeater_spacing) * $stage}]
+        if {$time > $aim - 10.0} continue
+        lappend found [list $name $guess]
     }
-    if {![llength $found]} { error "no tree net before [format %.0f $limit] ps at $corner" }
-    lrange [lmap candidate [lsort -real -index 1 $found] { lindex $candidate 0 }] 0 7
+    if {![llength $found]} { error "no tree net before [format %.0f $aim] ps at $corner" }
+    set found [lsort -real -decreasing -index 1 $found]
+    set within [lmap candidate $found { expr {[lindex $candidate 1] <= $aim + 40.0 ? $candidate : [continue]} }]
+    if {![llength $within]} { set within [lrange $found end-2 end] }
+    lrange [lmap candidate $within { lindex $candidate 0 }] 0 9
 }
 
 proc feed {buffer name trims cell_name} {
@@ -289,7 +312,7 @@ proc hang {inst pins kind name} {
     $net setSigType CLOCK
     foreach iterm $pins { $iterm connect $net }
     lassign [aims $kind] corner aim
-    set nets [window_nets [expr {$aim - 10.0}] $corner $x $y]
+    set nets [window_nets $aim $corner $x $y]
     feed $buffer [lindex $nets 0] 0 [dict get $::feed_cells $kind]
     lappend ::hangs [dict create buffer $buffer pins $pins kind $kind nets $nets net_index 0 trims 0 \
         cell [dict get $::feed_cells $kind] seen {} done 0 best_score "" best_state "" best_arrivals ""]

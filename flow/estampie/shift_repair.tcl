@@ -23,10 +23,10 @@ read_constraints $root/constraints/estampie_shift.sdc
 stage_hook top_shift
 
 set block [ord::get_db_block]
-# The margin covers the growth of slew from the placement estimate to the extracted
-# routes on the scan_en tree (968 ps estimated after the tree, 637 ps extracted after
-# the ECO on another tree of the same nets).
-set slew_margin 20
+# The margin, in percent of the limit, covers the growth of slew from the placement
+# estimate to the extracted routes on the scan_en tree. At 20, five SE pins of
+# u_bcast_2 read 0.325 ns against 0.32 in sign-off (top-clock-1).
+set slew_margin 30
 set hold_margin 2
 
 set slews_before [sta::max_slew_violation_count]
