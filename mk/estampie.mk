@@ -75,3 +75,21 @@ $(E)/estampie.gds: $(E)/stamps/gds.hash
 timing-estampie: $(E)/6_eco.odb
 	$(call layout_stage,estampie,flow/estampie/timing.tcl,8_timing)
 	@cat $(E)/reports/final_timing.rpt
+
+# CLOCK WINDOWS
+# The routed top's clock report: every tile within 30 ps of the register mean with its
+# own insertion at SS, TT and FF, and every SRAM clock pin 60 to 140 ps early at FF.
+.PHONY: clock-windows clock-windows-fails
+
+clock-windows: $(E)/6_eco.odb
+	@test -s $(E)/reports/final_clock.rpt || $(MAKE) --no-print-directory timing-estampie
+	@python3 scripts/clock_windows.py $(E)/reports/final_clock.rpt
+
+# A report with one tile 41 ps late at SS must fail.
+clock-windows-fails:
+	@mkdir -p $(BUILD)/clock_windows_broken
+	@if python3 scripts/clock_windows.py tests/cases/clock_windows_late_tile.rpt \
+	    > $(BUILD)/clock_windows_broken/check.log 2>&1; then \
+	  echo "the window check passed a tile 41 ps late"; exit 1; fi
+	@grep "miss: ss u_lane_3/clk +41.0 ps" $(BUILD)/clock_windows_broken/check.log
+	@echo "the window check rejected the late tile"
