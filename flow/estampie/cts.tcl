@@ -188,8 +188,8 @@ set clk_root_name [$clk_root getName]
 # - The SRAMs aim at 70 ps before the register mean at FF and must stay at least 60 ps
 #   early there. Their feeds are RVT, so that they slow from FF to SS a little more
 #   than the tree does and come about 100 ps early at SS, where the tile's write paths
-#   into them end. An SRAM at the die's end that an RVT feed cannot reach in time
-#   from the nearest early nets gets SLVT repeaters, with RVT trims to set its time.
+#   into them end. An SRAM at the die's end that no RVT feed reaches in time gets
+#   SLVT repeaters, with RVT trims to set its time.
 # - The tiles aim at the register mean less their own insertion, at SS first. Their
 #   repeaters are SLVT, which reaches a tile at the die's end in time and slows from FF
 #   to SS less than the tile's own tree does.
