@@ -270,3 +270,23 @@ reasons.
      - drc 9 rules
      - 7,716
      - ``2026-12-23-make-signoff.rst``
+   * - top-clock-1
+     - estampie
+     - gate copies and repeater feeds in the tree stage, test_mode tree and port buffers; GDS, sign-off ``--only slack,electrical`` and ``--only clocks``
+     - -118.7 (SS, sign-off); flat -151.9
+     - -10,850; flat -24,421
+     - +6.6 (shift, FF); flat -4.5
+     - 0 global; 3,702 router markers
+     - not run
+     - \-
+     - ``2026-12-23-top-clock.rst``
+   * - top-clock-2
+     - estampie
+     - as top-clock-1 with a feed root at the clock mux and a 30% slew margin on scan_en; GDS, sign-off ``--only slack,electrical,clocks``, SIGNOFF FAIL on output setup (-0.5 ps)
+     - -194.7 (SS, sign-off); flat -192.1
+     - -9,392; flat -19,306
+     - +0.1 (shift, FF); flat -16.8
+     - 0 global; 3,923 router markers
+     - not run
+     - \-
+     - ``2026-12-23-top-clock.rst``
