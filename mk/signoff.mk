@@ -6,7 +6,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS    ?=
 SIGNOFF_SCRIPTS := reset-check scan-shift-lane scan-shift-estampie vt-share check-floorplan \
-  flat-timing ir-maps flow-gate
+  flat-timing ir-maps clock-windows flow-gate
 
 .PHONY: signoff
 
