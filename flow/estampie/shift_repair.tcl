@@ -45,7 +45,10 @@ set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
 # which left ring_out_data 4.5 ps short of hold at FF. The two exceptions below keep
 # only this repair from those ends: they stand in no constraint file, and the reports
 # and sign-off time every end.
-set_false_path -hold -from [all_inputs]
+# scan_en is the exception among the inputs: in func it is a constant, so no other stage
+# sees its hold, and the shift stage's slew repair speeds up its tree.
+set other_inputs [lmap port [all_inputs] { expr {[get_full_name $port] eq "scan_en" ? [continue] : $port} }]
+set_false_path -hold -from $other_inputs
 set_false_path -hold -to [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 unset_dont_use $hold_cells
 set cells_mid [llength [$block getInsts]]
