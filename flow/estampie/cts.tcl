@@ -11,6 +11,7 @@ stage_hook top_cts
 set block [ord::get_db_block]
 set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
 set sram_early_ss 100.0     ;# and at SS
+set sram_early_ss_limit 140.0   ;# latest SRAM lead at SS, which the tile's write paths and read data budget allow
 # The repair already keeps the share of hold that switching neighbours take, so the
 # margin covers only the gap to sign-off's extraction. At 5 ps, 2,127 endpoints of the
 # top took a buffer for the margin alone, most of them short shift paths.
@@ -343,6 +344,9 @@ for {set round 0} {$round < 24} {incr round} {
             lassign [expr {$corner eq "ff" ? $arrivals : [lreverse $arrivals]}] arrival arrival_other
             set score [expr {abs($arrival - $aim) + abs($arrival_other - $aim_other)}]
             if {$kind eq "sram" && $arrival > $register_mean - $sram_early_ff + 10.0} {
+                set score [expr {$score + 1000.0}]
+            }
+            if {$kind eq "sram" && $arrival_other < $register_mean_ss - $sram_early_ss_limit} {
                 set score [expr {$score + 1000.0}]
             }
             set state [list [lindex $nets $net_index] $trims $cell]
