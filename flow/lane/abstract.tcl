@@ -23,6 +23,70 @@ if {![info exists ::env(CORNER)]} {
         if {$in_obs && [regexp {^\s*END\s*$} $line]} { set in_obs 0; set skip 0 }
         if {!$skip} { lappend kept $line }
     }
+
+    # M5 PIN BANDS
+    # The obstruction is drawn as large rectangles that also cover the pins, so the
+    # router holds a wire on an M5 pin to the wide-metal spacing of 0.072 um from the
+    # obstruction beside it, which no pin at the 0.096 um pitch can meet. Between the
+    # pin edges and the ends of the tile's M5 straps the tile has only minimum-width M5,
+    # so that part of the obstruction is given a design rule width of 0.024 um.
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set strap_bottom {}
+    set strap_top {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+                lappend strap_bottom [$box yMin]
+                lappend strap_top [$box yMax]
+            }
+        }
+    }
+    set wide_spacing 0.072
+    set tile_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+    set band_south [expr {double([tcl::mathfunc::min {*}$strap_bottom]) / $dbu - $wide_spacing}]
+    set band_north [expr {double([tcl::mathfunc::max {*}$strap_top]) / $dbu + $wide_spacing}]
+    puts [format "abstract: M5 pin bands below %.3f and above %.3f um" $band_south $band_north]
+
+    set lines $kept
+    set kept {}
+    set in_obs 0
+    set layer {}
+    set narrow {}
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            if {$layer eq "M5"} continue
+        }
+        if {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            if {[llength $narrow]} {
+                lappend kept "    LAYER M5 DESIGNRULEWIDTH 0.024 ;" {*}$narrow
+            }
+            set in_obs 0
+            set layer {}
+        }
+        if {$in_obs && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            set pieces {}
+            foreach {from to} [list 0.0 $band_south $band_north $tile_height] {
+                set bottom [expr {max($y0, $from)}]
+                set top [expr {min($y1, $to)}]
+                if {$top > $bottom} { lappend narrow [format "     RECT  %g %g %g %g ;" $x0 $bottom $x1 $top] }
+            }
+            set bottom [expr {max($y0, $band_south)}]
+            set top [expr {min($y1, $band_north)}]
+            if {$top > $bottom} { lappend pieces [format "     RECT  %g %g %g %g ;" $x0 $bottom $x1 $top] }
+            if {[llength $pieces] && ![info exists wide_open]} {
+                lappend kept "    LAYER M5 ;"
+                set wide_open 1
+            }
+            lappend kept {*}$pieces
+            continue
+        }
+        lappend kept $line
+    }
+
     set fh [open $build/lane.lef w]
     puts -nonewline $fh [join $kept \n]
     close $fh
