@@ -344,16 +344,19 @@ Power grid and IR drop
 M8 and M9 carry power only. The package's bumps stand 9 by 4 on a fixed 50 um VDD/VSS
 checkerboard centred on the die, with VDD at the die's lower-left bump site, so each
 rail has 18 bumps. M8 (horizontal) and M9 (vertical) are meshes over the whole die of
-2 um wires, the layers' width limit, with VDD and VSS alternating. The deck asks 1 um
-between M8 or M9 edges longer than 1 um, so we leave 1.125 um, which gives a pitch of
-6.25 um for a VDD and VSS pair. That pitch divides the bump pitch, and the M9 pairs
-stand a quarter pitch off every bump column, so each pad covers two whole wires of its
-own net. A bump lands on those wires at points 4 um apart under its pad (8 points a
-bump, 144 a rail), and the floorplan writes them as the feed points for sign-off.
-Every crossing from M9 down to M7 has a full via array. M7 carries straps of 0.544 um
-at 5.4 um pitch in the spine and the channels, and none over the tiles, whose M7
-holds their supply pins and the top's signals. M5 and M6 straps and the M1/M2 rails
-feed the top's cells and the SRAMs.
+2 um wires with VDD and VSS alternating. The kit caps both layers at 2 um wires
+(M8.W.5, M9.W.5) and asks 1 um between edges longer than 1 um (M8.S.8, M9.S.8), so
+we leave exactly 1 um, which gives a pitch of 6 um for a VDD and VSS pair. Each rail
+then covers 2 / 6 = 33.3% of both layers, the most that the rules allow. The pitch
+no longer divides the bump pitch, so the M9 wires under a pad shift by 2 um from one
+bump column to the next. The VDD wires stand a quarter pitch west of the middle
+column, and every pad covers two or three wires of its own net. A bump lands on those
+wires at points 4 um apart under its pad (8 to 10 points a bump, 156 a rail), and the
+floorplan writes them as the feed points for sign-off. Every crossing from M9 down to
+M7 has a full via array. M7 carries straps of 0.544 um at 5.4 um pitch in the spine
+and the channels, and none over the tiles, whose M7 holds their supply pins and the
+top's signals. M5 and M6 straps and the M1/M2 rails feed the top's cells and the
+SRAMs.
 
 The limit is 3% per rail at 1.25 times virus power. Static drop is linear in current,
 so this is 2.4% at virus power, which is what sign-off measures. The drops of the
@@ -374,46 +377,45 @@ Expected drop at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The kit gives M7 0.401 ohm a square (12.5 ohm/um at its 0.032 um width) and M8 and M9
-no figure, so M8 and M9 are taken at M7's value, as sign-off does. The virus drew
-535 mW in top-signoff-6, that is 0.765 A a rail, or 42.5 mA a bump. Each bump feeds
-about 5,640 um2 (the die over 18 bumps).
+no figure, so M8 and M9 are taken at M7's value, as sign-off does. The virus draws
+about 537 mW with the tiles at their own sign-off power, that is 0.767 A a rail, or
+42.6 mA a bump. Each bump feeds about 5,640 um2 (the die over 18 bumps).
 
-- One rail covers 2 / 6.25 = 32% of M8 and of M9, so its mesh has 1.25 ohm a square
-  in x and in y.
+- One rail covers 33.3% of M8 and of M9, so its mesh has 1.20 ohm a square in x and
+  in y. The mesh at 6.25 um pitch had 1.25 ohm a square.
 - A bump spreads its current into the mesh from its landing points. For a round cell
   of radius R = 42.4 um around a contact of radius a, the drop from the contact to the
-  cell edge is I Rs / 2 pi (ln(R / a) - 1/2). With I = 42.5 mA, Rs = 1.25 ohm and a
-  between 4 um (half the landed length of a wire) and 8 um (the pad), this is 9.9 to
-  15.7 mV.
+  cell edge is I Rs / 2 pi (ln(R / a) - 1/2). With I = 42.6 mA, Rs = 1.20 ohm and a
+  between 4 um (half the landed length of a wire) and 8 um (the pad), this is 9.6 to
+  15.2 mV.
 - The bump array leaves 41 um of die beyond the outer columns and 30 um beyond the
   outer rows, which a bump feeds from one side only, so the drop at the die's ends is
   larger still.
 - The drop from M8 down through M7 to M5 and the cells comes on top.
 
-The interior alone therefore takes about the whole share of 10.1 mV at 535 mW. A
-sheet model of M8 and M9 (``scripts/ir_mesh.py``, with the current spread evenly over
-the die) compares the two grids at 535 mW:
+The mesh part of the drop scales with 1 / coverage, so the densest mesh the rules
+allow gains only 4% on it. A sheet model of M8 and M9 (``scripts/ir_mesh.py``, with
+the current spread evenly over the die) compares the grids at 537 mW:
 
-======================================== =============== ===============
-Figure (one rail, M8 and M9 alone)       Column straps   Mesh
-======================================== =============== ===============
-worst, at a die corner                   48.5 mV         29.5 mV
-worst between the outer bump columns     37.6 mV         25.3 mV
-median over the die                      13.3 mV         12.7 mV
-======================================== =============== ===============
+======================================== ============= ============= =============
+Figure (one rail, M8 and M9 alone)       Column straps Mesh, 6.25 um Mesh, 6 um
+======================================== ============= ============= =============
+worst, at a die corner                   48.5 mV       29.6 mV       27.8 mV
+worst between the outer bump columns     37.6 mV       25.4 mV       23.4 mV
+median over the die                      13.3 mV       12.8 mV       12.0 mV
+======================================== ============= ============= =============
 
-The column straps read 32.9 mV at worst and 12.1 mV at the median in top-signoff-6,
-so the model overstates the worst case by about 1.5 times: the lower metal also
-carries current sideways, and the die's corners draw less than the average. Scaled the
-same way, the mesh should read about 20 mV (2.8%) at worst. The IR maps of top-grid-2
-read 21.3 mV (3.05%) at ``u_ds0_ram_7``, at the die's east end
-(``runs/2026-12-23-top-grid.rst``).
+The column straps (at 535 mW) read 32.9 mV at worst in top-signoff-6, and the mesh at
+6.25 um read 21.3 mV in the IR maps of top-grid-2, so the model overstates the worst
+case by 1.4 to 1.5 times: the lower metal also carries current sideways, and the die's
+corners draw less than the average. Scaled by the model's 27.8 / 29.6, the mesh at
+6 um should read about 20.0 mV (2.86%) at worst in the IR maps, still twice the share.
 
-The mesh lowers the drop at the ends, but the spreading at the bumps does not change
-with the grid. At this drop the share would hold at about 250 mW of virus power, while
-the tiles (8 x 35.7 mW) and the SRAMs (229 mW with their Liberty power) draw about
-515 mW between them. The top's share is therefore out of reach of the grid alone with
-this bump map.
+The spreading at the bumps hardly changes with the grid, because the rules keep the
+coverage near one third a rail. At this drop the share would hold at about 270 mW of
+virus power, while the tiles (8 x 35.7 mW) and the SRAMs (229 mW with their Liberty
+power) draw about 515 mW between them. The top's share is therefore out of reach of
+M8 and M9 with this bump map.
 
 Timing budgets
 --------------

@@ -15,6 +15,8 @@ def parse():
     parser.add_argument("--power-mw", type=float, required=True)
     parser.add_argument("--sheet", type=float, default=0.401, help="ohm a square of M8 and M9")
     parser.add_argument("--grid", choices=("columns", "mesh"), required=True)
+    parser.add_argument("--mesh-pitch", type=float, default=6.0,
+                        help="um from one VDD wire of 2 um to the next")
     parser.add_argument("--die", type=float, nargs=2, default=(482.76, 210.33))
     parser.add_argument("--bumps", type=int, nargs=2, default=(9, 4))
     parser.add_argument("--bump-pitch", type=float, default=50.0)
@@ -32,11 +34,12 @@ def parse():
 def layers(args, width, height, bump_x):
     x = np.arange(width) + 0.5
     if args.grid == "mesh":
-        cover = 2.0 / 6.25
+        cover = 2.0 / args.mesh_pitch
         gx = np.full((height, width), cover / args.sheet)
         gy = np.full((height, width), cover / args.sheet)
-        wires = [column - 1.56 + 6.25 * k for column in bump_x for k in (-1, 0, 1)]
-        wires += [column + 4.69 for column in bump_x]
+        first = bump_x[len(bump_x) // 2] - args.mesh_pitch / 4
+        first -= args.mesh_pitch * math.floor(first / args.mesh_pitch)
+        wires = list(np.arange(first, args.die[0], args.mesh_pitch))
     else:
         gx = np.full((height, width), 0.25 / args.sheet)
         gy = np.zeros((height, width))

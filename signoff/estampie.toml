@@ -138,294 +138,318 @@ reason = "the assertion passes the synchronizers' asynchronous clear at once, as
 # Feed points where the bumps land on the M9 mesh, written by the floorplan.
 [power.sources]
 VDD = [
-  ["M9", 46.070, 24.165],
-  ["M9", 46.070, 28.165],
-  ["M9", 46.070, 32.165],
-  ["M9", 46.070, 36.165],
-  ["M9", 39.820, 24.165],
-  ["M9", 39.820, 28.165],
-  ["M9", 39.820, 32.165],
-  ["M9", 39.820, 36.165],
-  ["M9", 46.070, 124.165],
-  ["M9", 46.070, 128.165],
-  ["M9", 46.070, 132.165],
-  ["M9", 46.070, 136.165],
-  ["M9", 39.820, 124.165],
-  ["M9", 39.820, 128.165],
-  ["M9", 39.820, 132.165],
-  ["M9", 39.820, 136.165],
-  ["M9", 96.070, 74.165],
-  ["M9", 96.070, 78.165],
-  ["M9", 96.070, 82.165],
-  ["M9", 96.070, 86.165],
-  ["M9", 89.820, 74.165],
-  ["M9", 89.820, 78.165],
-  ["M9", 89.820, 82.165],
-  ["M9", 89.820, 86.165],
-  ["M9", 96.070, 174.165],
-  ["M9", 96.070, 178.165],
-  ["M9", 96.070, 182.165],
-  ["M9", 96.070, 186.165],
-  ["M9", 89.820, 174.165],
-  ["M9", 89.820, 178.165],
-  ["M9", 89.820, 182.165],
-  ["M9", 89.820, 186.165],
-  ["M9", 146.070, 24.165],
-  ["M9", 146.070, 28.165],
-  ["M9", 146.070, 32.165],
-  ["M9", 146.070, 36.165],
-  ["M9", 139.820, 24.165],
-  ["M9", 139.820, 28.165],
-  ["M9", 139.820, 32.165],
-  ["M9", 139.820, 36.165],
-  ["M9", 146.070, 124.165],
-  ["M9", 146.070, 128.165],
-  ["M9", 146.070, 132.165],
-  ["M9", 146.070, 136.165],
-  ["M9", 139.820, 124.165],
-  ["M9", 139.820, 128.165],
-  ["M9", 139.820, 132.165],
-  ["M9", 139.820, 136.165],
-  ["M9", 196.070, 74.165],
-  ["M9", 196.070, 78.165],
-  ["M9", 196.070, 82.165],
-  ["M9", 196.070, 86.165],
-  ["M9", 189.820, 74.165],
-  ["M9", 189.820, 78.165],
-  ["M9", 189.820, 82.165],
-  ["M9", 189.820, 86.165],
-  ["M9", 196.070, 174.165],
-  ["M9", 196.070, 178.165],
-  ["M9", 196.070, 182.165],
-  ["M9", 196.070, 186.165],
-  ["M9", 189.820, 174.165],
-  ["M9", 189.820, 178.165],
-  ["M9", 189.820, 182.165],
-  ["M9", 189.820, 186.165],
-  ["M9", 246.070, 24.165],
-  ["M9", 246.070, 28.165],
-  ["M9", 246.070, 32.165],
-  ["M9", 246.070, 36.165],
-  ["M9", 239.820, 24.165],
-  ["M9", 239.820, 28.165],
-  ["M9", 239.820, 32.165],
-  ["M9", 239.820, 36.165],
-  ["M9", 246.070, 124.165],
-  ["M9", 246.070, 128.165],
-  ["M9", 246.070, 132.165],
-  ["M9", 246.070, 136.165],
-  ["M9", 239.820, 124.165],
-  ["M9", 239.820, 128.165],
-  ["M9", 239.820, 132.165],
-  ["M9", 239.820, 136.165],
-  ["M9", 296.070, 74.165],
-  ["M9", 296.070, 78.165],
-  ["M9", 296.070, 82.165],
-  ["M9", 296.070, 86.165],
-  ["M9", 289.820, 74.165],
-  ["M9", 289.820, 78.165],
-  ["M9", 289.820, 82.165],
-  ["M9", 289.820, 86.165],
-  ["M9", 296.070, 174.165],
-  ["M9", 296.070, 178.165],
-  ["M9", 296.070, 182.165],
-  ["M9", 296.070, 186.165],
-  ["M9", 289.820, 174.165],
-  ["M9", 289.820, 178.165],
-  ["M9", 289.820, 182.165],
-  ["M9", 289.820, 186.165],
-  ["M9", 346.070, 24.165],
-  ["M9", 346.070, 28.165],
-  ["M9", 346.070, 32.165],
-  ["M9", 346.070, 36.165],
-  ["M9", 339.820, 24.165],
-  ["M9", 339.820, 28.165],
-  ["M9", 339.820, 32.165],
-  ["M9", 339.820, 36.165],
-  ["M9", 346.070, 124.165],
-  ["M9", 346.070, 128.165],
-  ["M9", 346.070, 132.165],
-  ["M9", 346.070, 136.165],
-  ["M9", 339.820, 124.165],
-  ["M9", 339.820, 128.165],
-  ["M9", 339.820, 132.165],
-  ["M9", 339.820, 136.165],
-  ["M9", 396.070, 74.165],
-  ["M9", 396.070, 78.165],
-  ["M9", 396.070, 82.165],
-  ["M9", 396.070, 86.165],
-  ["M9", 389.820, 74.165],
-  ["M9", 389.820, 78.165],
-  ["M9", 389.820, 82.165],
-  ["M9", 389.820, 86.165],
-  ["M9", 396.070, 174.165],
-  ["M9", 396.070, 178.165],
-  ["M9", 396.070, 182.165],
-  ["M9", 396.070, 186.165],
-  ["M9", 389.820, 174.165],
-  ["M9", 389.820, 178.165],
-  ["M9", 389.820, 182.165],
-  ["M9", 389.820, 186.165],
-  ["M9", 446.070, 24.165],
-  ["M9", 446.070, 28.165],
-  ["M9", 446.070, 32.165],
-  ["M9", 446.070, 36.165],
-  ["M9", 439.820, 24.165],
-  ["M9", 439.820, 28.165],
-  ["M9", 439.820, 32.165],
-  ["M9", 439.820, 36.165],
-  ["M9", 446.070, 124.165],
-  ["M9", 446.070, 128.165],
-  ["M9", 446.070, 132.165],
-  ["M9", 446.070, 136.165],
-  ["M9", 439.820, 124.165],
-  ["M9", 439.820, 128.165],
-  ["M9", 439.820, 132.165],
-  ["M9", 439.820, 136.165],
+  ["M9", 47.880, 28.165],
+  ["M9", 47.880, 32.165],
+  ["M9", 41.880, 24.165],
+  ["M9", 41.880, 28.165],
+  ["M9", 41.880, 32.165],
+  ["M9", 41.880, 36.165],
+  ["M9", 35.880, 28.165],
+  ["M9", 35.880, 32.165],
+  ["M9", 47.880, 128.165],
+  ["M9", 47.880, 132.165],
+  ["M9", 41.880, 124.165],
+  ["M9", 41.880, 128.165],
+  ["M9", 41.880, 132.165],
+  ["M9", 41.880, 136.165],
+  ["M9", 35.880, 128.165],
+  ["M9", 35.880, 132.165],
+  ["M9", 95.880, 74.165],
+  ["M9", 95.880, 78.165],
+  ["M9", 95.880, 82.165],
+  ["M9", 95.880, 86.165],
+  ["M9", 89.880, 74.165],
+  ["M9", 89.880, 78.165],
+  ["M9", 89.880, 82.165],
+  ["M9", 89.880, 86.165],
+  ["M9", 83.880, 78.165],
+  ["M9", 83.880, 82.165],
+  ["M9", 95.880, 174.165],
+  ["M9", 95.880, 178.165],
+  ["M9", 95.880, 182.165],
+  ["M9", 95.880, 186.165],
+  ["M9", 89.880, 174.165],
+  ["M9", 89.880, 178.165],
+  ["M9", 89.880, 182.165],
+  ["M9", 89.880, 186.165],
+  ["M9", 83.880, 178.165],
+  ["M9", 83.880, 182.165],
+  ["M9", 143.880, 24.165],
+  ["M9", 143.880, 28.165],
+  ["M9", 143.880, 32.165],
+  ["M9", 143.880, 36.165],
+  ["M9", 137.880, 24.165],
+  ["M9", 137.880, 28.165],
+  ["M9", 137.880, 32.165],
+  ["M9", 137.880, 36.165],
+  ["M9", 143.880, 124.165],
+  ["M9", 143.880, 128.165],
+  ["M9", 143.880, 132.165],
+  ["M9", 143.880, 136.165],
+  ["M9", 137.880, 124.165],
+  ["M9", 137.880, 128.165],
+  ["M9", 137.880, 132.165],
+  ["M9", 137.880, 136.165],
+  ["M9", 197.880, 78.165],
+  ["M9", 197.880, 82.165],
+  ["M9", 191.880, 74.165],
+  ["M9", 191.880, 78.165],
+  ["M9", 191.880, 82.165],
+  ["M9", 191.880, 86.165],
+  ["M9", 185.880, 78.165],
+  ["M9", 185.880, 82.165],
+  ["M9", 197.880, 178.165],
+  ["M9", 197.880, 182.165],
+  ["M9", 191.880, 174.165],
+  ["M9", 191.880, 178.165],
+  ["M9", 191.880, 182.165],
+  ["M9", 191.880, 186.165],
+  ["M9", 185.880, 178.165],
+  ["M9", 185.880, 182.165],
+  ["M9", 245.880, 24.165],
+  ["M9", 245.880, 28.165],
+  ["M9", 245.880, 32.165],
+  ["M9", 245.880, 36.165],
+  ["M9", 239.880, 24.165],
+  ["M9", 239.880, 28.165],
+  ["M9", 239.880, 32.165],
+  ["M9", 239.880, 36.165],
+  ["M9", 233.880, 28.165],
+  ["M9", 233.880, 32.165],
+  ["M9", 245.880, 124.165],
+  ["M9", 245.880, 128.165],
+  ["M9", 245.880, 132.165],
+  ["M9", 245.880, 136.165],
+  ["M9", 239.880, 124.165],
+  ["M9", 239.880, 128.165],
+  ["M9", 239.880, 132.165],
+  ["M9", 239.880, 136.165],
+  ["M9", 233.880, 128.165],
+  ["M9", 233.880, 132.165],
+  ["M9", 293.880, 74.165],
+  ["M9", 293.880, 78.165],
+  ["M9", 293.880, 82.165],
+  ["M9", 293.880, 86.165],
+  ["M9", 287.880, 74.165],
+  ["M9", 287.880, 78.165],
+  ["M9", 287.880, 82.165],
+  ["M9", 287.880, 86.165],
+  ["M9", 293.880, 174.165],
+  ["M9", 293.880, 178.165],
+  ["M9", 293.880, 182.165],
+  ["M9", 293.880, 186.165],
+  ["M9", 287.880, 174.165],
+  ["M9", 287.880, 178.165],
+  ["M9", 287.880, 182.165],
+  ["M9", 287.880, 186.165],
+  ["M9", 347.880, 28.165],
+  ["M9", 347.880, 32.165],
+  ["M9", 341.880, 24.165],
+  ["M9", 341.880, 28.165],
+  ["M9", 341.880, 32.165],
+  ["M9", 341.880, 36.165],
+  ["M9", 335.880, 28.165],
+  ["M9", 335.880, 32.165],
+  ["M9", 347.880, 128.165],
+  ["M9", 347.880, 132.165],
+  ["M9", 341.880, 124.165],
+  ["M9", 341.880, 128.165],
+  ["M9", 341.880, 132.165],
+  ["M9", 341.880, 136.165],
+  ["M9", 335.880, 128.165],
+  ["M9", 335.880, 132.165],
+  ["M9", 395.880, 74.165],
+  ["M9", 395.880, 78.165],
+  ["M9", 395.880, 82.165],
+  ["M9", 395.880, 86.165],
+  ["M9", 389.880, 74.165],
+  ["M9", 389.880, 78.165],
+  ["M9", 389.880, 82.165],
+  ["M9", 389.880, 86.165],
+  ["M9", 383.880, 78.165],
+  ["M9", 383.880, 82.165],
+  ["M9", 395.880, 174.165],
+  ["M9", 395.880, 178.165],
+  ["M9", 395.880, 182.165],
+  ["M9", 395.880, 186.165],
+  ["M9", 389.880, 174.165],
+  ["M9", 389.880, 178.165],
+  ["M9", 389.880, 182.165],
+  ["M9", 389.880, 186.165],
+  ["M9", 383.880, 178.165],
+  ["M9", 383.880, 182.165],
+  ["M9", 443.880, 24.165],
+  ["M9", 443.880, 28.165],
+  ["M9", 443.880, 32.165],
+  ["M9", 443.880, 36.165],
+  ["M9", 437.880, 24.165],
+  ["M9", 437.880, 28.165],
+  ["M9", 437.880, 32.165],
+  ["M9", 437.880, 36.165],
+  ["M9", 443.880, 124.165],
+  ["M9", 443.880, 128.165],
+  ["M9", 443.880, 132.165],
+  ["M9", 443.880, 136.165],
+  ["M9", 437.880, 124.165],
+  ["M9", 437.880, 128.165],
+  ["M9", 437.880, 132.165],
+  ["M9", 437.880, 136.165],
 ]
 VSS = [
-  ["M9", 42.945, 74.165],
-  ["M9", 42.945, 78.165],
-  ["M9", 42.945, 82.165],
-  ["M9", 42.945, 86.165],
-  ["M9", 36.695, 74.165],
-  ["M9", 36.695, 78.165],
-  ["M9", 36.695, 82.165],
-  ["M9", 36.695, 86.165],
-  ["M9", 42.945, 174.165],
-  ["M9", 42.945, 178.165],
-  ["M9", 42.945, 182.165],
-  ["M9", 42.945, 186.165],
-  ["M9", 36.695, 174.165],
-  ["M9", 36.695, 178.165],
-  ["M9", 36.695, 182.165],
-  ["M9", 36.695, 186.165],
-  ["M9", 92.945, 24.165],
-  ["M9", 92.945, 28.165],
-  ["M9", 92.945, 32.165],
-  ["M9", 92.945, 36.165],
-  ["M9", 86.695, 24.165],
-  ["M9", 86.695, 28.165],
-  ["M9", 86.695, 32.165],
-  ["M9", 86.695, 36.165],
-  ["M9", 92.945, 124.165],
-  ["M9", 92.945, 128.165],
-  ["M9", 92.945, 132.165],
-  ["M9", 92.945, 136.165],
-  ["M9", 86.695, 124.165],
-  ["M9", 86.695, 128.165],
-  ["M9", 86.695, 132.165],
-  ["M9", 86.695, 136.165],
-  ["M9", 142.945, 74.165],
-  ["M9", 142.945, 78.165],
-  ["M9", 142.945, 82.165],
-  ["M9", 142.945, 86.165],
-  ["M9", 136.695, 74.165],
-  ["M9", 136.695, 78.165],
-  ["M9", 136.695, 82.165],
-  ["M9", 136.695, 86.165],
-  ["M9", 142.945, 174.165],
-  ["M9", 142.945, 178.165],
-  ["M9", 142.945, 182.165],
-  ["M9", 142.945, 186.165],
-  ["M9", 136.695, 174.165],
-  ["M9", 136.695, 178.165],
-  ["M9", 136.695, 182.165],
-  ["M9", 136.695, 186.165],
-  ["M9", 192.945, 24.165],
-  ["M9", 192.945, 28.165],
-  ["M9", 192.945, 32.165],
-  ["M9", 192.945, 36.165],
-  ["M9", 186.695, 24.165],
-  ["M9", 186.695, 28.165],
-  ["M9", 186.695, 32.165],
-  ["M9", 186.695, 36.165],
-  ["M9", 192.945, 124.165],
-  ["M9", 192.945, 128.165],
-  ["M9", 192.945, 132.165],
-  ["M9", 192.945, 136.165],
-  ["M9", 186.695, 124.165],
-  ["M9", 186.695, 128.165],
-  ["M9", 186.695, 132.165],
-  ["M9", 186.695, 136.165],
-  ["M9", 242.945, 74.165],
-  ["M9", 242.945, 78.165],
-  ["M9", 242.945, 82.165],
-  ["M9", 242.945, 86.165],
-  ["M9", 236.695, 74.165],
-  ["M9", 236.695, 78.165],
-  ["M9", 236.695, 82.165],
-  ["M9", 236.695, 86.165],
-  ["M9", 242.945, 174.165],
-  ["M9", 242.945, 178.165],
-  ["M9", 242.945, 182.165],
-  ["M9", 242.945, 186.165],
-  ["M9", 236.695, 174.165],
-  ["M9", 236.695, 178.165],
-  ["M9", 236.695, 182.165],
-  ["M9", 236.695, 186.165],
-  ["M9", 292.945, 24.165],
-  ["M9", 292.945, 28.165],
-  ["M9", 292.945, 32.165],
-  ["M9", 292.945, 36.165],
-  ["M9", 286.695, 24.165],
-  ["M9", 286.695, 28.165],
-  ["M9", 286.695, 32.165],
-  ["M9", 286.695, 36.165],
-  ["M9", 292.945, 124.165],
-  ["M9", 292.945, 128.165],
-  ["M9", 292.945, 132.165],
-  ["M9", 292.945, 136.165],
-  ["M9", 286.695, 124.165],
-  ["M9", 286.695, 128.165],
-  ["M9", 286.695, 132.165],
-  ["M9", 286.695, 136.165],
-  ["M9", 342.945, 74.165],
-  ["M9", 342.945, 78.165],
-  ["M9", 342.945, 82.165],
-  ["M9", 342.945, 86.165],
-  ["M9", 336.695, 74.165],
-  ["M9", 336.695, 78.165],
-  ["M9", 336.695, 82.165],
-  ["M9", 336.695, 86.165],
-  ["M9", 342.945, 174.165],
-  ["M9", 342.945, 178.165],
-  ["M9", 342.945, 182.165],
-  ["M9", 342.945, 186.165],
-  ["M9", 336.695, 174.165],
-  ["M9", 336.695, 178.165],
-  ["M9", 336.695, 182.165],
-  ["M9", 336.695, 186.165],
-  ["M9", 392.945, 24.165],
-  ["M9", 392.945, 28.165],
-  ["M9", 392.945, 32.165],
-  ["M9", 392.945, 36.165],
-  ["M9", 386.695, 24.165],
-  ["M9", 386.695, 28.165],
-  ["M9", 386.695, 32.165],
-  ["M9", 386.695, 36.165],
-  ["M9", 392.945, 124.165],
-  ["M9", 392.945, 128.165],
-  ["M9", 392.945, 132.165],
-  ["M9", 392.945, 136.165],
-  ["M9", 386.695, 124.165],
-  ["M9", 386.695, 128.165],
-  ["M9", 386.695, 132.165],
-  ["M9", 386.695, 136.165],
-  ["M9", 442.945, 74.165],
-  ["M9", 442.945, 78.165],
-  ["M9", 442.945, 82.165],
-  ["M9", 442.945, 86.165],
-  ["M9", 436.695, 74.165],
-  ["M9", 436.695, 78.165],
-  ["M9", 436.695, 82.165],
-  ["M9", 436.695, 86.165],
-  ["M9", 442.945, 174.165],
-  ["M9", 442.945, 178.165],
-  ["M9", 442.945, 182.165],
-  ["M9", 442.945, 186.165],
-  ["M9", 436.695, 174.165],
-  ["M9", 436.695, 178.165],
-  ["M9", 436.695, 182.165],
-  ["M9", 436.695, 186.165],
+  ["M9", 44.880, 74.165],
+  ["M9", 44.880, 78.165],
+  ["M9", 44.880, 82.165],
+  ["M9", 44.880, 86.165],
+  ["M9", 38.880, 74.165],
+  ["M9", 38.880, 78.165],
+  ["M9", 38.880, 82.165],
+  ["M9", 38.880, 86.165],
+  ["M9", 44.880, 174.165],
+  ["M9", 44.880, 178.165],
+  ["M9", 44.880, 182.165],
+  ["M9", 44.880, 186.165],
+  ["M9", 38.880, 174.165],
+  ["M9", 38.880, 178.165],
+  ["M9", 38.880, 182.165],
+  ["M9", 38.880, 186.165],
+  ["M9", 98.880, 28.165],
+  ["M9", 98.880, 32.165],
+  ["M9", 92.880, 24.165],
+  ["M9", 92.880, 28.165],
+  ["M9", 92.880, 32.165],
+  ["M9", 92.880, 36.165],
+  ["M9", 86.880, 24.165],
+  ["M9", 86.880, 28.165],
+  ["M9", 86.880, 32.165],
+  ["M9", 86.880, 36.165],
+  ["M9", 98.880, 128.165],
+  ["M9", 98.880, 132.165],
+  ["M9", 92.880, 124.165],
+  ["M9", 92.880, 128.165],
+  ["M9", 92.880, 132.165],
+  ["M9", 92.880, 136.165],
+  ["M9", 86.880, 124.165],
+  ["M9", 86.880, 128.165],
+  ["M9", 86.880, 132.165],
+  ["M9", 86.880, 136.165],
+  ["M9", 146.880, 78.165],
+  ["M9", 146.880, 82.165],
+  ["M9", 140.880, 74.165],
+  ["M9", 140.880, 78.165],
+  ["M9", 140.880, 82.165],
+  ["M9", 140.880, 86.165],
+  ["M9", 134.880, 78.165],
+  ["M9", 134.880, 82.165],
+  ["M9", 146.880, 178.165],
+  ["M9", 146.880, 182.165],
+  ["M9", 140.880, 174.165],
+  ["M9", 140.880, 178.165],
+  ["M9", 140.880, 182.165],
+  ["M9", 140.880, 186.165],
+  ["M9", 134.880, 178.165],
+  ["M9", 134.880, 182.165],
+  ["M9", 194.880, 24.165],
+  ["M9", 194.880, 28.165],
+  ["M9", 194.880, 32.165],
+  ["M9", 194.880, 36.165],
+  ["M9", 188.880, 24.165],
+  ["M9", 188.880, 28.165],
+  ["M9", 188.880, 32.165],
+  ["M9", 188.880, 36.165],
+  ["M9", 194.880, 124.165],
+  ["M9", 194.880, 128.165],
+  ["M9", 194.880, 132.165],
+  ["M9", 194.880, 136.165],
+  ["M9", 188.880, 124.165],
+  ["M9", 188.880, 128.165],
+  ["M9", 188.880, 132.165],
+  ["M9", 188.880, 136.165],
+  ["M9", 248.880, 78.165],
+  ["M9", 248.880, 82.165],
+  ["M9", 242.880, 74.165],
+  ["M9", 242.880, 78.165],
+  ["M9", 242.880, 82.165],
+  ["M9", 242.880, 86.165],
+  ["M9", 236.880, 74.165],
+  ["M9", 236.880, 78.165],
+  ["M9", 236.880, 82.165],
+  ["M9", 236.880, 86.165],
+  ["M9", 248.880, 178.165],
+  ["M9", 248.880, 182.165],
+  ["M9", 242.880, 174.165],
+  ["M9", 242.880, 178.165],
+  ["M9", 242.880, 182.165],
+  ["M9", 242.880, 186.165],
+  ["M9", 236.880, 174.165],
+  ["M9", 236.880, 178.165],
+  ["M9", 236.880, 182.165],
+  ["M9", 236.880, 186.165],
+  ["M9", 296.880, 28.165],
+  ["M9", 296.880, 32.165],
+  ["M9", 290.880, 24.165],
+  ["M9", 290.880, 28.165],
+  ["M9", 290.880, 32.165],
+  ["M9", 290.880, 36.165],
+  ["M9", 284.880, 28.165],
+  ["M9", 284.880, 32.165],
+  ["M9", 296.880, 128.165],
+  ["M9", 296.880, 132.165],
+  ["M9", 290.880, 124.165],
+  ["M9", 290.880, 128.165],
+  ["M9", 290.880, 132.165],
+  ["M9", 290.880, 136.165],
+  ["M9", 284.880, 128.165],
+  ["M9", 284.880, 132.165],
+  ["M9", 344.880, 74.165],
+  ["M9", 344.880, 78.165],
+  ["M9", 344.880, 82.165],
+  ["M9", 344.880, 86.165],
+  ["M9", 338.880, 74.165],
+  ["M9", 338.880, 78.165],
+  ["M9", 338.880, 82.165],
+  ["M9", 338.880, 86.165],
+  ["M9", 344.880, 174.165],
+  ["M9", 344.880, 178.165],
+  ["M9", 344.880, 182.165],
+  ["M9", 344.880, 186.165],
+  ["M9", 338.880, 174.165],
+  ["M9", 338.880, 178.165],
+  ["M9", 338.880, 182.165],
+  ["M9", 338.880, 186.165],
+  ["M9", 398.880, 28.165],
+  ["M9", 398.880, 32.165],
+  ["M9", 392.880, 24.165],
+  ["M9", 392.880, 28.165],
+  ["M9", 392.880, 32.165],
+  ["M9", 392.880, 36.165],
+  ["M9", 386.880, 24.165],
+  ["M9", 386.880, 28.165],
+  ["M9", 386.880, 32.165],
+  ["M9", 386.880, 36.165],
+  ["M9", 398.880, 128.165],
+  ["M9", 398.880, 132.165],
+  ["M9", 392.880, 124.165],
+  ["M9", 392.880, 128.165],
+  ["M9", 392.880, 132.165],
+  ["M9", 392.880, 136.165],
+  ["M9", 386.880, 124.165],
+  ["M9", 386.880, 128.165],
+  ["M9", 386.880, 132.165],
+  ["M9", 386.880, 136.165],
+  ["M9", 446.880, 78.165],
+  ["M9", 446.880, 82.165],
+  ["M9", 440.880, 74.165],
+  ["M9", 440.880, 78.165],
+  ["M9", 440.880, 82.165],
+  ["M9", 440.880, 86.165],
+  ["M9", 434.880, 78.165],
+  ["M9", 434.880, 82.165],
+  ["M9", 446.880, 178.165],
+  ["M9", 446.880, 182.165],
+  ["M9", 440.880, 174.165],
+  ["M9", 440.880, 178.165],
+  ["M9", 440.880, 182.165],
+  ["M9", 440.880, 186.165],
+  ["M9", 434.880, 178.165],
+  ["M9", 434.880, 182.165],
 ]

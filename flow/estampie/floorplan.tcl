@@ -528,11 +528,11 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offse
 
 # BUMP MESH
 # The package's bumps stand 9 by 4 on a 50 um checkerboard centred on the die, VDD at
-# the lower-left site. M8 and M9 are meshes of 2 um wires, their width limit, with VDD
-# and VSS alternating. The deck wants 1 um between M8 or M9 edges longer than 1 um, so
-# a gap of 1.125 um gives a pitch of 6.25 um, which divides the bump pitch, and each net
-# covers 32% of both layers. The M9 pairs stand a quarter pitch off the bump columns,
-# so that every pad covers two whole wires of its own net.
+# the lower-left site. M8 and M9 are meshes of 2 um wires with VDD and VSS alternating.
+# The kit limits both layers to 2 um wires (M8.W.5, M9.W.5) spaced 1 um apart
+# (M8.S.8, M9.S.8), so a pitch of 6 um gives each net 33% of both layers, the most
+# the rules allow. The mesh no longer divides the bump pitch, and every pad still
+# covers two or three wires of its own net.
 set bump_pitch 50.0
 set bump_columns 9
 set bump_rows 4
@@ -541,9 +541,11 @@ set bump_x0 [expr {($die_w - ($bump_columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_h - ($bump_rows - 1) * $bump_pitch) / 2}]
 
 set mesh_width 2.0
-set mesh_gap 1.125
+set mesh_gap 1.0
 set mesh_pitch [expr {2 * ($mesh_width + $mesh_gap)}]
-set vdd_x [expr {$bump_x0 - 1.56}]
+# The VDD wires stand a quarter pitch west of the middle bump column, so that the
+# outer columns are off by 2 um at most.
+set vdd_x [expr {$bump_x0 + ($bump_columns - 1) / 2 * $bump_pitch - $mesh_pitch / 4}]
 set m9_offset [expr {fmod($vdd_x - $core_edge, $mesh_pitch)}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
   -offset 1.0 -extend_to_boundary
