@@ -58,6 +58,12 @@ def feeds(args):
 # SUMMARY
 # Every instance must have a row of both nets in every window. A missing row fails the
 # summary; a drop over the limit is reported and does not.
+# The requirements hold every rail to 3% at 1.25 times virus power. Static drop is
+# linear in current, so each worst drop is scaled by 1.25. A tile's cells also see the
+# top's drop where the tile stands, which is added to its scaled figure.
+REQUIRED_PCT = 3.0
+REQUIRED_SCALE = 1.25
+
 def read_rows(path, delimiter="\t"):
     with open(path, newline="") as handle:
         return list(csv.DictReader(handle, delimiter=delimiter))
@@ -102,7 +108,8 @@ def report(args):
 
     supply_mv = 1e3 * args.supply
     columns = ("instance", "window", "rail", "worst_mv", "worst_pct", "limit_mv", "limit_pct",
-               "state", "x_um", "y_um", "cell", "power_mw", "top_at_tile_mv", "layout")
+               "state", "x1.25_mv", "x1.25_pct", "bump_x1.25_pct", "required_pct", "state_x1.25",
+               "x_um", "y_um", "cell", "power_mw", "top_at_tile_mv", "layout")
     lines = []
     missing = []
     for instance in args.instance:
@@ -115,8 +122,11 @@ def report(args):
                 missing.append(f"{instance} {window}: {reason}")
                 lines.append(dict(instance=instance, window=window, rail="-", worst_mv="-",
                                   worst_pct="-", limit_mv=f"{supply_mv * limit / 100:.2f}",
-                                  limit_pct=f"{limit:.2f}", state="missing", x_um="-", y_um="-",
-                                  cell="-", power_mw="-", top_at_tile_mv="-", layout="-"))
+                                  limit_pct=f"{limit:.2f}", state="missing",
+                                  **{"x1.25_mv": "-", "x1.25_pct": "-", "bump_x1.25_pct": "-",
+                                     "required_pct": f"{REQUIRED_PCT:.2f}", "state_x1.25": "missing"},
+                                  x_um="-", y_um="-", cell="-", power_mw="-", top_at_tile_mv="-",
+                                  layout="-"))
                 continue
             if not args.no_maps:
                 for net, row in zip(NETS, rows):
@@ -127,10 +137,21 @@ def report(args):
             drop = float(row["worst_mv"])
             pct = 100 * drop / supply_mv
             above = parent.get((instance, window, row["net"]))
+            scaled = REQUIRED_SCALE * drop
+            from_bump = REQUIRED_SCALE * (drop + (above or 0.0))
+            if level == "lane" and above is None:
+                from_bump_text = "-"
+                scaled_state = "no top"
+            else:
+                from_bump_text = f"{100 * from_bump / supply_mv:.3f}"
+                scaled_state = "over" if 100 * from_bump / supply_mv > REQUIRED_PCT else "within"
             lines.append(dict(instance=instance, window=window, rail=row["net"],
                               worst_mv=f"{drop:.3f}", worst_pct=f"{pct:.3f}",
                               limit_mv=f"{supply_mv * limit / 100:.2f}", limit_pct=f"{limit:.2f}",
                               state="over" if pct > limit else "within",
+                              **{"x1.25_mv": f"{scaled:.3f}", "x1.25_pct": f"{100 * scaled / supply_mv:.3f}",
+                                 "bump_x1.25_pct": from_bump_text, "required_pct": f"{REQUIRED_PCT:.2f}",
+                                 "state_x1.25": scaled_state},
                               x_um=f"{float(row['x_um']):.2f}", y_um=f"{float(row['y_um']):.2f}",
                               cell=row["cell"], power_mw=f"{float(row['power_mw']):.2f}",
                               top_at_tile_mv="-" if above is None else f"{above:.3f}",
@@ -151,6 +172,10 @@ def report(args):
         if line["state"] == "over":
             print(f"OVER {line['instance']} {line['window']}: {line['worst_pct']}% on {line['rail']} "
                   f"against {line['limit_pct']}%")
+    for line in lines:
+        if line["state_x1.25"] == "over":
+            print(f"OVER {line['instance']} {line['window']} at 1.25 times virus power: "
+                  f"{line['bump_x1.25_pct']}% on {line['rail']} against {line['required_pct']}%")
     for item in missing:
         print(f"FAIL {item}")
     if missing:
