@@ -310,3 +310,23 @@ reasons.
      - \-
      - \-
      - ``2026-12-23-top-grid.rst``
+   * - top-grid-3
+     - estampie
+     - M8 and M9 mesh at 6 um pitch (1 um gaps), tile abstract's M5 pin bands at a design rule width of 0.024 um; through GDS, extracted timing, IR maps 2.988% on VSS (3.735% at 1.25 times virus power)
+     - -187.0 (SS, layout tool)
+     - -3,618
+     - +1.3 (FF)
+     - 0 global; 0 / 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-top-grid-3.rst``
+   * - top-signoff-grid2-1
+     - estampie
+     - ``--only power,levels,ir,routing,drc,lvs`` on top-grid-3 with the tiles at their own power: ir 2.849% VDD, 2.772% VSS; routing and lvs clean, levels pass, 535.35 mW
+     - \-
+     - \-
+     - \-
+     - no router marker
+     - none beyond a stock block's (216 windows)
+     - \-
+     - ``2026-12-23-top-grid-3.rst``
