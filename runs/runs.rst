@@ -334,7 +334,6 @@ reasons.
      - \-
      - \-
      - ``2026-12-23-top-grid.rst``
-<<<<<<< HEAD
    * - lane-hold-1
      - lane
      - chains ordered by clock leaf, read data at 25 ps in func; GDS, abstract, then
@@ -388,7 +387,6 @@ reasons.
      - not run
      - \-
      - ``2026-12-23-top-clock.rst``
-=======
    * - top-grid-3
      - estampie
      - M8 and M9 mesh at 6 um pitch (1 um gaps), tile abstract's M5 pin bands at a design rule width of 0.024 um; through GDS, extracted timing, IR maps 2.988% on VSS (3.735% at 1.25 times virus power)
@@ -409,4 +407,3 @@ reasons.
      - none beyond a stock block's (216 windows)
      - \-
      - ``2026-12-23-top-grid-3.rst``
->>>>>>> wt-grid2
