@@ -6,9 +6,5 @@
 # 40 ps. The skew reached is in the clock report of each stage.
 lappend cts_options -max_skew 60 -load_ratio 0.9
 
-# The tree builder copies clock gates only when told, one copy for each cluster of a
-# gate's registers, and only where the equivalence check can prove the copies.
-lappend cts_options -clone_clock_gates
-
 # scan_en keeps its buffer tree through the repairs, as in placement.
 set repair_design_options -case_ports
