@@ -87,13 +87,13 @@ foreach corner {ss ff} {
 }
 
 # CLOCK TREE
-# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS. Every clock
-# gate is copied for each cluster of its registers, so that it drives them from within
-# a level or two. Left whole, the gates of 300 and more registers sat on top of subtrees
-# of up to six levels, and their enables, some from ports, saw the clock up to 330 ps
-# before the registers did. The copies need the gate cells, which are barred again for
-# the repairs. Clusters of 32 within 60 um took 10 ps off the insertion against 24
-# within 40 um.
+# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS. Clusters of
+# 32 within 60 um took 10 ps off it against 24 within 40 um. The gates of 300 and more
+# registers sit on top of subtrees of up to six levels, so their enables, some from
+# ports, see the clock up to 330 ps before the registers. Copies of each gate for each
+# cluster of its registers cut that to 40 ps, but the equivalence check left the copies
+# without a partner, so the tree keeps one gate each. The gate cells are freed for the
+# tree only and barred again for the repairs.
 estimate_parasitics -placement
 unset_dont_use ICG*
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
