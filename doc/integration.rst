@@ -102,12 +102,9 @@ their setup and hold times already hold the block's 5% derates. The SS view give
 772.4 ps as the minimum period of ``clk``, because setup at SS is still open (-242.1
 ps in top-signoff-6).
 
-The SS view does not yet match the routed block's own timing. Its setup times at the
-inputs are 4.7 to 36.3 ps smaller than the block needs at ``prim_data``,
-``prim_valid`` and ``scan_in``, and off by -26.4 to +23.6 ps at ``ring_in_*``
-(handoff-1, ``make handoff-liberty-estampie``). Its hold times and output delays agree
-within 4 ps. Until the views are written again, the level above should take the input
-setup times of the SS view as optimistic by up to 37 ps.
+The SS view matches the routed block's own SS timing within 2 ps at every input and
+output (``make handoff-liberty-estampie`` in the clean-checkout run of
+``runs/2026-12-23-integration.rst``).
 
 Resets
 ------

@@ -4,7 +4,7 @@ HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-lane handoff-estampie handoff-fails handoff-picture handoff-liberty-estampie
 
-handoff: handoff-lane handoff-estampie
+handoff: handoff-lane handoff-estampie handoff-liberty-estampie
 
 handoff-lane: $(H)/lane/manifest.txt
 handoff-estampie: $(H)/estampie/manifest.txt
