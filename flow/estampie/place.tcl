@@ -264,6 +264,8 @@ foreach iterm $test_mode_loads {
     incr branches
 }
 puts "test_mode tree: a port buffer and $branches branches"
+# The new cells reach the supply nets only through this.
+global_connect
 
 global_placement -incremental -timing_driven -density $density
 
