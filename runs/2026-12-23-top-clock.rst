@@ -261,3 +261,11 @@ Open
 - Not run: the whole sign-off, and of the project's scripts everything but flat timing.
   The tile was rebuilt by the hook change and came out the same (router markers 0,
   insertion 232.9 ps at SS), but its own sign-off was not run again.
+
+After the merge
+---------------
+
+The gate copies were taken out again when the merged flow was checked: the top's
+equivalence check left them without a partner and ended undecided in each job tried.
+The block feeds, the test_mode tree and the kept input buffers stayed, and the feed
+search now also bounds each SRAM's lead at SS. See ``2026-12-23-integration.rst``.
