@@ -83,19 +83,19 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        alone need about 133 ps of tree.
      - Plan 200 to 250 ps at SS; the top delivers the tile pins early by the
        measured insertion at each corner.
-     - Tile clock tree report at each corner (232.9, 167.1 and 129.6 ps at SS, TT and
-       FF on the resized tile); the top's tree report, where the tile pins with that
-       insertion land -5.5 to +67.1 ps from the top registers' mean at SS, so four tiles
-       miss the 30 ps (open in ``signoff/pending``); ``make flat-timing`` (run on the
-       routed top, hold met in func at FF by 8.7 ps).
+     - Tile clock tree report at each corner; ``make clock-windows`` on the routed top,
+       where the tile pins with the tile's insertion land -24.6 to +28.9 ps from the
+       top registers' mean at SS, TT and FF (``runs/2026-12-23-integration.rst``,
+       top-int-4, met); ``make flat-timing`` on the same layout.
    * - DR-09
      - moderate
      - A 60 ps early SRAM clock at SS shrinks to about 35 ps at FF, which leaves no
        margin for the 50 ps SRAM hold with its derate on about 1,900 nets.
      - SRAM clock pins at least 60 ps early at FF (about 100 ps at SS).
-     - The top's tree report (on the routed top, SRAM pins -0.6 to 138.6 ps early at
-       FF, so some miss the 60 ps; open in ``signoff/pending``) and its hold buffer
-       count in the run records; flat hold timing at FF (+8.7 ps in func).
+     - ``make clock-windows`` on the routed top: the SRAM pins come 44.0 to 108.8 ps
+       early at FF in top-int-4, so some miss the 60 ps (open in ``signoff/pending``);
+       the top's hold is met at FF in top-signoff-7 (+11.4 ps in func), with 7,552
+       hold buffers from the tree stage (``runs/2026-12-23-integration.rst``).
    * - DR-10
      - moderate
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
@@ -133,10 +133,10 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - The top's IR share of 10.1 mV is met or missed depending on M8 and M9 widths
        that the plan left open.
      - M8 near its width limit and M9 about 15 um wide under each bump column.
-     - Top ``ir`` check with the bumps as sources, in every whole run of the top
-       (top-signoff-6 in ``make signoff``: 4.70% on VDD and 5.14% on VSS against
-       1.44%, with a median drop of 12.1 and 12.8 mV over the die; missed, open in
-       ``signoff/pending``).
+     - Top ``ir`` check with the bumps as sources, in every whole run of the top:
+       4.70% on VDD with column straps (top-signoff-6), and 2.852% on VDD and 2.772%
+       on VSS on the densest M8 and M9 mesh the kit's rules allow (top-signoff-7), against
+       1.44%; missed, open in ``signoff/pending`` (``runs/2026-12-23-top-grid-3.rst``).
    * - DR-15
      - serious
      - Full-tile shadow primitives keep each lane busy for 128 cycles, so the
@@ -177,6 +177,6 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        it, so both modes would pass.
      - ``shift`` leaves ``scan_en`` free, so the functional paths and the crossings are
        timed on ``scan_clk``, and their hold is repaired at both corners.
-     - The ``shift`` SDC at each level; the tile's hold in ``shift`` at both corners
-       (sign-off, +9.2 ps at FF); the top's hold in ``shift`` is still missed on the
-       scan enable nets (see ``signoff/pending``).
+     - The ``shift`` SDC at each level; hold in ``shift`` at every corner in the
+       whole runs of ``make signoff`` (tile lane-signoff-9; top top-signoff-7, +9.9 ps at
+       SS and +12.2 ps at FF).

@@ -56,15 +56,15 @@ site. Over the block this gives 9 columns and 4 rows, 18 VDD and 18 VSS bumps:
 
 The grid is built to land on these sites:
 
-- Under each bump column, M9 runs four VDD straps of 2 um west of the column centre
-  (from 16.25 to 1.25 um west of it) and four VSS straps east of it (from 1.25 to
-  16.25 um east), at 4.33 um pitch. These 36 straps of each net are the block's supply
-  pins in its LEF.
-- Each bump lands on the two inner straps of its own net, at y = row centre -6, -2,
-  +2 and +6 um. These 8 points a bump, 144 a rail, are the feed points that sign-off
-  uses (``signoff/estampie.toml``, section power.sources, written by the floorplan).
-- M8 joins the M9 straps to the tiles' M7 supply pins, and M7 straps carry the
-  supply over the SRAM spine.
+- M8 and M9 are meshes over the whole block, 2 um wires with VDD and VSS alternating
+  at 1 um gaps (a pair every 6 um), the densest that the PDK's rules allow, with via
+  arrays down to M7 at every crossing. The 80 VDD and 79 VSS wires of M9 are the
+  block's supply pins in its LEF (``make handoff``, abstract check).
+- Each bump lands on the M9 wires of its own net under its 16 um pad, at points 4 um
+  apart. These points, 156 a rail, are the feed points that sign-off uses
+  (``signoff/estampie.toml``, section power.sources, written by the floorplan).
+- M8 and M9 feed the tiles' M7 supply pins, and M7 straps carry the supply over the
+  SRAM spine and the channels.
 
 Clocks
 ------
@@ -72,14 +72,14 @@ Clocks
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
 ``clock_mux`` cells at the roots of the trees. The insertion delay is the mean arrival
-at the registers, from the extracted timing of top-shift-4
-(``make timing-estampie``):
+at the registers, from the extracted timing of top-int-4, the layout of the ``make
+signoff`` run in ``runs/2026-12-23-integration.rst`` (``make timing-estampie``):
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
 =============== ======= ========== ========== ========== ====================
-``clk``         666 ps  563.5      410.9      322.2      53.2 / 46.3 / 42.2
-``ring_clk``    5.0 ns  544.2      396.2      309.7      23.8 / 16.8 / 13.4
+``clk``         666 ps  568.2      415.6      327.8      57.0 / 46.8 / 41.2
+``ring_clk``    5.0 ns  526.6      383.3      300.1      24.9 / 22.1 / 22.8
 =============== ======= ========== ========== ========== ====================
 
 The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
@@ -98,9 +98,9 @@ each budget to a register clock pin at this layout's mean arrival.
 
 The block's Liberty views are written in the ``func`` mode only. Their delays from
 ``clk`` to the outputs carry no derate, since the level above applies its own, while
-their setup and hold times already hold the block's 5% derates. The SS view gives
-772.4 ps as the minimum period of ``clk``, because setup at SS is still open (-242.1
-ps in top-signoff-6).
+their setup and hold times already hold the block's 5% derates. The SS view of
+top-int-4 gives 908.5 ps as the minimum period of ``clk``, because setup at SS is
+still open (-231.6 ps in top-signoff-7).
 
 The SS view matches the routed block's own SS timing within 2 ps at every input and
 output (``make handoff-liberty-estampie`` in the clean-checkout run of
@@ -174,7 +174,7 @@ The block has 41 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Every f
 in a chain is a scan flop with an inverting output, so the data inverts once at each
 flop. Chain
 lengths are those that ``make scan-shift-lane`` and ``make scan-shift-estampie``
-shifted in the ``make signoff`` run (top-signoff-6):
+shifted in the ``make signoff`` run of ``runs/2026-12-23-integration.rst``:
 
 =========== ====================================== ==============
 Chains      Registers                              Flops

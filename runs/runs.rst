@@ -407,3 +407,54 @@ reasons.
      - none beyond a stock block's (216 windows)
      - \-
      - ``2026-12-23-top-grid-3.rst``
+   * - top-int-1
+     - estampie
+     - merged flow with gate copies, through extracted timing
+     - -139.1
+     - -4,242
+     - -23.6 (shift, SS)
+     - 0 global; 60 router markers
+     - \-
+     - \-
+     - ``2026-12-23-integration.rst``
+   * - top-int-2
+     - estampie
+     - as top-int-1, scan_en hold repaired in the shift stage
+     - -142.7
+     - -4,672
+     - +13.9
+     - 0 global; 60 router markers
+     - \-
+     - \-
+     - ``2026-12-23-integration.rst``
+   * - top-int-3
+     - estampie
+     - as top-int-2, SRAM lead bounded at SS
+     - -121.6
+     - -1,857
+     - +6.4
+     - 0 global; 109 router markers
+     - \-
+     - \-
+     - ``2026-12-23-integration.rst``
+   * - lane-signoff-9
+     - lane
+     - ``make signoff`` at a963bf0 from a clean checkout: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-23-integration.rst``
+   * - top-signoff-7
+     - estampie
+     - ``make signoff`` at a963bf0 (top-int-4, no gate copies): SIGNOFF FAIL on three
+       rows it showed met; open: setup at SS, ir 2.852%, 3 slews, 16 router markers
+     - -231.6 (SS); flat -242.5
+     - -11,470
+     - +8.6
+     - 0 global; 16 router markers (tile clk pins)
+     - none beyond a stock block's (216 windows)
+     - 7,915
+     - ``2026-12-23-integration.rst``
