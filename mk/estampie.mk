@@ -56,7 +56,7 @@ TOP_VIEWS := $(E)/estampie.v $(E)/estampie.lef \
 
 gds-estampie: $(E)/estampie.gds $(TOP_VIEWS)
 
-$(E)/stamps/gds.hash: $(E)/6_eco.def FORCE
+$(E)/stamps/gds.hash: $(E)/6_eco.def $(L)/lane.gds FORCE
 	$(call refresh,$@,$< $(LANE_VIEWS) $(L)/lane.gds $(STAGE_COMMON) flow/estampie/final.tcl \
 	  scripts/stream_gds.py constraints/estampie_func.sdc,$(CORNERS))
 
