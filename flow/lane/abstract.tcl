@@ -50,6 +50,26 @@ if {![info exists ::env(CORNER)]} {
     set band_north [expr {double([tcl::mathfunc::max {*}$strap_top]) / $dbu + $wide_spacing}]
     puts [format "abstract: M5 pin bands below %.3f and above %.3f um" $band_south $band_north]
 
+    # The abstract writer covers the lower part of the clk pin with a piece of obstruction
+    # as wide as the pin, which ends 1 nm beyond the end of the top's wire on it. The
+    # router check of sign-off then reads an end-of-line keep-out between the two. Such a
+    # piece is the pin's own metal, so obstruction that lies wholly within a pin is left out.
+    set die [$block getDieArea]
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne "M5"} continue
+                lappend pin_boxes [list [expr {double([$box xMin] - [$die xMin]) / $dbu}] \
+                    [expr {double([$box yMin] - [$die yMin]) / $dbu}] \
+                    [expr {double([$box xMax] - [$die xMin]) / $dbu}] \
+                    [expr {double([$box yMax] - [$die yMin]) / $dbu}]]
+            }
+        }
+    }
+    set grain 1e-6
+    set dropped 0
+
     set lines $kept
     set kept {}
     set in_obs 0
@@ -68,6 +88,18 @@ if {![info exists ::env(CORNER)]} {
             set layer {}
         }
         if {$in_obs && $layer eq "M5" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+            set inside 0
+            foreach pin $pin_boxes {
+                lassign $pin px0 py0 px1 py1
+                if {$x0 >= $px0 - $grain && $y0 >= $py0 - $grain && $x1 <= $px1 + $grain && $y1 <= $py1 + $grain} {
+                    set inside 1
+                    break
+                }
+            }
+            if {$inside} {
+                incr dropped
+                continue
+            }
             set pieces {}
             foreach {from to} [list 0.0 $band_south $band_north $tile_height] {
                 set bottom [expr {max($y0, $from)}]
@@ -86,6 +118,8 @@ if {![info exists ::env(CORNER)]} {
         }
         lappend kept $line
     }
+
+    puts "abstract: $dropped M5 obstruction pieces within pins left out"
 
     set fh [open $build/lane.lef w]
     puts -nonewline $fh [join $kept \n]
