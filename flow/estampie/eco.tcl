@@ -6,10 +6,14 @@ source $flow_dir/common/route_steps.tcl
 read_db $build/5_route.odb
 set_routing_layers -signal M2-[plan top_layer]
 set route_options {}
-read_constraints $root/constraints/estampie_func.sdc
+# The slews of the shift mode are read in a session of their own, which the environment
+# names.
+set mode func
+if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
+read_constraints $root/constraints/estampie_$mode.sdc
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set clock_tree_built 1
-read_constraints $root/constraints/estampie_func.sdc
+read_constraints $root/constraints/estampie_$mode.sdc
 stage_hook top_route
 unset_dont_use $hold_cells
 set hold_margin 2
@@ -21,11 +25,42 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
+# SLEW NETS
+# The full route leads a few long nets round crowded places, such as write nets from a
+# tile's pins over the tile on M7 (91 um for 28 um between the pins), and their pins then
+# miss the slew limit. Every net with a pin within 10% of the limit in either mode loses
+# its wires and is routed again with the ECO's nets, which took those write nets back to
+# about 33 um. scan_en is a constant in func, so the slews of its tree are read in shift.
+set slew_margin 0.10
+set slew_limit [sta::max_slew_check_limit]
+set slew_names {}
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > (1 - $slew_margin) * $slew_limit} {
+        lappend slew_names [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+if {$mode ne "func"} {
+    set fh [open $build/reports/eco_slew_nets_$mode.txt w]
+    puts $fh [join [lsort -unique $slew_names] \n]
+    close $fh
+    exit
+}
+exec env MODE=shift [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
+set fh [open $build/reports/eco_slew_nets_shift.txt]
+lappend slew_names {*}[split [string trim [read $fh]] \n]
+close $fh
+set slew_nets [dict create]
+foreach name [lsort -unique $slew_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "slew net $name is not in the database" }
+    dict set slew_nets $name $net
+}
+
 # REPAIR
 # Only what misses is repaired. A miss of setup that the route stage could not close is
 # left to the report, since a repair on the routed top would move most of its cells.
-# Limit misses are reported and not repaired here: for two misses the design repair
-# buffered 4,916 nets of the routed top and left 2,700 more router markers.
+# The design repair is not run here: for two limit misses it buffered 4,916 nets of the
+# routed top and left 2,700 more router markers.
 set setup_limit -20.0
 remove_fillers
 global_route -start_incremental
@@ -35,6 +70,10 @@ detailed_placement
 
 # CHANGED NETS
 lassign [unroute_changed $block $before [cell_state $block]] changed removed rerouted
+dict for {name net} $slew_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 global_route -end_incremental
 
 # ROUTE
@@ -52,5 +91,6 @@ puts $out [format "slack_before      setup %.1f ps, hold %.1f ps, limit violatio
 puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
 puts $out "nets_rerouted     $rerouted"
+puts $out "slew_nets         [dict size $slew_nets]"
 puts $out "router_markers    $markers"
 close $out
