@@ -266,7 +266,17 @@ placement. The top's first synthesis has about
 10,000 ``clk`` registers, so 8 chains hold about 1,250 each.
 
 Clock gates (ICGx1, test enable on ``scan_en``) sit on the lane pipeline when idle,
-on every queue and FIFO entry, and on the ring registers.
+on every queue and FIFO entry, and on the ring registers. No gate takes its enable
+from a port, because a gate sits above its registers in the tree and would see the
+port's enable too late (``runs/2026-12-23-top-ports.rst``).
+
+- The distributor's head and skid registers are split into eight slices of 38 bits.
+  Their gates open on registered state alone, in every cycle in which the register
+  could take a command, and ``head_valid_q`` and ``skid_valid_q`` tell whether it did.
+- The resolve's skid gate opens on every beat move, and ``skid_valid_q`` tells whether
+  the skid kept the beat.
+- The resolve's 384-bit output register has no gate. Its load enable, which
+  ``res_ready`` reaches, selects between the old and the new value.
 
 Floorplan
 ---------

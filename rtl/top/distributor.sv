@@ -36,11 +36,12 @@ module distributor (
   logic         skid_valid_q;
   logic         head_free;
   logic         head_pop;
-  logic         head_load;
   logic         skid_load;
+  logic         head_enable;
+  logic         skid_enable;
   logic         skid_valid_next;
-  logic         head_clk;
-  logic         skid_clk;
+  logic [7:0]   head_clk;
+  logic [7:0]   skid_clk;
 
   logic [1:0]   head_op;
   logic [4:0]   x_first;
@@ -93,32 +94,44 @@ module distributor (
   assign clear_values = {clear_tag, clear_stencil, clear_depth};
 
   assign head_free = !head_valid_q | head_pop;
-  assign head_load = head_free & (skid_valid_q | accept);
   assign skid_load = accept & !head_free;
   assign skid_valid_next = skid_load | (skid_valid_q & !head_free);
 
-  clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // The head and skid gates open on registered state alone, so that prim_valid reaches
+  // only register inputs. They open in every cycle in which their register could take a
+  // command, and head_valid_q and skid_valid_q tell whether it did. The skid is never
+  // loaded while full, because ready_q is low then.
+  assign head_enable = head_free;
+  assign skid_enable = !head_free & !skid_valid_q;
 
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
+  // The head and skid registers are split into eight slices of 32 payload and 6 clear
+  // bits, each behind a gate of its own. A gate then sits a level or two above its
+  // registers in the clock tree, so its clock pin comes little earlier than theirs and
+  // its enable keeps most of the cycle.
+  for (genvar k = 0; k < 8; k++) begin : g_slice
+    clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_enable),
+      .test_enable (scan_en),
+      .gated_clk   (head_clk[k])
+    );
 
-  always_ff @(posedge head_clk) begin
-    head_data_q <= skid_valid_q ? skid_data_q : prim_data;
-    head_clear_q <= skid_valid_q ? skid_clear_q : clear_values;
-  end
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_enable),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[k])
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= prim_data;
-    skid_clear_q <= clear_values;
+    always_ff @(posedge head_clk[k]) begin
+      head_data_q[32*k +: 32] <= skid_valid_q ? skid_data_q[32*k +: 32] : prim_data[32*k +: 32];
+      head_clear_q[6*k +: 6] <= skid_valid_q ? skid_clear_q[6*k +: 6] : clear_values[6*k +: 6];
+    end
+
+    always_ff @(posedge skid_clk[k]) begin
+      skid_data_q[32*k +: 32] <= prim_data[32*k +: 32];
+      skid_clear_q[6*k +: 6] <= clear_values[6*k +: 6];
+    end
   end
 
   always_ff @(posedge clk) begin

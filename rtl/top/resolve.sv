@@ -38,7 +38,6 @@ module resolve (
   logic         out_free;
   logic         out_load;
   logic         skid_load;
-  logic         out_clk;
   logic         skid_clk;
   logic [31:0]  tile_count_q;
 
@@ -134,16 +133,11 @@ module resolve (
     .gated_clk   (beat_clk)
   );
 
-  clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (out_load),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
+  // The skid gate opens on every move, which registered state alone decides, and
+  // skid_valid_q tells whether the skid took the beat. res_ready then reaches no gate.
   clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load),
+    .enable      (move),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -152,8 +146,12 @@ module resolve (
     beat_data_q <= beat_data;
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : beat_data_q;
+  // The output register has no gate of its own, since its enable depends on res_ready,
+  // and a gate high in the tree would see the port's enable too late.
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      out_data_q <= skid_valid_q ? skid_data_q : beat_data_q;
+    end
   end
 
   always_ff @(posedge skid_clk) begin
