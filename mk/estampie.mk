@@ -7,7 +7,7 @@ TOP_CLOCKS  := flow/estampie/clock_report.tcl $(L)/reports/eco_clock.rpt
 cts-estampie: $(E)/4_cts.odb
 
 $(E)/stamps/cts.hash: $(E)/3_place.def FORCE
-	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/cts.tcl $(TOP_CLOCKS) \
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/cts.tcl flow/estampie/port_hold.tcl $(TOP_CLOCKS) \
 	  $(TOP_SDC),$(THREADS))
 
 $(E)/4_cts.odb $(E)/4_cts.def &: $(E)/stamps/cts.hash

@@ -523,6 +523,7 @@ repair_design {*}$repair_design_options
 repair_timing -setup
 unset_dont_use $hold_cells
 set cells_before [llength [$block getInsts]]
+source $flow_dir/estampie/port_hold.tcl
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 
@@ -535,6 +536,7 @@ write_db $build/4_cts.odb
 write_def $build/4_cts.def
 set out [open $build/reports/cts_repair.rpt w]
 puts $out "hold_buffers $hold_buffers"
+puts $out "port_hold_cells $port_hold_cells"
 puts $out [format "register_mean_ff_early_ps %.1f" $register_mean]
 puts $out "ring_delay_buffers $ring_delays"
 close $out
