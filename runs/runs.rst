@@ -458,3 +458,73 @@ reasons.
      - none beyond a stock block's (216 windows)
      - 7,915
      - ``2026-12-23-integration.rst``
+   * - top-int-5
+     - estampie
+     - ECO; gates split into 8 slices, port hold cells
+     - -159.1
+     - -5,384
+     - +10.7
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-6
+     - estampie
+     - ECO; as top-int-5, gates of head and skid registers on registered state; sign-off -154.1
+     - -142.2
+     - -685
+     - +4.0
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-7
+     - estampie
+     - ECO; as top-int-6, 16 output slices, distributor gates moved up the tree
+     - -177.7
+     - -10,114
+     - +6.1
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-8
+     - estampie
+     - ECO; as top-int-7, output register without a gate
+     - -216.7
+     - -35,217
+     - +13.0
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-9
+     - estampie
+     - ECO; as top-int-6, output register without a gate (kept); sign-off -79.8
+     - -59.9
+     - -6,550
+     - +17.1
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-10
+     - estampie
+     - ECO; as top-int-6, 16 output slices
+     - -143.7
+     - -2,121
+     - +22.2
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
+   * - top-int-11
+     - estampie
+     - ECO; as top-int-9, hold cells on the branch pins; sign-off -102.1
+     - -82.1
+     - -5,004
+     - +16.2
+     - 0 global
+     - \-
+     - \-
+     - ``2026-12-23-top-ports.rst``
