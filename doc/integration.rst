@@ -72,14 +72,14 @@ Clocks
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
 ``clock_mux`` cells at the roots of the trees. The insertion delay is the mean arrival
-at the registers, from the extracted timing of top-int-4, the layout of the ``make
-signoff`` run in ``runs/2026-12-23-integration.rst`` (``make timing-estampie``):
+at the registers, from the extracted timing of top-int-12, the layout of the release
+run in ``runs/2026-12-23-release.rst`` (``make timing-estampie``):
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
 =============== ======= ========== ========== ========== ====================
-``clk``         666 ps  568.2      415.6      327.8      57.0 / 46.8 / 41.2
-``ring_clk``    5.0 ns  526.6      383.3      300.1      24.9 / 22.1 / 22.8
+``clk``         666 ps  572.2      418.9      329.9      59.9 / 50.0 / 48.7
+``ring_clk``    5.0 ns  544.0      398.2      312.6      27.3 / 22.2 / 22.7
 =============== ======= ========== ========== ========== ====================
 
 The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
@@ -99,12 +99,11 @@ each budget to a register clock pin at this layout's mean arrival.
 The block's Liberty views are written in the ``func`` mode only. Their delays from
 ``clk`` to the outputs carry no derate, since the level above applies its own, while
 their setup and hold times already hold the block's 5% derates. The SS view of
-top-int-4 gives 908.5 ps as the minimum period of ``clk``, because setup at SS is
-still open (-231.6 ps in top-signoff-7).
+top-int-12 gives 687.6 ps as the minimum period of ``clk``, because setup at SS is
+still open (release run, ``runs/2026-12-23-release.rst``).
 
 The SS view matches the routed block's own SS timing within 2 ps at every input and
-output (``make handoff-liberty-estampie`` in the clean-checkout run of
-``runs/2026-12-23-integration.rst``).
+output (``make handoff-liberty-estampie`` in the clean-checkout release run).
 
 Resets
 ------
@@ -190,19 +189,18 @@ Power by window
 The virus runs two windows. In the shadow phase every lane takes a shadow primitive
 each cycle and both ports of every depth/stencil macro are busy. In the OPAQUE and
 RESOLVE window the tag macros are busy and the shadow phase is left out. Power is at
-TT, from the IR maps of ``make ir-maps`` on top-shift-4 in the ``make signoff`` run
-(``runs/ir/2026-12-23-make-signoff-summary.rpt``):
+TT, from the IR maps of ``make ir-maps`` on top-int-12 in the release run
+(``runs/ir/2026-12-23-release-summary.rpt``):
 
 ===================== =================== ===============================
 Window                Whole block (mW)    Each tile (mW)
 ===================== =================== ===============================
-shadow phase          547.0               35.8 to 36.4
-OPAQUE and RESOLVE    266.0               3.35 to 3.42
+shadow phase          547.9               35.1 to 35.7
+OPAQUE and RESOLVE    270.4               3.33 to 3.39
 ===================== =================== ===============================
 
-The whole run of top-signoff-6 gives 535.2 mW for the shadow window, with each lane
-at the 35.66 mW of its own run (lane-signoff-5). The SRAMs count at fixed values,
-3 mW for each depth/stencil macro and 2 mW for each tag macro, so these figures are
+The maps count the SRAMs at fixed values, 3 mW for each depth/stencil macro and 2 mW
+for each tag macro, where sign-off also adds their Liberty power, so these figures are
 estimates.
 
 IR drop and the share left for the level above
@@ -215,20 +213,21 @@ analysis feeds the rails at the bumps as ideal 0.7 V sources, so none of the 3% 
 left for the level above. The package and board must hold the bumps at 0.7 V, and
 their own drop has to be budgeted outside the block's limit.
 
-==================== ======================= ========== ====================== ===========
-Instance             Window                  Limit      Worst drop             Run
-==================== ======================= ========== ====================== ===========
-each tile            shadow phase            0.96%      0.871% on VSS          make signoff
-each tile            OPAQUE and RESOLVE      0.96%      0.417% on VDD          make signoff
-top                  shadow phase            1.44%      2.877% on VDD          make signoff
-top                  OPAQUE and RESOLVE      1.44%      1.799% on VSS          make signoff
-top, sign-off        shadow phase            1.44%      4.70% VDD, 5.14% VSS   top-signoff-6
-==================== ======================= ========== ====================== ===========
+==================== ======================= ========== ====================== ======================
+Instance             Window                  Limit      Worst drop             At 1.25x (limit 3%)
+==================== ======================= ========== ====================== ======================
+each tile            shadow phase            0.96%      0.853% on VDD          1.066%
+each tile            OPAQUE and RESOLVE      0.96%      0.421% on VDD          0.526%
+top                  shadow phase            1.44%      2.985% on VSS          3.731%
+top                  OPAQUE and RESOLVE      1.44%      2.405% on VSS          3.006%
+==================== ======================= ========== ====================== ======================
 
-The first four rows come from the project's IR maps on top-shift-4, the last from the
-sign-off run. The top is over its share, and its IR fixes have not been run yet. In
-sign-off its worst drops lie at the SRAMs of the east and west ends, beyond the
-outermost bump columns.
+All rows come from the project's IR maps on top-int-12 (release run). The tile figures
+are the worst of the eight instances, each fed from the top's grid at its own pins.
+Added to the drop at the top's side of its pins, a tile at 1.25 times virus power
+reaches 2.7% to 3.7% from the bumps, over 3% for ``u_lane_0``, ``u_lane_3``,
+``u_lane_4`` and ``u_lane_7``. The top is over its share. Its worst drops lie at the
+depth/stencil macros of the east and west ends, beyond the outermost bump columns.
 
 Views and their checks
 ----------------------

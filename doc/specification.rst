@@ -149,7 +149,7 @@ sake rather than for correctness (the pipeline model passes without it).
 Arithmetic
 ----------
 
-The edge functions of a tile fit in 26 bits: with |a|, |b| < 2^11 and x, y < 2^9,
+The edge functions of a tile fit in 26 bits: with ``|a|``, ``|b|`` < 2^11 and x, y < 2^9,
 each product is below 2^20, and c adds 2^23.
 
 Depth is carried exactly in units of 2^-12. The slopes are 20-bit mantissas with a

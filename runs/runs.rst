@@ -528,3 +528,33 @@ reasons.
      - \-
      - \-
      - ``2026-12-23-top-ports.rst``
+   * - top-int-12
+     - estampie
+     - ECO; release build at 382ec54 (as top-int-9 with the new tile abstract and slew reroute)
+     - -60.5
+     - -6,446
+     - +16.5
+     - 0 global; 0 router markers
+     - \-
+     - 7,865
+     - ``2026-12-23-release.rst``
+   * - lane-release-1
+     - lane
+     - ``signoff run --release`` at 382ec54: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-23-release.rst``
+   * - top-release-1
+     - estampie
+     - ``signoff run --release`` at 382ec54 (top-int-12): SIGNOFF FAIL on setup at SS, ir 2.850%, 2 slews, record
+     - -79.1 (SS); flat -100.9
+     - -13,290
+     - +17.2
+     - 0 global; 0 router markers
+     - clean
+     - 7,865
+     - ``2026-12-23-release.rst``
