@@ -45,7 +45,7 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - Bench run ``test=ring_reset`` (read-back after non-default writes); the
        four-state reset check ``make reset-check`` (no unknown handshake output,
        every ring register at its reset value), seen to fail on a copy whose resolve
-       output register lost its reset.
+       output slots lost their valid reset.
    * - DR-04
      - serious
      - ``rst_n`` falls between edges while a transfer is offered: the registered

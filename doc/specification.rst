@@ -77,7 +77,7 @@ Top level (``estampie``)
   single register.
 - ``resolve``: a FIFO of 16 entries of 48 bits per lane, the assembly of a 384-bit
   beat from one entry of every lane into a register at the spine, and the ``res_``
-  output register with its skid beside the south pins. The beat register keeps the
+  output slots, a FIFO of two 384-bit registers, beside the south pins. The beat register keeps the
   FIFO read select and the 80 um crossing of the lower tile in separate cycles.
 - ``reg_ring``: the ring node on ``ring_clk`` with the configuration registers and
   shadow copies of the status, and the two handshakes that cross to ``clk``.
@@ -273,10 +273,17 @@ port's enable too late (``runs/2026-12-23-top-ports.rst``).
 - The distributor's head and skid registers are split into eight slices of 38 bits.
   Their gates open on registered state alone, in every cycle in which the register
   could take a command, and ``head_valid_q`` and ``skid_valid_q`` tell whether it did.
-- The resolve's skid gate opens on every beat move, and ``skid_valid_q`` tells whether
-  the skid kept the beat.
-- The resolve's 384-bit output register has no gate. Its load enable, which
-  ``res_ready`` reaches, selects between the old and the new value.
+- The resolve's output is a FIFO of two 384-bit slots. A beat moves into the slot
+  that the write pointer names when that slot is empty, and each slot's gate opens on
+  that move, which registered state alone decides. ``res_ready`` clears the valid
+  flag of the slot being read, advances the read pointer, and marks the end of a
+  tile for ``tile_count``, which counts it one clock later. The read pointer has one
+  copy for each half of ``res_data``. The port's ready so reaches five registers and
+  no wide enable. In the same way ``prim_count`` counts an accepted primitive one
+  clock after ``prim_valid`` and ``prim_ready`` meet. The FIFO accepts a beat whenever it holds one or none and offers one
+  whenever it holds one or more, which is how the earlier output register with its
+  skid register behaved, so the interface is unchanged
+  (``runs/2026-12-23-hold-trim.rst``).
 
 Floorplan
 ---------
@@ -581,3 +588,44 @@ all ten bench runs in both simulators when applied by hand.
   an edge with odd c passes through no sample. Bit 0 of c in edge 2 (bit 142) is
   unobservable in the same way. That of edge 0 (bit 46) is not, because it is also bit
   11 of a RESOLVE's clear tag.
+
+Four more mutants of the top survive the draw for the same reason. Three of them pass
+all ten runs in the simulator when applied by hand to a copy of the RTL, and the fourth
+changes no bit that the design stores.
+
+- Bit 3 of the tag address inverted at the address pin of lane 5's tag macro. The
+  macro has a single port, so every read and every write of word a goes to word a xor 8,
+  and a read still returns what the last write to its own address left there. The
+  clear walk that follows every ``clk`` reset is the first command of every lane and
+  writes all 128 words before the lane starts the next one, so no read sees a word
+  that was never written. A check in the macro model found no such read in any of the
+  ten runs. The sign-off would set this mutant aside as an address bit inverted at
+  every access, but it cannot model the design's memories and leaves it open.
+- Bit 15 of ``edge_value_plus`` inverted on a write port of ``edge_value`` in lane 2's
+  ``interp``. Yosys reads ``edge_value`` as a memory of three 104-bit words, one per
+  edge with four samples of 26 bits. Each sample is written through a port of its
+  own whose data repeat the 26-bit value in all four lanes of the word and whose
+  enable is set for the sample's lane alone. The mutated bit lies in the lane of
+  sample 3 on the x-step port of edge 2, sample 2, where the enable is 0, so it is
+  never written, and in the mutated netlist the inverter drives nothing. The same
+  fault on the stored value (bit 15 of edge 2, sample 2 after an x step in lane 2)
+  fails six of the ten runs.
+- ``release_q`` stuck at 1 in ``request_q | release_q`` of ``status_crossing``, so
+  ``release_q`` follows ``acknowledge_sync`` alone. The two values can part only at an
+  edge where ``acknowledge_sync`` is high and ``request_q`` and ``release_q`` are low,
+  and that edge either moves a high ``launch_q`` into ``request_q`` or sets
+  ``launch_q``. The designs therefore keep the same ``launch_q`` and ``request_q``,
+  and ``release_q`` differs only while one of them is high. ``send_start`` is low in
+  those cycles in both designs, and ``release_q`` reaches nothing else. This holds for
+  any acknowledge sequence, so resets of either domain do not expose it. A model check
+  of the module against the mutant, with both clocks, both resets and ``scan_en``
+  free, proves the two equal from a start of zeros.
+- ``slot_last_q[0]`` never loaded (the enable of slot 0's gate stuck at 0 as the
+  condition of the load) in ``resolve``. Beat n after a reset is popped with
+  ``beat_count_q`` at n mod 256 and moves into slot n mod 2, because
+  ``write_slot_q`` toggles on every move and the beat register holds one beat. Both
+  counters are cleared at the same edge by every ``clk`` reset, wherever it cuts a
+  tile, in either mode. ``beat_last_q`` is set only for n mod 256 = 255, which is odd,
+  so the last beat of a tile always lands in slot 1 and slot 0 loads only 0 into
+  ``slot_last_q[0]``, its reset value. A model check of ``resolve`` with every input
+  free proves that slot 0 never loads a set ``beat_last_q``.

@@ -17,7 +17,7 @@ reset-check:
 	  || { grep "UNKNOWN\|REGISTER\|FAIL\|rror" $(RESET_OUT)/check.log; exit 1; }
 	@grep "RESET CHECK PASS" $(RESET_OUT)/check.log
 
-# A copy of the RTL in which the output register of resolve lost its reset must fail.
+# A copy of the RTL in which the output slots of resolve lost their valid reset must fail.
 reset-check-fails:
 	@rm -rf $(RESET_OUT)/broken && mkdir -p $(RESET_OUT)/broken
 	@cp -r rtl $(RESET_OUT)/broken/

@@ -80,6 +80,7 @@ module distributor (
 
   logic         bbox_error_q;
   logic [31:0]  prim_count_q;
+  logic         counted_q;
   logic         low_full_q;     // lower half of the count is all ones
 
   // INPUT SKID BUFFER
@@ -260,12 +261,21 @@ module distributor (
 
   // STATUS
   // The count is split at bit 16. The carry into the upper half comes from a flag that
-  // is set one accept ahead, so the increment is never one 32-bit chain.
+  // is set one accept ahead, so the increment is never one 32-bit chain. An accept is
+  // registered before it counts, so prim_valid reaches no adder.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted_q <= 1'b0;
+    end else begin
+      counted_q <= accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prim_count_q <= 32'd0;
       low_full_q <= 1'b0;
-    end else if (accept) begin
+    end else if (counted_q) begin
       prim_count_q[15:0] <= prim_count_q[15:0] + 16'd1;
       if (low_full_q) begin
         prim_count_q[31:16] <= prim_count_q[31:16] + 16'd1;

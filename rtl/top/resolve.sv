@@ -28,17 +28,16 @@ module resolve (
 
   logic [7:0]   beat_count_q;
   logic         beat_last;
-  logic         out_valid_q;
-  logic         out_last_q;
-  logic [383:0] out_data_q;
-  logic         skid_valid_q;
-  logic         skid_last_q;
-  logic [383:0] skid_data_q;
+  logic [1:0]   slot_valid_q;
+  logic [1:0]   slot_last_q;
+  logic [383:0] slot_data_q [2];
+  logic [1:0]   slot_clk;
+  logic [1:0]   slot_load;
+  logic [1:0]   slot_take;
+  logic         write_slot_q;
+  logic [1:0]   read_slot_q;     // one copy for each half of res_data
   logic         take;
-  logic         out_free;
-  logic         out_load;
-  logic         skid_load;
-  logic         skid_clk;
+  logic         tile_done_q;
   logic [31:0]  tile_count_q;
 
   // RESET SEEN
@@ -115,16 +114,23 @@ module resolve (
 
   // BEAT ASSEMBLY
   // The assembled beat is registered at the spine before it crosses the lower tile to
-  // the output register at the pins. res_ready only steers the output and skid
-  // registers, so it never reaches the FIFO pointers.
-  assign take = res_valid & res_ready;
-  assign out_free = !out_valid_q | take;
-  assign move = beat_valid_q & !skid_valid_q;
-  assign pop = (fifo_filled == 8'hFF) & (!beat_valid_q | move);
-  assign out_load = out_free & (skid_valid_q | move);
-  assign skid_load = move & !out_free;
+  // the output slots at the pins.
   assign beat_last = beat_count_q == 8'd255;
   assign entry_credit = pop;
+
+  // OUTPUT SLOTS
+  // Two output registers take the beats in turn, as a FIFO of two. A beat moves into the
+  // slot that the write pointer names when that slot is empty, so the move, the slot
+  // gates and the FIFO pops follow from registered state alone. res_ready only clears
+  // the valid flag of the slot that is read, advances the read pointer and marks the
+  // end of a tile for the count, and the read pointer selects the data at the pins.
+  // The port's ready thus reaches five registers, never a wide enable or a gate. The
+  // FIFO accepts a beat whenever it holds one or none and offers one whenever it holds
+  // one or more, so the interface behaves as with one output register and a skid
+  // register.
+  assign take = res_valid & res_ready;
+  assign move = beat_valid_q & !slot_valid_q[write_slot_q];
+  assign pop = (fifo_filled == 8'hFF) & (!beat_valid_q | move);
 
   clock_gate u_beat_gate (
     .clk         (clk),
@@ -133,29 +139,24 @@ module resolve (
     .gated_clk   (beat_clk)
   );
 
-  // The skid gate opens on every move, which registered state alone decides, and
-  // skid_valid_q tells whether the skid took the beat. res_ready then reaches no gate.
-  clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (move),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
   always_ff @(posedge beat_clk) begin
     beat_data_q <= beat_data;
   end
 
-  // The output register has no gate of its own, since its enable depends on res_ready,
-  // and a gate high in the tree would see the port's enable too late.
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data_q <= skid_valid_q ? skid_data_q : beat_data_q;
-    end
-  end
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    assign slot_load[s] = move & (write_slot_q == 1'(s));
+    assign slot_take[s] = take & (read_slot_q[0] == 1'(s));
 
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= beat_data_q;
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk[s])
+    );
+
+    always_ff @(posedge slot_clk[s]) begin
+      slot_data_q[s] <= beat_data_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -163,40 +164,48 @@ module resolve (
       beat_count_q <= 8'd0;
       beat_valid_q <= 1'b0;
       beat_last_q <= 1'b0;
-      out_valid_q <= 1'b0;
-      out_last_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      skid_last_q <= 1'b0;
+      slot_valid_q <= 2'b00;
+      slot_last_q <= 2'b00;
+      write_slot_q <= 1'b0;
+      read_slot_q <= 2'b00;
     end else begin
       beat_count_q <= beat_count_q + {7'd0, pop};
       beat_valid_q <= pop | (beat_valid_q & !move);
       if (pop) begin
         beat_last_q <= beat_last;
       end
-      if (out_free) begin
-        out_valid_q <= skid_valid_q | move;
+      for (int s = 0; s < 2; s++) begin
+        slot_valid_q[s] <= slot_load[s] | (slot_valid_q[s] & !slot_take[s]);
+        if (slot_load[s]) begin
+          slot_last_q[s] <= beat_last_q;
+        end
       end
-      if (out_load) begin
-        out_last_q <= skid_valid_q ? skid_last_q : beat_last_q;
+      if (move) begin
+        write_slot_q <= !write_slot_q;
       end
-      if (skid_load) begin
-        skid_last_q <= beat_last_q;
+      if (take) begin
+        read_slot_q <= ~read_slot_q;
       end
-      skid_valid_q <= skid_load | (skid_valid_q & !out_free);
     end
   end
 
   // OUTPUT
-  assign res_valid = out_valid_q & reset_released;
-  assign res_data = out_data_q;
-  assign res_last = out_last_q;
+  assign res_valid = slot_valid_q[read_slot_q[0]] & reset_released;
+  assign res_last = slot_last_q[read_slot_q[0]];
+  assign res_data[191:0] = read_slot_q[0] ? slot_data_q[1][191:0] : slot_data_q[0][191:0];
+  assign res_data[383:192] = read_slot_q[1] ? slot_data_q[1][383:192] : slot_data_q[0][383:192];
 
   // TILE COUNT
+  // The end of a tile is registered before it counts, so res_ready reaches no adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      tile_done_q <= 1'b0;
       tile_count_q <= 32'd0;
-    end else if (take & out_last_q) begin
-      tile_count_q <= tile_count_q + 32'd1;
+    end else begin
+      tile_done_q <= take & res_last;
+      if (tile_done_q) begin
+        tile_count_q <= tile_count_q + 32'd1;
+      end
     end
   end
 
