@@ -42,7 +42,7 @@ $(E)/5_route.odb $(E)/5_route.def &: $(E)/stamps/route.hash
 eco-estampie: $(E)/6_eco.odb
 
 $(E)/stamps/eco.hash: $(E)/5_route.def FORCE
-	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/eco.tcl $(TOP_SDC),$(THREADS))
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/eco.tcl flow/estampie/hold_trim.tcl $(TOP_SDC),$(THREADS))
 
 $(E)/6_eco.odb $(E)/6_eco.def &: $(E)/stamps/eco.hash
 	$(call layout_stage,estampie,flow/estampie/eco.tcl,6_eco)
@@ -78,14 +78,16 @@ timing-estampie: $(E)/6_eco.odb
 
 # CLOCK WINDOWS
 # The routed top's clock report: every tile within 30 ps of the register mean with its
-# own insertion at SS, TT and FF, and every SRAM clock pin 60 to 140 ps early at FF.
+# own insertion at SS, TT and FF, and every SRAM clock pin at least 60 ps early at FF
+# and at most 140 ps early at every corner.
 .PHONY: clock-windows clock-windows-fails
 
 clock-windows: $(E)/6_eco.odb
 	@test -s $(E)/reports/final_clock.rpt || $(MAKE) --no-print-directory timing-estampie
 	@python3 scripts/clock_windows.py $(E)/reports/final_clock.rpt
 
-# A report with one tile 41 ps late at SS must fail.
+# A report with one tile 41 ps late at SS must fail, and so must one with SRAM clock
+# pins 150 ps early at SS.
 clock-windows-fails:
 	@mkdir -p $(BUILD)/clock_windows_broken
 	@if python3 scripts/clock_windows.py tests/cases/clock_windows_late_tile.rpt \
@@ -93,3 +95,8 @@ clock-windows-fails:
 	  echo "the window check passed a tile 41 ps late"; exit 1; fi
 	@grep "miss: ss u_lane_3/clk +41.0 ps" $(BUILD)/clock_windows_broken/check.log
 	@echo "the window check rejected the late tile"
+	@if python3 scripts/clock_windows.py tests/cases/clock_windows_sram_early_ss.rpt \
+	    > $(BUILD)/clock_windows_broken/sram.log 2>&1; then \
+	  echo "the window check passed SRAM clock pins 150 ps early at SS"; exit 1; fi
+	@grep "miss: ss SRAM clock pins up to 150.0 ps early" $(BUILD)/clock_windows_broken/sram.log
+	@echo "the window check rejected the early SRAM clock"

@@ -43,6 +43,19 @@ if {$mode ne "func"} {
     set fh [open $build/reports/eco_slew_nets_$mode.txt w]
     puts $fh [join [lsort -unique $slew_names] \n]
     close $fh
+    # The hold budget in this mode of each delay cell of the hold repair, at SS and FF,
+    # for the trim of the func session.
+    set trim_procedures_only 1
+    source $flow_dir/estampie/hold_trim.tcl
+    set fh [open $build/reports/eco_hold_cells_$mode.txt w]
+    foreach inst [$block getInsts] {
+        if {[trim_candidate $inst]} {
+            set found [hold_through [$inst getName]]
+            puts $fh [format "%s %.2f %.2f" [$inst getName] [lindex [dict get $found ss] 0] \
+                [lindex [dict get $found ff] 0]]
+        }
+    }
+    close $fh
     exit
 }
 exec env MODE=shift [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
@@ -56,21 +69,43 @@ foreach name [lsort -unique $slew_names] {
     dict set slew_nets $name $net
 }
 
+# SHIFT HOLD
+set shift_hold [dict create]
+set fh [open $build/reports/eco_hold_cells_shift.txt]
+foreach line [split [string trim [read $fh]] \n] {
+    if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
+        error "eco_hold_cells_shift.txt: unparsed line '$line'"
+    }
+    lassign $line name ss ff
+    dict set shift_hold $name [dict create ss $ss ff $ff]
+}
+close $fh
+
+# HOLD TRIM
+remove_fillers
+global_route -start_incremental
+set trim_margin 10.0
+set trim_aim 30.0
+source $flow_dir/estampie/hold_trim.tcl
+set trimmed_setup_slack [sta::worst_slack_cmd max]
+set trimmed_hold_slack [sta::worst_slack_cmd min]
+
 # REPAIR
 # Only what misses is repaired. A miss of setup that the route stage could not close is
 # left to the report, since a repair on the routed top would move most of its cells.
 # The design repair is not run here: for two limit misses it buffered 4,916 nets of the
 # routed top and left 2,700 more router markers.
 set setup_limit -20.0
-remove_fillers
-global_route -start_incremental
-if {$setup_slack < 0 && [sta::time_sta_ui $setup_slack] > $setup_limit} { repair_timing -setup }
-if {$hold_slack < 0} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60 }
+if {$trimmed_setup_slack < 0 && [sta::time_sta_ui $trimmed_setup_slack] > $setup_limit} { repair_timing -setup }
+if {$trimmed_hold_slack < 0} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60 }
 detailed_placement
 
 # CHANGED NETS
 lassign [unroute_changed $block $before [cell_state $block]] changed removed rerouted
-dict for {name net} $slew_nets {
+# A slew net that was the output of a trimmed cell is gone; its loads are on a trim net.
+foreach name [list {*}[dict keys $slew_nets] {*}[dict keys $trim_nets]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -88,6 +123,9 @@ write_def $build/6_eco.def
 set out [open $build/reports/eco_summary.rpt w]
 puts $out [format "slack_before      setup %.1f ps, hold %.1f ps, limit violations %d" \
     [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_misses]
+puts $out [format "hold_trim         %d cells on %d paths, %.1f ps at SS; setup %.1f ps, hold %.1f ps after" \
+    $trim_removed $trim_paths $trim_delay_ps [sta::time_sta_ui $trimmed_setup_slack] \
+    [sta::time_sta_ui $trimmed_hold_slack]]
 puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
 puts $out "nets_rerouted     $rerouted"

@@ -426,8 +426,11 @@ place_pin_group [concat [lrange [bits prim_data 256] 128 end] [bits scan_in 41]]
 place_pin_group [list ring_in_valid {*}[bits ring_in_data 48] ring_out_valid \
   {*}[bits ring_out_data 48]] north [lindex $tile_x 0] [expr {[lindex $tile_x 0] + $tile_w}]
 
-place_pin_group [list res_valid res_ready res_last {*}[lrange [bits res_data 384] 0 191]] south \
-  $middle_x0 $middle_x1
+# On the south edge the handshake also stands in the middle, so that res_ready, which
+# has the read pointer of the output slots to reach in the same clock, is equally far
+# from both halves of res_data.
+place_pin_group [lrange [bits res_data 384] 0 191] south $middle_x0 $middle_x1
+place_pin_group {res_valid res_ready res_last} south $middle_x1 $middle_x2
 place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 41]] south \
   $middle_x2 $middle_x3
 
