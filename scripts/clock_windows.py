@@ -3,7 +3,8 @@ import sys
 
 # Every tile's clock pin plus the tile's own insertion must land within TILE_BUDGET of
 # the top registers' mean at every corner, and every SRAM clock pin must come SRAM_EARLY
-# ahead of that mean at FF.
+# ahead of that mean at FF and no more than its upper bound ahead at any corner
+# (specification, section Tile port budgets).
 TILE_BUDGET = 30.0
 SRAM_EARLY = (60.0, 140.0)
 
@@ -39,12 +40,15 @@ for name in ('ss', 'tt', 'ff'):
             misses.append(f'{name} {pin} {offset:+.1f} ps from the register mean')
     print(f'{name} tiles {min(corners[name]["tiles"].values()):+.1f} to {max(corners[name]["tiles"].values()):+.1f} ps')
 
-sram = corners['ff']['sram']
-if len(sram) != 2:
-    sys.exit(f'{report}: no SRAM window at ff')
-print(f'ff sram early {sram["sram_early_min_ps"]:.1f} to {sram["sram_early_max_ps"]:.1f} ps')
-if sram['sram_early_min_ps'] < SRAM_EARLY[0] or sram['sram_early_max_ps'] > SRAM_EARLY[1]:
-    misses.append(f'ff SRAM clock pins {sram["sram_early_min_ps"]:.1f} to {sram["sram_early_max_ps"]:.1f} ps early')
+for name in ('ss', 'tt', 'ff'):
+    sram = corners[name]['sram']
+    if len(sram) != 2:
+        sys.exit(f'{report}: no SRAM window at {name}')
+    print(f'{name} sram early {sram["sram_early_min_ps"]:.1f} to {sram["sram_early_max_ps"]:.1f} ps')
+    if name == 'ff' and sram['sram_early_min_ps'] < SRAM_EARLY[0]:
+        misses.append(f'ff SRAM clock pins from {sram["sram_early_min_ps"]:.1f} ps early, under {SRAM_EARLY[0]:.0f}')
+    if sram['sram_early_max_ps'] > SRAM_EARLY[1]:
+        misses.append(f'{name} SRAM clock pins up to {sram["sram_early_max_ps"]:.1f} ps early, over {SRAM_EARLY[1]:.0f}')
 
 for miss in misses:
     print('miss:', miss)
