@@ -27,7 +27,7 @@ Pins
 ----
 
 Every signal pin is a 0.032 x 0.160 um shape on M7 at the north or south die edge.
-Positions are measured from the block's west edge, as routed in top-shift-4.
+Positions are measured from the block's west edge, as routed in top-int-18.
 
 ========================================== ===== ================ =====
 Pins                                       Edge  x (um)           Count
@@ -40,8 +40,9 @@ Pins                                       Edge  x (um)           Count
 ``rst_n``, ``ring_rst_n``                  north 242.45, 243.54   2
 ``test_mode``, ``scan_en``                 north 244.62, 245.71   2
 ``scan_in``                                north 330.51 to 356.75 41
-``res_valid``, ``res_ready``, ``res_last`` south 125.97 to 127.12 3
-``res_data``                               south 127.70 to 337.30 384
+``res_data[191:0]``                        south 126.03 to 236.24 192
+``res_valid``, ``res_ready``, ``res_last`` south 238.16 to 244.62 3
+``res_data[383:192]``                      south 246.48 to 337.30 192
 ``scan_out``                               south 337.81 to 356.82 41
 ========================================== ===== ================ =====
 

@@ -1,27 +1,14 @@
 # HOLD CELLS ON LATE PATHS
-# The hold repair of the tree and route stages pads each end on estimated wires and
-# with its own allowance for switching neighbours. On the extracted layout many of the
-# delay cells that it left on the late port paths are no longer needed: in the release
-# run head_data_q[116] missed setup at SS by 60.2 ps behind eleven delay cells (267 ps
-# at SS), while its hold slack was 88.7 ps at FF and 169.3 ps at SS in both modes.
-#
-# This step takes delay cells of the hold repair off every path that misses setup at SS
-# by less than trim_aim, as long as hold keeps trim_margin at every end behind the cell,
-# at SS and at FF alike. At each corner a cell's budget is the hold slack of the worst
-# path through its output less its own delay on that path, for either edge, less what
-# cells removed before it on the same path took. In shift the clock and the registers
-# are the same, so the shift budget read at the start loses whatever the func slack at
-# the same pin has lost since then, as well.
-#
-# Inputs: trim_margin and trim_aim in ps, shift_hold (instance name to a dict of its
-# shift hold budget in ps by corner). Sets trim_removed, trim_paths, trim_delay_ps (at
-# SS) and trim_nets (the names of the nets that took over the loads of a removed cell).
-
+# The hold repair of the tree and route stages pads ends on estimated wires, and on the
+# extracted layout many of its delay cells are not needed. A cell on a path that misses
+# setup at SS by less than trim_aim is removed if every end behind it keeps trim_margin
+# of hold at SS and FF, on either edge, in func and in shift (shift_hold, read in a
+# session of its own). The two edges are read apart because a delay cell's rise and
+# fall delays differ.
 set trim_corners {ss ff}
 
 proc trim_candidate {inst} {
     if {$inst eq "NULL" || [$inst isDoNotTouch]} { return 0 }
-    # Delay cells serve hold alone, and so do the buffers that the hold repair names.
     set master [[$inst getMaster] getName]
     if {![string match HB* $master]} {
         if {![regexp {^(hold[0-9]+|port_hold_.*)$} [$inst getName]]} { return 0 }
@@ -39,10 +26,9 @@ proc trim_candidate {inst} {
     return 1
 }
 
-# The hold that each corner keeps behind a cell once it is gone, and the most that it
-# takes away, in ps. Rising and falling edges are read apart, since a delay cell's two
-# delays differ and the other edge may be the one that then fails. An output on no
-# timed hold path has no bound.
+# HOLD BEHIND A CELL
+# By corner: the hold left once the cell is gone, the hold now and the cell's largest
+# delay, in ps. An output on no timed hold path has no bound.
 proc hold_through {name} {
     set found [dict create]
     foreach corner $::trim_corners {
