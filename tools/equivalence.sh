@@ -19,9 +19,15 @@ for port in $REMOVED; do
 import re, sys
 path, top, port = sys.argv[1:]
 text = open(path).read()
-start = text.index(f"module {top} (")
-end = text.index(");", start)
-names = [name.strip() for name in text[start + len(f"module {top} ("):end].split(",")]
+# The synthesized netlist writes "module top(", the layout's "module top (".
+match = re.search(rf"^module\s+{re.escape(top)}\s*\(", text, flags=re.M)
+if not match:
+    sys.exit(f"module {top} not found in the netlist")
+start, body = match.start(), match.end()
+end = text.index(");", body)
+names = [name.strip() for name in text[body:end].split(",")]
+if port not in names:
+    sys.exit(f"port {port} not in the port list of {top}")
 names = [name for name in names if name != port]
 header = f"module {top} (" + ",\n    ".join(names)
 text = text[:start] + header + text[end:]
