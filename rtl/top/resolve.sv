@@ -30,12 +30,12 @@ module resolve (
   logic         beat_last;
   logic [1:0]   slot_valid_q;
   logic [1:0]   slot_last_q;
-  logic [383:0] slot_data_q [2];
+  logic [1:0][383:0] slot_data_q;   // registers, not a memory: each slot has its own gated clock
   logic [1:0]   slot_clk;
   logic [1:0]   slot_load;
   logic [1:0]   slot_take;
   logic         write_slot_q;
-  logic [1:0]   read_slot_q;     // one copy for each half of res_data
+  logic [7:0]   read_slot_q;     // one copy for each 48 bits of res_data
   logic         take;
   logic         tile_done_q;
   logic [31:0]  tile_count_q;
@@ -167,7 +167,7 @@ module resolve (
       slot_valid_q <= 2'b00;
       slot_last_q <= 2'b00;
       write_slot_q <= 1'b0;
-      read_slot_q <= 2'b00;
+      read_slot_q <= 8'h00;
     end else begin
       beat_count_q <= beat_count_q + {7'd0, pop};
       beat_valid_q <= pop | (beat_valid_q & !move);
@@ -192,8 +192,9 @@ module resolve (
   // OUTPUT
   assign res_valid = slot_valid_q[read_slot_q[0]] & reset_released;
   assign res_last = slot_last_q[read_slot_q[0]];
-  assign res_data[191:0] = read_slot_q[0] ? slot_data_q[1][191:0] : slot_data_q[0][191:0];
-  assign res_data[383:192] = read_slot_q[1] ? slot_data_q[1][383:192] : slot_data_q[0][383:192];
+  for (genvar c = 0; c < 8; c++) begin : g_res_data
+    assign res_data[48*c +: 48] = read_slot_q[c] ? slot_data_q[1][48*c +: 48] : slot_data_q[0][48*c +: 48];
+  end
 
   // TILE COUNT
   // The end of a tile is registered before it counts, so res_ready reaches no adder.
