@@ -64,18 +64,16 @@ set_input_delay {*}$clk_outside -max 270 [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$clk_outside -max 300 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
-# The tile chains pass straight through the tiles, and their wires between the central
-# scan pins and the outer tiles take more than one cycle. In func they carry no data,
-# since every SE is held low and scan_out is not sampled, so they get two cycles for
-# setup and keep their hold check at the same edge. The testbench checks that scan_en
-# stays low in every functional run while scan_in takes random values each cycle, on
-# the RTL and on the routed netlist.
-set tile_scan_in [lrange $clk_scan_in 0 31]
-set tile_scan_out [lrange $clk_scan_out 0 31]
-set_multicycle_path 2 -setup -from [get_ports $tile_scan_in]
-set_multicycle_path 1 -hold -from [get_ports $tile_scan_in]
-set_multicycle_path 2 -setup -to [get_ports $tile_scan_out]
-set_multicycle_path 1 -hold -to [get_ports $tile_scan_out]
+# In func the chains carry no data, since every SE is held low and scan_out is not
+# sampled. The tile chains' wires between the central scan pins and the outer tiles
+# take more than one cycle, and the first flop of a top chain may stand far from its
+# pin, so every clk chain gets two cycles for setup and keeps its hold check at the
+# same edge. The testbench checks that scan_en stays low in every functional run while
+# scan_in takes random values each cycle, on the RTL and on the routed netlist.
+set_multicycle_path 2 -setup -from [get_ports $clk_scan_in]
+set_multicycle_path 1 -hold -from [get_ports $clk_scan_in]
+set_multicycle_path 2 -setup -to [get_ports $clk_scan_out]
+set_multicycle_path 1 -hold -to [get_ports $clk_scan_out]
 set_input_delay {*}$ring_outside -max 2500 [get_ports {scan_in[40]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[40]}]
 set_output_delay {*}$ring_outside -max 2500 [get_ports {scan_out[40]}]
