@@ -1,3 +1,6 @@
+# The sign-off aim of placement is kept: the tables alone (top_place.tcl).
+set_signoff_aim -placed
+
 # The tree builder spends skew on timing unless a bound is given. The top's tree spans
 # the whole die, and at the tile's 25 ps the builder reported that it needed about
 # 100 ps of room (CTS-0911). With the blocks off the tree, a bound of 60 ps and a slew
