@@ -403,8 +403,12 @@ close $out
 # Each top chain keeps its flops and its ends, and is ordered again so that flops on
 # one leaf net of the tree follow each other. A shift path then shares its clock up to
 # the leaf, and the derates leave its hold alone. The leaves follow each other in the
-# order in which the placement walk met them. Buffers that placement put into the
-# shift paths are passed, and those left without a load go.
+# order in which the placement walk met them. Buffers and inverters that placement put
+# into the shift paths are passed, and those left without a load go. A chain inverts at
+# every flop anyway, and the scan shift check traces its parity.
+proc shift_repeater {inst} {
+    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+}
 proc next_in_chain {net scan_out} {
     set queue [list $net]
     while {[llength $queue]} {
@@ -416,7 +420,7 @@ proc next_in_chain {net scan_out} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} { return [list flop $iterm] }
-            if {[string match BUF* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
+            if {[shift_repeater $inst]} { lappend queue [[$inst findITerm Y] getNet] }
         }
     }
     error "shift path from [$net getName] ends nowhere"
@@ -424,6 +428,10 @@ proc next_in_chain {net scan_out} {
 
 set reordered 0
 set shift_buffers {}
+set chain_means {}
+foreach tree_root [list $clk_root $ring_root] {
+    lappend chain_means [register_mean $tree_root arrival_max_rise] [register_mean $tree_root arrival_min_rise]
+}
 for {set chain 32} {$chain <= 40} {incr chain} {
     set order {}
     set net [$block findNet "scan_in\[$chain\]"]
@@ -434,7 +442,7 @@ for {set chain 32} {$chain <= 40} {incr chain} {
         if {$in_net eq ""} { set in_net [$found getNet] }
         if {[llength $order]} {
             set driver [driver_of [$found getNet]]
-            if {[string match BUF* [[[$driver getInst] getMaster] getName]]} { lappend shift_buffers [$driver getInst] }
+            if {[shift_repeater [$driver getInst]]} { lappend shift_buffers [$driver getInst] }
         }
         lappend order [$found getInst]
         set net [[[lindex $order end] findITerm QN] getNet]
@@ -451,7 +459,7 @@ for {set chain 32} {$chain <= 40} {incr chain} {
         set input_net [[$out_buffer findITerm A] getNet]
         if {$input_net eq $last_net || [llength [$input_net getITerms]] != 2} break
         set driver [[driver_of $input_net] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} break
+        if {![shift_repeater $driver]} break
         set out_buffer $driver
     }
 
@@ -464,8 +472,26 @@ for {set chain 32} {$chain <= 40} {incr chain} {
         dict lappend leaves $leaf $inst
         incr index
     }
+    # The last flop drives scan_out, a port path in func, and sign-off holds its clock
+    # within 5% of the period of the register mean at every corner. The leaf whose
+    # first flop is nearest the mean at SS and at FF goes last; the first leaf stays.
+    # Chain 40 holds the ring registers.
+    lassign [lrange $chain_means [expr {$chain == 40 ? 2 : 0}] end] chain_mean_ss chain_mean_ff
+    set leaf_order [lmap {leaf position} [lsort -stride 2 -integer -index 1 $first] { set leaf }]
+    set best_leaf ""
+    set best_gap 1e9
+    foreach leaf [lrange $leaf_order 1 end] {
+        set pin [[lindex [dict get $leaves $leaf] 0] getName]/CLK
+        set gap [expr {max(abs([arrival $pin arrival_max_rise] - $chain_mean_ss),
+                           abs([arrival $pin arrival_min_rise] - $chain_mean_ff))}]
+        if {$gap < $best_gap} { set best_leaf $leaf; set best_gap $gap }
+    }
+    if {$best_leaf ne ""} {
+        set leaf_order [concat [lsearch -all -inline -not -exact $leaf_order $best_leaf] [list $best_leaf]]
+        puts [format "scan chain %d ends on leaf %s, %.1f ps from the register mean" $chain $best_leaf $best_gap]
+    }
     set new_order {}
-    foreach {leaf position} [lsort -stride 2 -integer -index 1 $first] {
+    foreach leaf $leaf_order {
         lappend new_order {*}[dict get $leaves $leaf]
     }
     set last [expr {[llength $new_order] - 1}]
@@ -501,7 +527,7 @@ while {[llength $queue]} {
     odb::dbNet_destroy $output
     incr removed
     set driver [driver_of $input]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "" && [shift_repeater [$driver getInst]]} {
         lappend queue [$driver getInst]
     }
 }

@@ -5,7 +5,7 @@ source [file dirname [info script]]/../common/setup.tcl
 read_db $build/2_floorplan.odb
 read_constraints $root/constraints/estampie_func.sdc
 set_routing_layers -signal M2-[plan top_layer]
-stage_hook place
+stage_hook top_place
 
 # SRAM NETS
 # A net that joins a tile pin straight to an SRAM pin runs in the pin channel, where no
