@@ -53,8 +53,8 @@ puts $fh [format "setup_tns_ps %.1f" [expr {$setup_tns}]]
 puts $fh [format "hold_wns_ps  %.1f" [expr {$hold_wns}]]
 puts $fh [format "hold_tns_ps  %.1f" [expr {$hold_tns}]]
 close $fh
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report
 puts [exec head -5 $report]
 
 # VERDICT

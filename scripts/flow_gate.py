@@ -33,8 +33,18 @@ def read_figures(path, pattern):
     return figures
 
 
+# A row keyed "flow-gate/ITEM" lists a miss of the flow's own reading alone, where
+# sign-off meets the same item and would fail a row under its own key.
+GATE_PREFIX = "flow-gate/"
+
+
 def listed(item, keys):
-    return [key for key in keys if fnmatch.fnmatchcase(item, key)]
+    found = []
+    for key in keys:
+        pattern = key[len(GATE_PREFIX):] if key.startswith(GATE_PREFIX) else key
+        if fnmatch.fnmatchcase(item, pattern):
+            found.append(key)
+    return found
 
 
 def main():
