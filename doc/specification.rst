@@ -278,7 +278,8 @@ port's enable too late (``runs/2026-12-23-top-ports.rst``).
   that move, which registered state alone decides. ``res_ready`` clears the valid
   flag of the slot being read, advances the read pointer, and marks the end of a
   tile for ``tile_count``, which counts it one clock later. The read pointer has one
-  copy for each half of ``res_data``. The port's ready so reaches five registers and
+  copy for each 48 bits of ``res_data``, so that each copy drives 48 selects near
+  its pins. The port's ready so reaches five registers and
   no wide enable. In the same way ``prim_count`` counts an accepted primitive one
   clock after ``prim_valid`` and ``prim_ready`` meet. The FIFO accepts a beat whenever it holds one or none and offers one
   whenever it holds one or more, which is how the earlier output register with its
@@ -457,9 +458,10 @@ Timing exceptions
 Every exception of the constraints has its reason beside it. Those inside one clock
 rest on these arguments:
 
-- The tile chains' scan pins at the top (``scan_in[31:0]`` and ``scan_out[31:0]``) get
-  two cycles for setup in ``func``, because their wires to the outer tiles take more
-  than one. In ``func`` ``scan_en`` is 0. The equivalence check holds ``scan_en`` at 0
+- The scan pins of the clk chains at the top (``scan_in[39:0]`` and
+  ``scan_out[39:0]``) get two cycles for setup in ``func``, because the wires of the
+  tile chains to the outer tiles take more than one, and the first flop of a top chain
+  may stand far from its pin. In ``func`` ``scan_en`` is 0. The equivalence check holds ``scan_en`` at 0
   and proves every register and every compared output of the netlist against the RTL,
   in which ``scan_in`` is unread, so no capture in ``func`` depends on ``scan_in``.
   ``scan_out`` has no defined value in ``func`` (interface specification, section

@@ -78,6 +78,9 @@ top-int-15  top-int-14's route, trim by corner and edge          -48.4      -820
 top-int-16  as top-int-15, handshake pins in the middle, every   -63.0      -3,160     +18.6        not run
             delay cell a candidate
 top-int-17  as top-int-16, two read pointer copies               -46.6      -757       +6.5         not run
+top-int-18  as top-int-17, prim_count one clock after the        -39.6      -208       +0.7         top-signoff-8:
+            handshake; the trim took 739 cells on 355 paths                                          -57.6, 39 ends,
+            (whole run of ``make signoff`` at e20047c)                                              hold +4.3
 =========== ==================================================== ========== ========== ============ ==================
 
 What we read
@@ -102,3 +105,25 @@ What we read
   still needed for hold.
 - From layout to layout of the same flow the remaining misses move between classes by
   20 to 30 ps (the route of top-int-16 left -143.6 ps and hold -57.0 ps to the ECO).
+
+Whole run
+---------
+
+``make signoff THREADS=4`` from a clean checkout at e20047c built top-int-18, and the
+same figures came again from a clean checkout at 1afb533 (the same design, one pending
+row less) on a new machine, where the earlier build had been lost. The tile signed off
+(lane-signoff-10, SIGNOFF PASS, 27 passed). The top ended SIGNOFF FAIL (top-signoff-8)
+with 25 checks passed, ``ir`` open and three failed:
+
+.. code-block:: text
+
+   ERROR rtl     read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2
+   FAIL  slack   setup/func/SS: -0.057622 ns, res_ready to u_resolve.read_slot_q[1]$_DFFE_PP_/D;
+                 39 of 27192 endpoints miss, by 0.5011 ns in all
+                 output_setup/func/SS: -0.022063 ns, u_resolve.read_slot_q[1]$_DFFE_PP_/QN to res_data[308]
+   FAIL  clocks  port_skew/func/SS/clk: 0.035828 ns (at most 0.0333),
+                 u_resolve.beat_data_q[354]$_DFF_P_/CLK at 0.5645, mean 0.6003
+   OPEN  ir      drop/VDD 2.8474 %, drop/VSS 2.7716 % (at most 1.44)
+
+``electrical`` passed, so its pending row was taken out. The causes of the three
+failures and what was done about them are in ``2026-12-23-signoff-aim.rst``.
