@@ -100,8 +100,11 @@ each budget to a register clock pin at this layout's mean arrival.
 The block's Liberty views are written in the ``func`` mode only. Their delays from
 ``clk`` to the outputs carry no derate, since the level above applies its own, while
 their setup and hold times already hold the block's 5% derates. The SS view of
-top-int-12 gives 687.6 ps as the minimum period of ``clk``, because setup at SS is
-still open (release run, ``runs/2026-12-23-release.rst``).
+top-int-12 gives 687.6 ps as the minimum period of ``clk``, because setup at SS was
+still open there (release run, ``runs/2026-12-23-release.rst``). In top-int-21, the
+last whole run, sign-off meets setup at SS (+0.6 ps, top-signoff-9); its views were
+built by that run but not read for their minimum period, and ``make handoff`` was not
+run on it.
 
 The SS view matches the routed block's own SS timing within 2 ps at every input and
 output (``make handoff-liberty-estampie`` in the clean-checkout release run).

@@ -92,6 +92,13 @@ top-int-18  ``make signoff`` at e20047c and 1afb533    -39.6   -208     +0.7   -
 top-int-19  chain end nearest the mean                 -29.4   -1,534   +7.1   -21.4, 208 ends        pass
 top-int-20  as top-int-19, eight read pointer copies,  -8.0    -14.5    +8.7   -27.4, 181 ends        pass
             slots as packed registers
+top-int-21  as top-int-20, the top aimed at the        -15.3   -130.6   +9.6   met, +0.6              port_skew
+            tables, two cycles on every clk chain's                            (top-signoff-9, whole  37.2 ps, 14
+            scan pins in func                                                  run at b17f0a8)        registers
+top-int-22  as top-int-21, a clock buffer (BUFx2) for  -22.8   -72.8    +11.4  -12.8, 10 ends         port_skew
+            each leaf group of port registers more                                                    met; slew
+            than 20 ps early at SS after the tree                                                     138.6 ps at
+            (27 groups of 1,869 port registers)                                                       TT, 116 pins
 =========== ========================================== ======= ======== ====== ====================== ============
 
 - top-int-19 changed only the order of the top chains, and its route came out with
@@ -104,3 +111,38 @@ top-int-20  as top-int-19, eight read pointer copies,  -8.0    -14.5    +8.7   -
   ``prim_data`` into the distributor's head and skid registers (-19.5 ps, 174 ends,
   with 200 ps of delay cells on the worst, whose hold at FF kept 52.3 ps), ``res_ready``
   into ``read_slot_q`` (-8.8 ps, one end) and three more ends within 10 ps.
+- top-int-21 routed with 42,442 cells (52.9% utilization) and 564 hold buffers in the
+  shift repair; the ECO's trim took 786 delay cells off 323 paths. The router, aimed
+  at the tables, reads its output paths from ``u_resolve.read_slot_q[7]`` to
+  ``res_data[340]`` at -15.3 ps, and sign-off reads the same end at +37.7 ps, with
+  every setup end met (worst +0.6 ps, ``prim_data[196]`` into the distributor's skid
+  register). The router's session read -17.6 ps on that end with sign-off's own
+  parasitics and its aim off, so the gap lies in how the two read the output budget's
+  reference register, which we have not found; the flow gate lists it
+  (``signoff/pending``, key ``flow-gate/estampie:slack:setup/func/ss``).
+- In top-int-21 14 of 1,311 port registers, all in the output slots behind the two slot
+  gates, came up to 37.2 ps ahead of the register mean at SS (bound 33.3 ps).
+  top-int-22 gave each early leaf group of port registers a clock buffer after the tree:
+  sign-off's port skew then passed, but the BUFx2 buffers left 116 clock pins at up to
+  138.6 ps of slew at TT (limit 60 ps), and the layout came out 12.8 ps short on
+  ``u_lane_1/ds1_wdata[16]`` into its SRAM. A stronger buffer is the next step; it was
+  not tried before the whole run, which is of top-int-21.
+
+Whole run
+---------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` from a clean checkout at
+b17f0a8 rebuilt both levels (the top as top-int-21, with the same figures) and ran:
+
+- lane-signoff-11: SIGNOFF PASS, 27 passed (setup +15.8 ps, hold +8.8 ps).
+- top-signoff-9: SIGNOFF OPEN, 27 passed, open ``ir`` (2.843% on VDD, 2.764% on VSS
+  against 1.44%) and ``clocks`` (port skew, 37.2 ps against 33.3 ps). Setup +0.6 ps
+  and hold +16.6 ps at every corner in both modes; cell area 6,911.5 um2 (8,067.5 in
+  top-signoff-8); 533.0 mW. ``rtl``, ``mutants``, ``drc``, ``lvs`` and ``routing``
+  passed. Excerpts: ``signoff/lane-whole-11.txt`` and ``signoff/estampie-whole-9.txt``.
+
+The routed top's picture in the README, ``pictures/estampie_route.png``, is from this
+build (``make pictures PICTURE_STAGES=6_eco``). The IR map summary of the same build
+is ``ir/2026-12-23-signoff-aim-summary.rpt``. Own checks in the same run: reset check,
+scan shift (both levels), SLVT share (tile 13.3%, top 11.4%), floorplan and flow gate
+passed; flat timing, IR maps and clock windows failed, as ``signoff/pending`` states.

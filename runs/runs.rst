@@ -558,3 +558,163 @@ reasons.
      - clean
      - 7,865
      - ``2026-12-23-release.rst``
+   * - top-trim-1
+     - estampie
+     - ECO on top-int-12's route; hold trim bounded by the cells' SS delay and the worst hold over corners (703 cells); sign-off --only slack -73.8
+     - -51.1
+     - -5,230
+     - +17.9
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-trim-2
+     - estampie
+     - as top-trim-1, budgets by corner (1,204 cells); sign-off --only slack -72.0
+     - -51.1
+     - -5,230
+     - +5.7
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-13
+     - estampie
+     - ECO; two output slots, 16 read pointer copies
+     - -67.4
+     - -1,741
+     - +9.9
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-14
+     - estampie
+     - ECO; one read pointer, tile count one clock later, trim by corner
+     - -28.7
+     - -1,137
+     - -6.4 (SS)
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-15
+     - estampie
+     - ECO on top-int-14's route; trim by corner and edge
+     - -48.4
+     - -820
+     - +6.1
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-16
+     - estampie
+     - ECO; handshake pins in the middle of the south edge
+     - -63.0
+     - -3,160
+     - +18.6
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-17
+     - estampie
+     - ECO; two read pointer copies
+     - -46.6
+     - -757
+     - +6.5
+     - \-
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-18
+     - estampie
+     - GDS; ``make signoff`` at e20047c, again at 1afb533; prim_count one clock later
+     - -39.6
+     - -208
+     - +0.7
+     - 0 global; 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-hold-trim.rst``
+   * - lane-signoff-10
+     - lane
+     - whole sign-off of ``make signoff`` at e20047c and 1afb533: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-23-hold-trim.rst``
+   * - top-signoff-8
+     - estampie
+     - whole sign-off of top-int-18: SIGNOFF FAIL on rtl, slack, clocks (port skew); ir open
+     - -57.6 (SS)
+     - -501
+     - +4.3
+     - 0 router markers
+     - clean
+     - 8,067
+     - ``2026-12-23-hold-trim.rst``
+   * - top-int-19
+     - estampie
+     - ECO; chain end on the leaf nearest the mean; sign-off --only slack,clocks -21.4, clocks pass
+     - -29.4
+     - -1,534
+     - +7.1
+     - 0 global; 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-signoff-aim.rst``
+   * - top-int-20
+     - estampie
+     - ECO; eight read pointer copies, slots as packed registers; sign-off --only slack,clocks -27.4, clocks pass
+     - -8.0
+     - -14.5
+     - +8.7
+     - 0 global; 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-signoff-aim.rst``
+   * - top-int-21
+     - estampie
+     - ECO; router aimed at the tables alone, two cycles on every clk chain's scan pins in func; sign-off --only slack,clocks: setup met (+0.6), port skew 37.2 ps
+     - -15.3 (flow); +0.6 (sign-off)
+     - -130.6 (flow)
+     - +9.6
+     - 0 global; 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-signoff-aim.rst``
+   * - top-int-22
+     - estampie
+     - ECO; as top-int-21 with a clock buffer for each early leaf group of port registers; sign-off --only slack,clocks: port skew met, clock slew 138.6 ps at TT, setup -12.8
+     - -22.8
+     - -72.8
+     - +11.4
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-23-signoff-aim.rst``
+   * - lane-signoff-11
+     - lane
+     - whole sign-off of ``make signoff`` at b17f0a8: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-23-signoff-aim.rst``
+   * - top-signoff-9
+     - estampie
+     - whole sign-off of top-int-21 at b17f0a8: SIGNOFF OPEN, 27 passed, open ir and clocks (port skew 37.2 ps)
+     - +0.6 (SS)
+     - 0
+     - +16.6
+     - 0 router markers
+     - clean
+     - 6,912
+     - ``2026-12-23-signoff-aim.rst``
