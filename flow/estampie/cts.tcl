@@ -537,6 +537,110 @@ if {$reordered != $scan_flops} {
 }
 puts "scan flops ordered by leaf: $reordered, shift path buffers removed: $removed"
 
+# PORT REGISTER SKEW
+# Sign-off holds every register on a port path within 5% of the period (33.3 ps) of
+# the register mean at each corner. The output slot registers sit on gated subtrees
+# that the builder balances only within its 60 ps bound, and some of their leaves come
+# 35 to 40 ps early at SS. The early port registers of each leaf move to a buffer of
+# their own beside them. A BUFx2 there left 116 clock pins at 139 ps of slew at TT, so
+# the buffer is sized by its load, and one that makes its registers late goes to SLVT.
+set port_skew_aim 15.0   ;# lead at SS, ps, above which a port register is delayed
+set port_skew_lag 10.0   ;# lag at FF, ps, above which it is not
+set port_names {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^(ring_|scan_en$|test_mode$|rst_n$)} $name]} continue
+    lappend port_names $name
+}
+set clk_registers {}
+set queue [list $clk_root]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+            lappend queue [[$inst findITerm GCLK] getNet]
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+            dict set clk_registers [$inst getName] 1
+        }
+    }
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from [get_ports $port_names] -endpoints_only -only_cells] \
+                     [get_fanin -to [get_ports $port_names] -startpoints_only -only_cells]] {
+    if {[get_full_name $cell] eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $clk_registers [$inst getName]]} { dict set port_registers [$inst getName] $inst }
+}
+proc port_offsets {inst} {
+    set pin [$inst getName]/CLK
+    list [expr {[arrival $pin arrival_max_rise] - $::mean_ss}] [expr {[arrival $pin arrival_min_rise] - $::mean_ff}]
+}
+proc port_skew_spread {registers} {
+    set worst {0.0 0.0 0.0 0.0}
+    foreach inst [dict values $registers] {
+        lassign [port_offsets $inst] ss ff
+        set worst [list [expr {min([lindex $worst 0], $ss)}] [expr {max([lindex $worst 1], $ss)}] \
+            [expr {min([lindex $worst 2], $ff)}] [expr {max([lindex $worst 3], $ff)}]]
+    }
+    return $worst
+}
+set mean_ss [register_mean $clk_root arrival_max_rise]
+set mean_ff [register_mean $clk_root arrival_min_rise]
+set port_skew_before [port_skew_spread $port_registers]
+puts [format "port registers %d: SS %+.1f to %+.1f ps, FF %+.1f to %+.1f ps from the mean" \
+    [dict size $port_registers] {*}$port_skew_before]
+set groups {}
+foreach inst [dict values $port_registers] {
+    lassign [port_offsets $inst] ss ff
+    if {-$ss > $port_skew_aim && $ff < $port_skew_lag} {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+}
+set port_skew_buffers {}
+set port_skew_moved 0
+dict for {leaf members} $groups {
+    set count [llength $members]
+    set cell [expr {$count <= 8 ? "BUFx4_ASAP7_75t_R" : $count <= 24 ? "BUFx8_ASAP7_75t_R" : "BUFx12_ASAP7_75t_R"}]
+    set x 0
+    set y 0
+    foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    set name port_skew_[expr {[llength $port_skew_buffers] + 1}]
+    insert_buffer -load_pins [lmap inst $members { get_pins [$inst getName]/CLK }] \
+        -buffer_cell $cell -location $location -buffer_name $name -net_name $name
+    set buffer [[driver_of [[[lindex $members 0] findITerm CLK] getNet]] getInst]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    lappend port_skew_buffers [list $buffer $members]
+    incr port_skew_moved $count
+}
+estimate_parasitics -placement
+set swapped 0
+foreach entry $port_skew_buffers {
+    lassign $entry buffer members
+    set late [tcl::mathfunc::max {*}[lmap inst $members { lindex [port_offsets $inst] 0 }]]
+    if {$late > $port_skew_aim} {
+        regsub {_R$} [[$buffer getMaster] getName] _SL faster
+        $buffer swapMaster [[ord::get_db] findMaster $faster]
+        incr swapped
+    }
+}
+if {$swapped} { estimate_parasitics -placement }
+set mean_ss [register_mean $clk_root arrival_max_rise]
+set mean_ff [register_mean $clk_root arrival_min_rise]
+set port_skew_after [port_skew_spread $port_registers]
+puts [format "port registers after %d buffers (%d SLVT) for %d registers: SS %+.1f to %+.1f ps, FF %+.1f to %+.1f ps" \
+    [llength $port_skew_buffers] $swapped $port_skew_moved {*}$port_skew_after]
+set port_skew_buffers [llength $port_skew_buffers]
+
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean arrival at the registers, which the tree has
 # just set, so the constraints are read again.
@@ -565,6 +669,10 @@ puts $out "hold_buffers $hold_buffers"
 puts $out "port_hold_cells $port_hold_cells"
 puts $out [format "register_mean_ff_early_ps %.1f" $register_mean]
 puts $out "ring_delay_buffers $ring_delays"
+puts $out "port_skew_buffers $port_skew_buffers"
+puts $out "port_skew_registers_moved $port_skew_moved"
+puts $out [format "port_skew_before_ps SS %+.1f %+.1f FF %+.1f %+.1f" {*}$port_skew_before]
+puts $out [format "port_skew_after_ps SS %+.1f %+.1f FF %+.1f %+.1f" {*}$port_skew_after]
 close $out
 
 # REPORTS
