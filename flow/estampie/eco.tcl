@@ -81,9 +81,68 @@ foreach line [split [string trim [read $fh]] \n] {
 }
 close $fh
 
-# HOLD TRIM
+# SRAM CLOCK TRIMS
+# Routing moves each SRAM feed by 10 to 25 ps, and an SRAM can then come more than
+# 140 ps ahead of the register mean at SS, which the tile's read data hold budget does
+# not allow (specification, section Tile port budgets). Such an SRAM takes a trim
+# buffer at its clock pins as long as it stays 60 ps early at FF. The lead is read
+# late at SS and early at FF, which overstates it by the 5% derate.
 remove_fillers
 global_route -start_incremental
+set sram_trim_cell BUFx4_ASAP7_75t_R
+set sram_early_ss_limit 135.0
+set sram_early_ff_floor 62.0
+set sram_trim_ff_ps 10.0    ;# a trim's delay at FF, about
+set sram_trims 0
+proc clock_register_mean {property} {
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set value [get_property $pin $property]
+        if {$value ne ""} { lappend arrivals $value }
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set mean_ss [clock_register_mean arrival_max_rise]
+    set mean_ff [clock_register_mean arrival_min_rise]
+    set trimmed_in_round 0
+    set sram_leads {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] eq "lane"} continue
+        set groups {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            dict lappend groups [$net getName] [$inst getName]/[[$iterm getMTerm] getName]
+        }
+        dict for {net_name pins} $groups {
+            set lead_ss [expr {$mean_ss - [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]]}]
+            set lead_ff [expr {$mean_ff - [tcl::mathfunc::max {*}[lmap pin $pins { get_property [get_pins $pin] arrival_min_rise }]]}]
+            lappend sram_leads [format "%s %.1f %.1f" $pins $lead_ss $lead_ff]
+            if {$lead_ss <= $sram_early_ss_limit || $lead_ff - $sram_trim_ff_ps < $sram_early_ff_floor} continue
+            incr sram_trims
+            set box [[$inst findITerm [file tail [lindex $pins 0]]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_trim_cell \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name sram_eco_trim_$sram_trims -net_name sram_eco_trim_net_$sram_trims
+            set driver [[[$inst findITerm [file tail [lindex $pins 0]]] getNet] getName]
+            [$block findNet $driver] setSigType CLOCK
+            incr trimmed_in_round
+        }
+    }
+    puts "sram clock trims round $round: $trimmed_in_round"
+    if {!$trimmed_in_round} break
+}
+set fh [open $build/reports/eco_sram_leads.txt w]
+puts $fh [join $sram_leads \n]
+close $fh
+
+# HOLD TRIM
 set trim_margin 10.0
 set trim_aim 30.0
 source $flow_dir/estampie/hold_trim.tcl
@@ -95,7 +154,13 @@ set trimmed_hold_slack [sta::worst_slack_cmd min]
 # left to the report, since a repair on the routed top would move most of its cells.
 # The design repair is not run here: for two limit misses it buffered 4,916 nets of the
 # routed top and left 2,700 more router markers.
+# Larger misses take only new sizes and thresholds of a few cells in place, which
+# leaves the rest of the routed top alone.
 set setup_limit -20.0
+if {$trimmed_setup_slack < 0 && [sta::time_sta_ui $trimmed_setup_slack] <= $setup_limit} {
+    repair_timing -setup -few_cells -skip_cell_moves -skip_placing_again -sequence {size vt_swap}
+    set trimmed_setup_slack [sta::worst_slack_cmd max]
+}
 if {$trimmed_setup_slack < 0 && [sta::time_sta_ui $trimmed_setup_slack] > $setup_limit} { repair_timing -setup }
 if {$trimmed_hold_slack < 0} { repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60 }
 detailed_placement
@@ -126,6 +191,8 @@ puts $out [format "slack_before      setup %.1f ps, hold %.1f ps, limit violatio
 puts $out [format "hold_trim         %d cells on %d paths, %.1f ps at SS; setup %.1f ps, hold %.1f ps after" \
     $trim_removed $trim_paths $trim_delay_ps [sta::time_sta_ui $trimmed_setup_slack] \
     [sta::time_sta_ui $trimmed_hold_slack]]
+puts $out "hold_cells_smaller $trim_resized"
+puts $out "sram_clock_trims  $sram_trims"
 puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
 puts $out "nets_rerouted     $rerouted"

@@ -159,3 +159,52 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts [format "hold trim: %d delay cells removed on %d paths, %.1f ps at SS in all" \
     $trim_removed $trim_paths $trim_delay_ps]
+
+# SMALLER HOLD CELLS
+# A delay cell that the hold of its ends still needs may need less of it. On each path
+# within trim_aim of missing setup, every delay cell steps down to the next smaller one
+# while its ends keep trim_margin of hold at SS and FF in func and in shift. The input
+# ports' delay cells are the usual case: the port's hold at FF asks a fixed delay, and a
+# cell chosen by rough figures may carry 45 ps more of it at SS than needed.
+set smaller_cell {
+    HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R
+}
+proc hold_kept {name} {
+    set now [hold_through $name]
+    foreach corner $::trim_corners {
+        lassign [dict get $now $corner] left worst most
+        if {$worst < $::trim_margin} { return 0 }
+        if {[dict exists $::shift_hold $name $corner] && [dict exists $::func_start $name]} {
+            set lost [expr {[lindex [dict get $::func_start $name $corner] 1] - $worst}]
+            if {[dict get $::shift_hold $name $corner] - $lost < $::trim_margin} { return 0 }
+        }
+    }
+    return 1
+}
+set trim_resized 0
+set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $trim_aim -sort_by_slack]
+set seen [dict create]
+foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {![string match */Y $name]} continue
+        set inst [$block findInst [file dirname $name]]
+        if {![trim_candidate $inst] || [dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        while {[dict exists $smaller_cell [[$inst getMaster] getName]]} {
+            set current [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [dict get $smaller_cell [$current getName]]]
+            if {![hold_kept [$inst getName]]} {
+                $inst swapMaster $current
+                break
+            }
+            incr trim_resized
+            dict set trim_nets [[[$inst findITerm A] getNet] getName] 1
+            dict set trim_nets [[[$inst findITerm Y] getNet] getName] 1
+        }
+    }
+}
+puts "hold trim: $trim_resized steps to smaller delay cells on [llength $ends] ends within $trim_aim ps"
