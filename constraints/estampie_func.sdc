@@ -34,8 +34,15 @@ set_load 5 [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
 
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+# The flat timing session names the reference registers that the top alone takes,
+# because the tiles' registers would otherwise count into the mean there.
+if {[info exists ::flat_reference]} {
+    set clk_outside [list -clock clk -reference_pin [get_pins [dict get $::flat_reference clk]]]
+    set ring_outside [list -clock ring_clk -reference_pin [get_pins [dict get $::flat_reference ring_clk]]]
+} else {
+    set clk_outside [at_mean_arrival clk]
+    set ring_outside [at_mean_arrival ring_clk]
+}
 
 # PRIM INTERFACE
 set_input_delay {*}$clk_outside -max 270 [get_ports {prim_valid prim_data[*]}]

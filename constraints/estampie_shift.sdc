@@ -29,7 +29,13 @@ set_load 5 [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival scan_clk]
+# The flat timing session names the reference register that the top alone takes,
+# because the tiles' registers would otherwise count into the mean there.
+if {[info exists ::flat_reference]} {
+    set outside [list -clock scan_clk -reference_pin [get_pins [dict get $::flat_reference scan_clk]]]
+} else {
+    set outside [at_mean_arrival scan_clk]
+}
 
 # SCAN INTERFACE
 set_input_delay {*}$outside -max 3000 [get_ports {scan_in[*] scan_en}]

@@ -54,8 +54,15 @@ scan-quiet-fails:
 
 # FLAT TIMING
 # The routed top with the eight tiles' netlists and parasitics, in both modes at SS and
-# FF, each in a session of its own.
+# FF, each in a session of its own. OpenSTA times it, as sign-off does: the router's own
+# timer read full adders inside the tiles 12 ps slower each in the flat netlist than in
+# the tile alone, and a tile path 50 ps worse than OpenSTA on the same files.
 FLAT_RUNS := func-ss func-ff shift-ss shift-ff
+FLAT_TIMER ?= sta
+# $(call flat_run,log)
+define flat_run
+env BUILD_DIR=$(E) PLATFORM_DIR=$(PLATFORM_DIR) $(FLAT_TIMER) -no_splash -exit scripts/flat_timing.tcl > $(1) 2>&1
+endef
 
 .PHONY: flat-timing flat-timing-fails $(addprefix flat-timing-,$(FLAT_RUNS))
 
@@ -66,7 +73,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	@echo "flat timing: $*"
 	@export MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) \
 	    SDC=constraints/estampie_$(word 1,$(subst -, ,$*)).sdc; \
-	  $(call layout_run,estampie,scripts/flat_timing.tcl,$(E)/logs/flat_$*.log) \
+	  $(call flat_run,$(E)/logs/flat_$*.log) \
 	  || { tail -20 $(E)/logs/flat_$*.log; exit 1; }
 	@head -5 $(E)/reports/flat_$(subst -,_,$*).rpt
 
@@ -77,7 +84,7 @@ flat-timing-fails:
 	@grep -q -- "-period 400 " $(BUILD)/flat_broken/estampie_func.sdc
 	@if export MODE=func CORNER=ss SDC=$(BUILD)/flat_broken/estampie_func.sdc \
 	      REPORT=$(BUILD)/flat_broken/flat.rpt; \
-	    $(call layout_run,estampie,scripts/flat_timing.tcl,$(BUILD)/flat_broken/check.log); then \
+	    $(call flat_run,$(BUILD)/flat_broken/check.log); then \
 	  echo "flat timing passed a 400 ps clock"; exit 1; fi
 	@grep "flat timing fails in func at ss" $(BUILD)/flat_broken/check.log
 	@echo "flat timing rejected the cut period"

@@ -29,16 +29,49 @@ read_verilog $tile_build/lane.v
 read_verilog $build/estampie.v
 link_design estampie
 
-# CONSTRAINTS
-set clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # PARASITICS
 read_spef $build/estampie_$corner.spef
 for {set lane 0} {$lane < 8} {incr lane} {
     read_spef -path u_lane_$lane $tile_build/lane_$corner.spef
 }
+
+# PORT REFERENCES
+# The port budgets count from the top's register nearest the mean arrival of the top's
+# own registers, as in the top's sign-off, where the tiles are blocks. The clocks are
+# read first without the tree, and the reference pins found before the budgets are set.
+set clock_tree_built 0
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set flat_reference {}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set pin_name [get_full_name $pin]
+        if {[string match u_lane_* $pin_name]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq ""} continue
+        dict set arrivals $pin_name [expr {($early + $late) / 2.0}]
+    }
+    if {![dict size $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / double([dict size $arrivals])}]
+    set best ""
+    set best_gap 1e9
+    foreach pin_name [lsort [dict keys $arrivals]] {
+        set gap [expr {abs([dict get $arrivals $pin_name] - $mean)}]
+        if {$gap < $best_gap} { set best $pin_name; set best_gap $gap }
+    }
+    dict set flat_reference $name $best
+    puts [format "port reference %s: %s, %.1f ps from the mean of %d top registers" $name $best $best_gap [dict size $arrivals]]
+}
+
+# CONSTRAINTS
+set clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # REPORTS
 # The timer answers in seconds, and the report is in ps.
