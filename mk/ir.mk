@@ -1,6 +1,7 @@
 include tools/simulate.mk
 
-IR_OUT      := $(BUILD)/ir
+IR_OUT      ?= $(BUILD)/ir
+IR_SRAM_POWER ?= liberty
 IR_MODELS   := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v
 IR_SUPPLY   := 0.7
 IR_SEED     ?= 1
@@ -77,7 +78,7 @@ $(IR_OUT)/windows/windows.tsv: $(IR_OUT)/stamps/windows.hash
 define ir_analysis
 env IR_DB=$(2) IR_WINDOW=$(3) IR_OUT=$(IR_OUT)/$(3) IR_VCD_DIR=$(IR_OUT)/windows/$(3) \
   IR_SCOPE=$(subst .,/,$(IR_SCOPE)) IR_INSTANCES="$(IR_TILES)" IR_SUPPLY=$(IR_SUPPLY) \
-  IR_FEEDS=$(IR_OUT)/feeds $(call layout_run,$(1),scripts/ir_drop.tcl,$(4))
+  IR_FEEDS=$(IR_OUT)/feeds IR_SRAM_POWER=$(IR_SRAM_POWER) $(call layout_run,$(1),scripts/ir_drop.tcl,$(4))
 endef
 
 ir-maps: $(IR_OUT)/windows/windows.tsv

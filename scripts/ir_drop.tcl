@@ -126,6 +126,12 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
 # Each tile of the top draws what its own map of the same window found.
 set fixed_watts 0.0
 set sram_watts [dict create]
+# With IR_SRAM_POWER=fixed an SRAM draws the fixed power alone, which is the count of
+# the requirements (3 mW a 1R1W and 2 mW a single-port macro), where sign-off adds that
+# to the Liberty power.
+set sram_power liberty
+if {[info exists ::env(IR_SRAM_POWER)]} { set sram_power $::env(IR_SRAM_POWER) }
+if {$sram_power ni {liberty fixed}} { error "IR_SRAM_POWER must be liberty or fixed, not $sram_power" }
 if {$level eq "estampie"} {
     set fh [open $::env(IR_FEEDS)/macros.tsv]
     set macro_watts [dict create]
@@ -223,6 +229,7 @@ foreach run $runs {
     set cell_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
     dict for {sram watts} $sram_watts {
         set liberty_watts [lindex [sta::instance_power [get_cells $sram] [sta::cmd_scene]] 3]
+        if {$sram_power eq "fixed"} { set liberty_watts 0.0 }
         set_pdnsim_inst_power -inst $sram -power [expr {$liberty_watts + $watts}] -corner tt
     }
     set watts [expr {$cell_watts + $fixed_watts}]
