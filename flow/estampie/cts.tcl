@@ -110,8 +110,8 @@ estimate_parasitics -placement
 proc arrival {pin {property arrival_max_rise}} {
     get_property [get_pins $pin] $property
 }
-proc register_mean {root {property arrival_max_rise}} {
-    set arrivals {}
+proc tree_registers {root} {
+    set registers {}
     set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
@@ -124,10 +124,14 @@ proc register_mean {root {property arrival_max_rise}} {
             } elseif {[string match ICG* $master]} {
                 lappend queue [[$inst findITerm GCLK] getNet]
             } elseif {[regexp {^(SDF|DFF)} $master]} {
-                lappend arrivals [arrival [$inst getName]/CLK $property]
+                lappend registers $inst
             }
         }
     }
+    return $registers
+}
+proc register_mean {root {property arrival_max_rise}} {
+    set arrivals [lmap inst [tree_registers $root] { arrival [$inst getName]/CLK $property }]
     expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 set ring_box [[[driver_of $ring_root] getInst] getBBox]
@@ -553,22 +557,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     lappend port_names $name
 }
 set clk_registers {}
-set queue [list $clk_root]
-while {[llength $queue]} {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-            lappend queue [[$inst findITerm Y] getNet]
-        } elseif {[string match ICG* $master]} {
-            lappend queue [[$inst findITerm GCLK] getNet]
-        } elseif {[regexp {^(SDF|DFF)} $master]} {
-            dict set clk_registers [$inst getName] 1
-        }
-    }
-}
+foreach inst [tree_registers $clk_root] { dict set clk_registers [$inst getName] 1 }
 set port_registers {}
 foreach cell [concat [get_fanout -from [get_ports $port_names] -endpoints_only -only_cells] \
                      [get_fanin -to [get_ports $port_names] -startpoints_only -only_cells]] {
