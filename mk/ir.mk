@@ -82,6 +82,7 @@ env IR_DB=$(2) IR_WINDOW=$(3) IR_OUT=$(IR_OUT)/$(3) IR_VCD_DIR=$(IR_OUT)/windows
 endef
 
 ir-maps: $(IR_OUT)/windows/windows.tsv
+	@mkdir -p $(IR_OUT)/logs
 	@status=0; reason=; \
 	for window in $(IR_WINDOW_NAMES); do \
 	  rm -rf $(IR_OUT)/$$window; \

@@ -229,7 +229,10 @@ foreach run $runs {
     set cell_watts [lindex [sta::design_power [sta::cmd_scene]] 3]
     dict for {sram watts} $sram_watts {
         set liberty_watts [lindex [sta::instance_power [get_cells $sram] [sta::cmd_scene]] 3]
-        if {$sram_power eq "fixed"} { set liberty_watts 0.0 }
+        if {$sram_power eq "fixed"} {
+            set cell_watts [expr {$cell_watts - $liberty_watts}]
+            set liberty_watts 0.0
+        }
         set_pdnsim_inst_power -inst $sram -power [expr {$liberty_watts + $watts}] -corner tt
     }
     set watts [expr {$cell_watts + $fixed_watts}]
