@@ -84,19 +84,19 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - Plan 200 to 250 ps at SS; the top delivers the tile pins early by the
        measured insertion at each corner.
      - Tile clock tree report at each corner; ``make clock-windows`` on the routed top,
-       where the tile pins with the tile's insertion land -18.1 to +22.2 ps from the
-       top registers' mean at SS, TT and FF (``runs/2026-12-23-signoff-aim.rst``,
-       top-int-21, met); ``make flat-timing`` on the same layout (open in
-       ``signoff/pending``).
+       where the tile pins with the tile's insertion land -18.3 to +22.2 ps from the
+       top registers' mean at SS, TT and FF, and ``make flat-timing`` on the same
+       layout, met in both modes at SS and FF (+5.5 ps setup, +8.6 ps hold;
+       ``runs/2026-12-24-port-skew-eco.rst``, top-int-27).
    * - DR-09
      - moderate
      - A 60 ps early SRAM clock at SS shrinks to about 35 ps at FF, which leaves no
        margin for the 50 ps SRAM hold with its derate on about 1,900 nets.
      - SRAM clock pins at least 60 ps early at FF (about 100 ps at SS).
-     - ``make clock-windows`` on the routed top: the SRAM pins come 40.8 to 81.7 ps
-       early at FF in top-int-21, so some miss the 60 ps (open in ``signoff/pending``).
-       The top's hold is met at FF in top-signoff-9 (+17.3 ps in func, +16.6 ps in
-       shift; ``runs/2026-12-23-signoff-aim.rst``).
+     - ``make clock-windows`` on the routed top: the SRAM pins come 40.1 to 69.3 ps
+       early at FF in top-int-27, so some miss the 60 ps (open in ``signoff/pending``).
+       The top's hold is met at every corner in top-signoff-10 (+12.0 ps;
+       ``runs/2026-12-24-port-skew-eco.rst``).
    * - DR-10
      - moderate
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
@@ -136,8 +136,9 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - M8 near its width limit and M9 about 15 um wide under each bump column.
      - Top ``ir`` check with the bumps as sources, in every whole run of the top:
        4.70% on VDD with column straps (top-signoff-6), and 2.843% on VDD and 2.764%
-       on VSS on the densest M8 and M9 mesh the kit's rules allow (top-signoff-9), against
-       1.44%; missed, open in ``signoff/pending`` (``runs/2026-12-23-top-grid-3.rst``).
+       on VSS on the densest M8 and M9 mesh the kit's rules allow (top-signoff-9 and
+       top-signoff-10), against 1.44%; missed, open in ``signoff/pending``
+       (``runs/2026-12-23-top-grid-3.rst``, ``runs/2026-12-24-port-skew-eco.rst``).
    * - DR-15
      - serious
      - Full-tile shadow primitives keep each lane busy for 128 cycles, so the
@@ -180,5 +181,5 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
        timed on ``scan_clk``, and their hold is repaired at both corners.
      - The ``shift`` SDC at each level; hold in ``shift`` at every corner in the
        release runs (tile lane-release-1, top top-release-1 with +25.4 ps at SS and
-       +17.2 ps at FF) and in the last whole run (top-signoff-9, +30.8 ps at SS and
-       +16.6 ps at FF).
+       +17.2 ps at FF) and in the last whole run (top-signoff-10, +25.5 ps at SS and
+       +12.0 ps at FF, ``runs/2026-12-24-port-skew-eco.rst``).

@@ -73,14 +73,15 @@ Clocks
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
 ``clock_mux`` cells at the roots of the trees. The insertion delay is the mean arrival
-at the registers, from the extracted timing of top-int-12, the layout of the release
-run in ``runs/2026-12-23-release.rst`` (``make timing-estampie``):
+at the registers, from the extracted timing of top-int-27, the layout of the last
+whole run and of the release run in ``runs/2026-12-24-port-skew-eco.rst``
+(``make timing-estampie``):
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
 =============== ======= ========== ========== ========== ====================
-``clk``         666 ps  572.2      418.9      329.9      59.9 / 50.0 / 48.7
-``ring_clk``    5.0 ns  544.0      398.2      312.6      27.3 / 22.2 / 22.7
+``clk``         666 ps  582.3      426.3      335.8      64.3 / 50.3 / 44.4
+``ring_clk``    5.0 ns  541.6      393.0      306.8      16.0 / 15.7 / 17.0
 =============== ======= ========== ========== ========== ====================
 
 The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
@@ -193,19 +194,21 @@ Power by window
 The virus runs two windows. In the shadow phase every lane takes a shadow primitive
 each cycle and both ports of every depth/stencil macro are busy. In the OPAQUE and
 RESOLVE window the tag macros are busy and the shadow phase is left out. Power is at
-TT, from the IR maps of ``make ir-maps`` on top-int-12 in the release run
-(``runs/ir/2026-12-23-release-summary.rpt``):
+TT, from the IR maps of ``make ir-maps`` on top-int-27 in the last whole run
+(``runs/ir/2026-12-24-port-skew-eco-summary.rpt``):
 
-===================== =================== ===============================
-Window                Whole block (mW)    Each tile (mW)
-===================== =================== ===============================
-shadow phase          547.9               35.1 to 35.7
-OPAQUE and RESOLVE    270.4               3.33 to 3.39
-===================== =================== ===============================
+===================== =================== =================== =================
+Window                Whole block (mW)    Requirements' count Each tile (mW)
+===================== =================== =================== =================
+shadow phase          545.0               380.2               35.1 to 35.7
+OPAQUE and RESOLVE    269.5               104.0               3.33 to 3.39
+===================== =================== =================== =================
 
-The maps count the SRAMs at fixed values, 3 mW for each depth/stencil macro and 2 mW
-for each tag macro, where sign-off also adds their Liberty power, so these figures are
-estimates.
+The whole block counts each SRAM at its Liberty power under the window's activity
+plus 3 mW for each depth/stencil macro and 2 mW for each tag macro, as sign-off does.
+The requirements' count takes the SRAMs at the 3 and 2 mW alone
+(``make ir-maps IR_SRAM_POWER=fixed``). The SRAMs' views are typical only, so both
+figures are estimates.
 
 IR drop and the share left for the level above
 -----------------------------------------------
@@ -222,16 +225,20 @@ Instance             Window                  Limit      Worst drop             A
 ==================== ======================= ========== ====================== ======================
 each tile            shadow phase            0.96%      0.853% on VDD          1.066%
 each tile            OPAQUE and RESOLVE      0.96%      0.421% on VDD          0.526%
-top                  shadow phase            1.44%      2.985% on VSS          3.731%
-top                  OPAQUE and RESOLVE      1.44%      2.405% on VSS          3.006%
+top                  shadow phase            1.44%      2.978% on VSS          3.722%
+top                  OPAQUE and RESOLVE      1.44%      2.398% on VSS          2.997%
+top, SRAMs at 3/2 mW shadow phase            1.44%      1.928% on VSS          2.410%
+top, SRAMs at 3/2 mW OPAQUE and RESOLVE      1.44%      1.139% on VDD          1.424%
 ==================== ======================= ========== ====================== ======================
 
-All rows come from the project's IR maps on top-int-12 (release run). The tile figures
-are the worst of the eight instances, each fed from the top's grid at its own pins.
-Added to the drop at the top's side of its pins, a tile at 1.25 times virus power
-reaches 2.7% to 3.7% from the bumps, over 3% for ``u_lane_0``, ``u_lane_3``,
-``u_lane_4`` and ``u_lane_7``. The top is over its share. Its worst drops lie at the
-depth/stencil macros of the east and west ends, beyond the outermost bump columns.
+All rows come from the project's IR maps on top-int-27 (``runs/2026-12-24-port-skew-eco.rst``).
+The tile figures are the worst of the eight instances, each fed from the top's grid at
+its own pins. Added to the drop at the top's side of its pins, a tile at 1.25 times
+virus power reaches 2.7% to 3.7% from the bumps, over 3% for ``u_lane_0``,
+``u_lane_3``, ``u_lane_4`` and ``u_lane_7`` (``u_lane_0`` and ``u_lane_3`` at the
+requirements' count). The top is over its share. Its worst drops lie at the
+depth/stencil macros of the east and west ends, beyond the outermost bump columns, and
+at ``u_lane_7`` at the requirements' count.
 
 Views and their checks
 ----------------------

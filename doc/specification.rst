@@ -192,7 +192,18 @@ arrival within 30 ps.
 The SRAM clock pins are taken off the macro tree and hung on the register tree at
 least 60 ps early at FF (about 100 ps at SS). That covers the macros' 50 ps hold with
 its 10% derate without hold buffers, and adds the same time to the read path, which
-has slack.
+has slack. Routing moves each feed by 10 to 25 ps, so the ECO gives an SRAM that comes
+more than 135 ps early at SS a trim buffer at its clock pins, as long as it stays
+62 ps early at FF. An SRAM's lead at SS is two to three and a half times its lead at
+FF, because the register tree behind the clock gates slows from FF to SS more than
+the feeds do, so the SRAMs at the die's ends stay under 60 ps at FF
+(``runs/2026-12-24-port-skew-eco.rst``).
+
+Sign-off holds every register on a port path within 5% of the period (33.3 ps) of the
+mean arrival at each corner. The tree builder balances the gated subtrees only within
+its 60 ps bound, so after the tree each leaf's port registers that come more than
+15 ps early at SS move to a clock buffer of their own placed among them: BUFx4 for up
+to 8 registers, BUFx8 up to 24 and BUFx12 above, in SLVT where RVT makes them late.
 
 ``ring_clk`` clocks only the ring node. ``scan_clk`` exists only in ``shift``, where
 two ``clock_mux`` cells at the roots select it for both domains.

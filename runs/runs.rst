@@ -718,3 +718,73 @@ reasons.
      - clean
      - 6,912
      - ``2026-12-23-signoff-aim.rst``
+   * - top-int-23
+     - estampie
+     - ECO; port register buffers on 7 of 1,311 registers (a name mismatch); sign-off --only slack,clocks: setup -16.6 (``prim_data[211]``), port skew 33.7 ps
+     - -19.5 (flow); -16.6 (sign-off)
+     - -105.4 (flow)
+     - +16.1
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-port-skew-eco.rst``
+   * - top-int-24
+     - estampie
+     - ECO; 25 port register buffers for 220 registers; sign-off --only slack,clocks: port skew 22.9 ps at SS, clock slew 38.2 ps, setup -6.6
+     - -23.6 (flow); -6.6 (sign-off)
+     - -184.9 (flow)
+     - +12.0
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-port-skew-eco.rst``
+   * - top-int-25
+     - estampie
+     - ECO with sizing in place for larger misses; sign-off --only slack,clocks: setup met
+     - +3.2 (flow); +7.5 (sign-off)
+     - 0
+     - +12.0
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-port-skew-eco.rst``
+   * - top-int-26
+     - estampie
+     - ECO with SRAM clock trims (one SRAM); sign-off --only slack,clocks: setup met, port skew 23.1 ps; SRAM lead at SS 133.8 ps
+     - +3.1 (flow); +6.3 (sign-off)
+     - 0
+     - +12.0
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-port-skew-eco.rst``
+   * - top-int-27
+     - estampie
+     - ECO of ``make signoff`` at 6f49330 (the flow of top-int-26 from a clean checkout): 42,437 cells after routing, 753 delay cells removed in the ECO, flow gate PASS, flat timing passes (func SS +5.5 ps, FF hold +8.6 ps)
+     - +3.1 (flow)
+     - 0
+     - +7.7 (flow, shift FF)
+     - 0 global; 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-port-skew-eco.rst``
+   * - lane-signoff-12
+     - lane
+     - whole sign-off of ``make signoff`` at 6f49330: SIGNOFF PASS
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-port-skew-eco.rst``
+   * - top-signoff-10
+     - estampie
+     - whole sign-off of top-int-27 at 6f49330: SIGNOFF OPEN, 28 passed, open ir only
+     - +6.3 (SS)
+     - 0
+     - +12.0
+     - 0 router markers
+     - clean
+     - 6,998
+     - ``2026-12-24-port-skew-eco.rst``
