@@ -101,14 +101,13 @@ each budget to a register clock pin at this layout's mean arrival.
 The block's Liberty views are written in the ``func`` mode only. Their delays from
 ``clk`` to the outputs carry no derate, since the level above applies its own, while
 their setup and hold times already hold the block's 5% derates. The SS view of
-top-int-12 gives 687.6 ps as the minimum period of ``clk``, because setup at SS was
-still open there (release run, ``runs/2026-12-23-release.rst``). In top-int-21, the
-last whole run, sign-off meets setup at SS (+0.6 ps, top-signoff-9); its views were
-built by that run but not read for their minimum period, and ``make handoff`` was not
-run on it.
+top-int-27 gives 653.7 ps as the minimum period of ``clk`` and 869.5 ps for
+``ring_clk``, within their periods (``make handoff`` on the build of the last whole
+run, ``runs/2026-12-24-release.rst``).
 
 The SS view matches the routed block's own SS timing within 2 ps at every input and
-output (``make handoff-liberty-estampie`` in the clean-checkout release run).
+output (``make handoff-liberty-estampie``: 348 setup and hold arcs within 0.01 ps, 477
+output delays within 1.62 ps).
 
 Resets
 ------
@@ -254,10 +253,11 @@ by reading:
   straps, which are all pins. All metal of M1 to M9 in ``estampie.gds``, the tiles'
   included, lies under an obstruction or a pin.
 - The tile's SS Liberty gives the routed tile's own SS timing, under its functional
-  constraints without driving cells, within 0.9 ps at every port: 457 setup and 457
+  constraints without driving cells, within 1.9 ps at every port: 457 setup and 457
   hold times and 287 output delays in each of the early and late views. It was not
-  compared with the tile's sign-off run, which was not in this build.
-- The top's SS Liberty, compared in the same way, misses at 347 ports (above).
+  compared with the tile's sign-off run.
+- The top's SS Liberty, compared in the same way, is within 1.62 ps at every port
+  (above).
 
 Not compared: the TT and FF views of either level, and the three SPEF files, which
 are one extraction under three names because the kit's extraction rules hold a single

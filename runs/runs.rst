@@ -788,3 +788,23 @@ reasons.
      - clean
      - 6,998
      - ``2026-12-24-port-skew-eco.rst``
+   * - lane-release-2
+     - lane
+     - ``signoff run --release`` in the build of ``make signoff`` at 6f49330: SIGNOFF PASS, 28 passed
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-release.rst``
+   * - top-release-2
+     - estampie
+     - ``signoff run --release`` in the same build, on top-int-27: SIGNOFF FAIL, 29 passed, ir failed
+     - +6.3 (SS)
+     - 0
+     - +12.0
+     - 0 router markers
+     - clean
+     - 6,998
+     - ``2026-12-24-release.rst``
