@@ -237,7 +237,9 @@ virus power reaches 2.7% to 3.7% from the bumps, over 3% for ``u_lane_0``,
 ``u_lane_3``, ``u_lane_4`` and ``u_lane_7`` (``u_lane_0`` and ``u_lane_3`` at the
 requirements' count). The top is over its share. Its worst drops lie at the
 depth/stencil macros of the east and west ends, beyond the outermost bump columns, and
-at ``u_lane_7`` at the requirements' count.
+at ``u_lane_7`` at the requirements' count. The maps of the top in both windows and
+on both rails are ``runs/pictures/estampie_ir_int27_*.png``, and every instance's map
+is rebuilt by ``make ir-maps`` in ``build/ir/<window>/``.
 
 Views and their checks
 ----------------------

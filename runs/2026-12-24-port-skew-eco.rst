@@ -139,6 +139,12 @@ OPAQUE and RESOLVE  Liberty + 3  269.5 mW         2.398% (16.8 mV), VSS 2.997%
 OPAQUE and RESOLVE  3 and 2 mW   104.0 mW         1.139% (8.0 mV), VDD  1.424%
 =================== ============ ================ ===================== =================
 
+The top's maps of top-int-27 are ``pictures/estampie_ir_int27_shadow_VDD.png``,
+``_shadow_VSS.png``, ``_opaque_resolve_VDD.png`` and ``_opaque_resolve_VSS.png``, the
+worst tile's ``pictures/u_lane_7_ir_int27_shadow_VDD.png``, and the top at the
+requirements' count ``pictures/estampie_ir_int27_fixed_sram_shadow_VSS.png``. Each is
+drawn by ``make ir-maps`` on a scale from 0 to the instance's limit.
+
 At the requirements' count the worst point moves from the depth/stencil macro at the
 west end to ``u_lane_7``, and the top still misses its 1.44% share in the shadow
 window. From the bumps at 1.25 times virus power, ``u_lane_0`` and ``u_lane_3`` then
