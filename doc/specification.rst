@@ -444,7 +444,9 @@ The spreading at the bumps hardly changes with the grid, because the rules keep 
 coverage near one third a rail. At this drop the share would hold at about 270 mW of
 virus power, while the tiles (8 x 35.7 mW) and the SRAMs (229 mW with their Liberty
 power) draw about 515 mW between them. The top's share is therefore out of reach of
-M8 and M9 with this bump map.
+M8 and M9 with this bump map. With the SRAMs at the requirements' 3 and 2 mW alone the
+virus draws 380 mW, and the IR maps read 1.928% at the top, still over the share
+(``runs/2026-12-24-port-skew-eco.rst``).
 
 Timing budgets
 --------------
