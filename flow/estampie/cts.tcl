@@ -542,12 +542,10 @@ if {$reordered != $scan_flops} {
 puts "scan flops ordered by leaf: $reordered, shift path buffers removed: $removed"
 
 # PORT REGISTER SKEW
-# Sign-off holds every register on a port path within 5% of the period (33.3 ps) of
-# the register mean at each corner. The output slot registers sit on gated subtrees
-# that the builder balances only within its 60 ps bound, and some of their leaves come
-# 35 to 40 ps early at SS. The early port registers of each leaf move to a buffer of
-# their own beside them. A BUFx2 there left 116 clock pins at 139 ps of slew at TT, so
-# the buffer is sized by its load, and one that makes its registers late goes to SLVT.
+# Sign-off holds each register on a port path within 33.3 ps of the register mean at
+# every corner, and the builder balances the gated subtrees only within 60 ps. The
+# early port registers of a leaf move to a buffer of their own, sized by their count,
+# since a BUFx2 left 139 ps of clock slew. A buffer that makes them late goes to SLVT.
 set port_skew_aim 15.0   ;# lead at SS, ps, above which a port register is delayed
 set port_skew_lag 10.0   ;# lag at FF, ps, above which it is not
 set port_names {}

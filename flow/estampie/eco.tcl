@@ -82,11 +82,10 @@ foreach line [split [string trim [read $fh]] \n] {
 close $fh
 
 # SRAM CLOCK TRIMS
-# Routing moves each SRAM feed by 10 to 25 ps, and an SRAM can then come more than
-# 140 ps ahead of the register mean at SS, which the tile's read data hold budget does
-# not allow (specification, section Tile port budgets). Such an SRAM takes a trim
-# buffer at its clock pins as long as it stays 60 ps early at FF. The lead is read
-# late at SS and early at FF, which overstates it by the 5% derate.
+# Routing moves each SRAM feed by 10 to 25 ps, so an SRAM can come more than 140 ps
+# ahead of the register mean at SS, beyond the tile's read data hold budget. Such an
+# SRAM gets a trim buffer at its clock pins while it stays 62 ps early at FF. The lead
+# is read late at SS and early at FF.
 remove_fillers
 global_route -start_incremental
 set sram_trim_cell BUFx4_ASAP7_75t_R

@@ -161,11 +161,9 @@ puts [format "hold trim: %d delay cells removed on %d paths, %.1f ps at SS in al
     $trim_removed $trim_paths $trim_delay_ps]
 
 # SMALLER HOLD CELLS
-# A delay cell that the hold of its ends still needs may need less of it. On each path
-# within trim_aim of missing setup, every delay cell steps down to the next smaller one
-# while its ends keep trim_margin of hold at SS and FF in func and in shift. The input
-# ports' delay cells are the usual case: the port's hold at FF asks a fixed delay, and a
-# cell chosen by rough figures may carry 45 ps more of it at SS than needed.
+# Delay cells that hold still needs can be larger than needed, mostly at the input
+# ports, whose cells were chosen by rough figures. On paths within trim_aim of a setup
+# miss each one steps down while its ends keep trim_margin of hold in both modes.
 set smaller_cell {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
     HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
