@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and
-the plan. They worked concrete cases through it and recomputed its budgets. A second
-reading of the plan added DR-15 to DR-18. Every finding below was fixed in the plan or
-the specification before the RTL was written. The last column names the bench run,
-model or flow run that covers it; "not built yet" marks a run of a later stage.
+The design plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and recomputed its
+budgets, and a second reading of the plan added DR-15 to DR-18. Each finding below was
+fixed in the plan or the specification before the RTL was written. The last column
+names the testbench run, model or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -102,7 +102,7 @@ model or flow run that covers it; "not built yet" marks a run of a later stage.
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
        does not exist in this architecture.
      - The power window is the shadow phase; the tag macros count their fixed power;
-       the own IR script also maps an OPAQUE and RESOLVE window.
+       the project's IR script also maps an OPAQUE and RESOLVE window.
      - ``make ir-maps``: the map of every tile instance and of the top for the shadow
        window and for the OPAQUE and RESOLVE window (the spans before and after the
        shadow phase), with the worst drop of each; the ``virus`` run prints both

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-estampie-zs is delivered as one hard block, ``estampie``, that holds its eight ``lane``
-tiles and its 24 SRAM macros. The level above sees only the top's ports, which are
-specified in the interface specification (section Top ports), and the views that
-``make handoff`` builds (README, section Hand-off views).
+estampie-zs is delivered as one hard block, ``estampie``, that contains its eight
+``lane`` tiles and 24 SRAM macros. The level above sees only the ports of the top,
+which are specified in the interface specification (section Top ports), and the
+views that ``make handoff`` builds (README, section Hand-off views).
 
-The design is not signed off. Every figure below names the run that produced it, and
+The design is not signed off. Each figure below names the run that produced it, and
 none of them is final. Timing through the SRAMs rests on their typical-only models and
 is an estimate.
 
@@ -15,19 +15,19 @@ Outline and placement
 
 The block is 482.760 x 210.330 um (101,539 um2), with its origin at the lower-left
 corner. It is delivered in R0, and the bump map below holds for R0 only. The block
-must be placed so that its bump sites fall on the package's bumps.
+must be placed so that its bump sites fall on the package bumps.
 
 Signals use M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract
-obstructs all of the block's metal on every layer, but not the whole outline, so a
+obstructs all metal of the block on every layer, but not the whole outline, and a
 router of the level above could still pass through its gaps. The block was planned
-with no wires over it and nothing was checked for such wires, so the level above must
-place a routing blockage over the whole outline.
+with no wires over it, and nothing was checked for such wires. The level above must
+therefore place a routing blockage over the whole outline.
 
 Pins
 ----
 
 Every signal pin is a 0.032 x 0.160 um shape on M7 at the north or south die edge.
-Positions are measured from the block's west edge, as routed in top-int-18.
+Positions are measured from the west edge of the block, as routed in top-int-18.
 
 ========================================== ===== ================ =====
 Pins                                       Edge  x (um)           Count
@@ -49,19 +49,20 @@ Pins                                       Edge  x (um)           Count
 Bump map and power grid
 -----------------------
 
-The package fixes a 50 um checkerboard of bumps, with VDD at the block's lower-left
-site. Over the block this gives 9 columns and 4 rows, 18 VDD and 18 VSS bumps:
+The package fixes a 50 um checkerboard of bumps, with VDD at the lower-left site of
+the block. Over the block this gives 9 columns and 4 rows, 18 VDD and 18 VSS bumps:
 
-- columns at x = 41.38 + 50k um (k = 0 to 8), rows at y = 30.17 + 50j um (j = 0 to 3);
-- a site carries VDD when k + j is even and VSS when it is odd.
+- The columns lie at x = 41.38 + 50k um (k = 0 to 8) and the rows at
+  y = 30.17 + 50j um (j = 0 to 3).
+- A site carries VDD when k + j is even and VSS when it is odd.
 
 The grid is built to land on these sites:
 
 - M8 and M9 are meshes over the whole block, 2 um wires with VDD and VSS alternating
-  at 1 um gaps (a pair every 6 um), the densest that the PDK's rules allow, with via
+  at 1 um gaps (a pair every 6 um), the densest that the PDK rules allow, with via
   arrays down to M7 at every crossing. The 80 VDD and 79 VSS wires of M9 are the
-  block's supply pins in its LEF (``make handoff``, abstract check).
-- Each bump lands on the M9 wires of its own net under its 16 um pad, at points 4 um
+  supply pins of the block in its LEF (``make handoff``, abstract check).
+- Each bump lands on the M9 wires of its net under its 16 um pad, at points 4 um
   apart. These points, 156 a rail, are the feed points that sign-off uses
   (``signoff/estampie.toml``, section power.sources, written by the floorplan).
 - M8 and M9 feed the tiles' M7 supply pins, and M7 straps carry the supply over the
@@ -72,10 +73,10 @@ Clocks
 
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
-``clock_mux`` cells at the roots of the trees. The insertion delay is the mean arrival
-at the registers, from the extracted timing of top-int-27, the layout of the last
-whole run and of the release run in ``runs/2026-12-24-port-skew-eco.rst``
-(``make timing-estampie``):
+``clock_mux`` cells at the roots of the trees. The table gives the insertion delay as
+the mean arrival at the registers in the extracted timing of top-int-27
+(``make timing-estampie``). This is the layout of the last whole run and of the
+release run in ``runs/2026-12-24-port-skew-eco.rst``.
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
@@ -94,20 +95,20 @@ The port budgets count from this mean arrival, not from the pin:
 - ``ring_``: 2.5 ns of 5.0 ns each way.
 
 The registers of the level above that talk to these ports must therefore see their
-clock about one insertion delay after the block's ``clk`` pin, or the level above
-must tighten its own budgets by the difference. The hand-off SDC of each mode refers
-each budget to a register clock pin at this layout's mean arrival.
+clock about one insertion delay after the ``clk`` pin of the block, or the level above
+must tighten its budgets by the difference. The hand-off SDC of each mode refers each
+budget to a register clock pin at the mean arrival of this layout.
 
-The block's Liberty views are written in the ``func`` mode only. Their delays from
-``clk`` to the outputs carry no derate, since the level above applies its own, while
-their setup and hold times already hold the block's 5% derates. The SS view of
+The Liberty views of the block are written in the ``func`` mode only. Their delays
+from ``clk`` to the outputs carry no derate, because the level above applies its own.
+Their setup and hold times already include the 5% derates of the block. The SS view of
 top-int-27 gives 653.7 ps as the minimum period of ``clk`` and 869.5 ps for
 ``ring_clk``, within their periods (``make handoff`` on the build of the last whole
 run, ``runs/2026-12-24-release.rst``).
 
-The SS view matches the routed block's own SS timing within 2 ps at every input and
-output (``make handoff-liberty-estampie``: 348 setup and hold arcs within 0.01 ps, 477
-output delays within 1.62 ps).
+The SS view matches the SS timing of the routed block within 2 ps at every input and
+output. ``make handoff-liberty-estampie`` gives 348 setup and hold arcs within
+0.01 ps and 477 output delays within 1.62 ps.
 
 Resets
 ------
@@ -169,15 +170,14 @@ capture     1             0           ``scan_clk`` on both domains
 =========== ============= =========== ================================================
 
 ``test_mode`` is static in functional operation. In test mode the reset pins bypass
-the reset synchronizers. With ``scan_en`` at 0,
-``scan_in`` is not read and ``scan_out`` has no defined value, so it must not be
-sampled.
+the reset synchronizers. With ``scan_en`` at 0, ``scan_in`` is not read, and
+``scan_out`` has no defined value and must not be sampled.
 
 The block has 41 chains, chain i from ``scan_in[i]`` to ``scan_out[i]``. Every flop
-in a chain is a scan flop with an inverting output, so the data inverts once at each
-flop. Chain
-lengths are those that ``make scan-shift-lane`` and ``make scan-shift-estampie``
-shifted in the ``make signoff`` run of ``runs/2026-12-23-integration.rst``:
+in a chain is a scan flop with an inverting output, and the data therefore inverts
+once at each flop. The chain lengths below are those that ``make scan-shift-lane``
+and ``make scan-shift-estampie`` shifted in the ``make signoff`` run of
+``runs/2026-12-23-integration.rst``:
 
 =========== ====================================== ==============
 Chains      Registers                              Flops
@@ -190,10 +190,10 @@ Chains      Registers                              Flops
 Power by window
 ---------------
 
-The virus runs two windows. In the shadow phase every lane takes a shadow primitive
-each cycle and both ports of every depth/stencil macro are busy. In the OPAQUE and
-RESOLVE window the tag macros are busy and the shadow phase is left out. Power is at
-TT, from the IR maps of ``make ir-maps`` on top-int-27 in the last whole run
+The virus runs two windows. In the shadow phase each lane takes a shadow primitive
+in every cycle, and both ports of all depth/stencil macros are busy. In the OPAQUE
+and RESOLVE window the tag macros are busy and the shadow phase is left out. Power is
+taken at TT from the IR maps of ``make ir-maps`` on top-int-27 in the last whole run
 (``runs/ir/2026-12-24-port-skew-eco-summary.rpt``):
 
 ===================== =================== =================== =================
@@ -203,21 +203,24 @@ shadow phase          545.0               380.2               35.1 to 35.7
 OPAQUE and RESOLVE    269.5               104.0               3.33 to 3.39
 ===================== =================== =================== =================
 
-The whole block counts each SRAM at its Liberty power under the window's activity
-plus 3 mW for each depth/stencil macro and 2 mW for each tag macro, as sign-off does.
-The requirements' count takes the SRAMs at the 3 and 2 mW alone
-(``make ir-maps IR_SRAM_POWER=fixed``). The SRAMs' views are typical only, so both
-figures are estimates.
+The whole block counts each SRAM at its Liberty power under the activity of the
+window plus 3 mW for each depth/stencil macro and 2 mW for each tag macro, as sign-off
+does. The requirements' count takes the SRAMs at the 3 and 2 mW alone
+(``make ir-maps IR_SRAM_POWER=fixed``). The SRAM views are typical only, and both
+figures are therefore estimates.
 
 IR drop and the share left for the level above
 -----------------------------------------------
 
 The limit is 3% of 0.7 V per rail at 1.25 times virus power, which is 2.4% at virus
-power. The block's two levels share all of it: 1.44% (10.1 mV) from the bumps to the
-tile pins and the top's cells, and 0.96% (6.7 mV) from a tile pin to its cells. Every
-analysis feeds the rails at the bumps as ideal 0.7 V sources, so none of the 3% is
-left for the level above. The package and board must hold the bumps at 0.7 V, and
-their own drop has to be budgeted outside the block's limit.
+power. The two levels of the block share all of it:
+
+- 1.44% (10.1 mV) from the bumps to the tile pins and the cells of the top
+- 0.96% (6.7 mV) from a tile pin to its cells
+
+Each analysis feeds the rails at the bumps as ideal 0.7 V sources, and none of the 3%
+is left for the level above. The package and board must hold the bumps at 0.7 V, and
+their drop has to be budgeted outside the limit of the block.
 
 ==================== ======================= ========== ====================== ======================
 Instance             Window                  Limit      Worst drop             At 1.25x (limit 3%)
@@ -230,16 +233,17 @@ top, SRAMs at 3/2 mW shadow phase            1.44%      1.928% on VSS          2
 top, SRAMs at 3/2 mW OPAQUE and RESOLVE      1.44%      1.139% on VDD          1.424%
 ==================== ======================= ========== ====================== ======================
 
-All rows come from the project's IR maps on top-int-27 (``runs/2026-12-24-port-skew-eco.rst``).
-The tile figures are the worst of the eight instances, each fed from the top's grid at
-its own pins. Added to the drop at the top's side of its pins, a tile at 1.25 times
-virus power reaches 2.7% to 3.7% from the bumps, over 3% for ``u_lane_0``,
-``u_lane_3``, ``u_lane_4`` and ``u_lane_7`` (``u_lane_0`` and ``u_lane_3`` at the
-requirements' count). The top is over its share. Its worst drops lie at the
-depth/stencil macros of the east and west ends, beyond the outermost bump columns, and
-at ``u_lane_7`` at the requirements' count. The maps of the top in both windows and
-on both rails are ``runs/pictures/estampie_ir_int27_*.png``, and every instance's map
-is rebuilt by ``make ir-maps`` in ``build/ir/<window>/``.
+All rows come from the IR maps of the project on top-int-27
+(``runs/2026-12-24-port-skew-eco.rst``). The tile figures are the worst of the eight
+instances, each fed from the grid of the top at its pins. With the drop on the top
+side of its pins added, a tile at 1.25 times virus power reaches 2.7% to 3.7% from the
+bumps. It is over 3% for ``u_lane_0``, ``u_lane_3``, ``u_lane_4`` and ``u_lane_7``
+(``u_lane_0`` and ``u_lane_3`` at the requirements' count). The top is over its
+share. Its worst drops lie at the depth/stencil macros of the east and west ends,
+beyond the outermost bump columns, and at ``u_lane_7`` at the requirements' count.
+The maps of the top in both windows and on both rails are
+``runs/pictures/estampie_ir_int27_*.png``, and ``make ir-maps`` rebuilds the map of
+each instance in ``build/ir/<window>/``.
 
 Views and their checks
 ----------------------
@@ -247,20 +251,20 @@ Views and their checks
 ``make handoff`` collects every view under ``build/handoff/<level>/`` and checks them
 by reading:
 
-- The tile's abstract matches the routed tile in every pin (name, direction, use,
-  layer and shape) and in its 20 M7 supply straps, which are all pins. All of its M1
-  to M6 metal in ``lane.gds`` lies under an obstruction or a pin, and M7 has no
-  obstruction, so the top can route over the tile there.
-- The top's abstract matches the routed top in its 834 pins and in its 72 M9 supply
-  straps, which are all pins. All metal of M1 to M9 in ``estampie.gds``, the tiles'
-  included, lies under an obstruction or a pin.
-- The tile's SS Liberty gives the routed tile's own SS timing, under its functional
-  constraints without driving cells, within 1.9 ps at every port: 457 setup and 457
-  hold times and 287 output delays in each of the early and late views. It was not
-  compared with the tile's sign-off run.
-- The top's SS Liberty, compared in the same way, is within 1.62 ps at every port
-  (above).
+- The abstract of the tile matches the routed tile in every pin (name, direction,
+  use, layer and shape) and in its 20 M7 supply straps, which are all pins. All of
+  its M1 to M6 metal in ``lane.gds`` lies under an obstruction or a pin, and M7 has
+  no obstruction, which lets the top route over the tile on M7.
+- The abstract of the top matches the routed top in its 834 pins and in its 72 M9
+  supply straps, which are all pins. All metal of M1 to M9 in ``estampie.gds``, the
+  tiles' included, lies under an obstruction or a pin.
+- The SS Liberty of the tile gives the SS timing of the routed tile, under its
+  functional constraints without driving cells, within 1.9 ps at every port. The
+  comparison takes 457 setup and 457 hold times and 287 output delays in each of the
+  early and late views. The view was not compared with the sign-off run of the tile.
+- The SS Liberty of the top, compared in the same way, is within 1.62 ps at every
+  port (above).
 
-Not compared: the TT and FF views of either level, and the three SPEF files, which
-are one extraction under three names because the kit's extraction rules hold a single
-corner.
+The TT and FF views of either level were not compared, and neither were the three
+SPEF files. These are one extraction under three names, because the extraction rules
+of the PDK hold a single corner.

@@ -3,9 +3,10 @@ Interface of estampie-zs
 
 estampie-zs renders one 32x32-pixel tile at 4x MSAA. Primitives arrive on ``prim_``
 one per clock, the eight lane tiles update depth, stencil and tag in their SRAMs, and
-a RESOLVE streams every sample's tag and final stencil out on ``res_``. A register
-ring on its own clock holds the configuration. This note gives everything that is
-visible at the ports and registers of both levels, ``estampie`` and ``lane``.
+a RESOLVE streams the tag and final stencil of every sample out on ``res_``. A
+register ring on a separate clock holds the configuration. Everything that is
+visible at the ports and registers of both levels, ``estampie`` and ``lane``, is
+specified here.
 
 Notation
 --------
@@ -55,42 +56,42 @@ register).
 Tile ports (``lane``)
 ---------------------
 
-Every ``lane`` port is synchronous to the tile's ``clk``, and every output is driven
-straight from a register. Inputs from the SRAMs (``*_rdata``) are captured by a
+All ``lane`` ports are synchronous to the ``clk`` of the tile, and each output is
+driven straight from a register. Inputs from the SRAMs (``*_rdata``) are captured by a
 register before any logic. The eight instances ``u_lane_0`` .. ``u_lane_7`` are
 identical and tell their lane number by ``lane_id``.
 
-=================== ===== ======= ======================================================
-Port                Dir   Width   Use
-=================== ===== ======= ======================================================
-clk                 in    1       clock (carries ``scan_clk`` in ``shift`` mode)
-rst_n               in    1       synchronous reset, active low
-scan_en             in    1       scan shift enable, also the clock gates' test enable
-scan_in             in    4       scan chain inputs
-scan_out            out   4       scan chain outputs (tied low in the RTL)
-lane_id             in    3       lane number k, tied at the top
-cmd_valid           in    1       a command from the broadcast bus is for this lane
-cmd_data            in    256     command word in lane form (see `Lane commands`_)
-cmd_credit          out   1       one pulse for each command that leaves the queue
-res_valid           out   1       a resolve entry is sent
-res_data            out   48      two samples (see `Lane resolve entries`_)
-res_credit          in    1       one pulse for each entry that the top's FIFO frees
-ds0_raddr           out   7       read address, depth/stencil macro of samples 0-1
-ds0_ren             out   1       read enable
-ds0_waddr           out   7       write address
-ds0_wen             out   1       write enable
-ds0_wdata           out   64      write word
-ds0_rdata           in    64      read word
-ds1_raddr .. ds1_rdata            the same for the macro of samples 2-3
-tag_addr            out   7       address of the tag macro
-tag_ce              out   1       access enable
-tag_we              out   1       1 writes, 0 reads
-tag_wdata           out   64      write word
-tag_rdata           in    64      read word
-=================== ===== ======= ======================================================
+======================= ===== ======= ==================================================
+Port                    Dir   Width   Use
+======================= ===== ======= ==================================================
+clk                     in    1       clock (carries ``scan_clk`` in ``shift`` mode)
+rst_n                   in    1       synchronous reset, active low
+scan_en                 in    1       scan shift enable, also the clock gates' test enable
+scan_in                 in    4       scan chain inputs
+scan_out                out   4       scan chain outputs (tied low in the RTL)
+lane_id                 in    3       lane number k, tied at the top
+cmd_valid               in    1       a command from the broadcast bus is for this lane
+cmd_data                in    256     command word in lane form (see `Lane commands`_)
+cmd_credit              out   1       one pulse for each command that leaves the queue
+res_valid               out   1       a resolve entry is sent
+res_data                out   48      two samples (see `Lane resolve entries`_)
+res_credit              in    1       one pulse for each entry that the top's FIFO frees
+ds0_raddr               out   7       read address, depth/stencil macro of samples 0-1
+ds0_ren                 out   1       read enable
+ds0_waddr               out   7       write address
+ds0_wen                 out   1       write enable
+ds0_wdata               out   64      write word
+ds0_rdata               in    64      read word
+ds1_raddr .. ds1_rdata                the same for the macro of samples 2-3
+tag_addr                out   7       address of the tag macro
+tag_ce                  out   1       access enable
+tag_we                  out   1       1 writes, 0 reads
+tag_wdata               out   64      write word
+tag_rdata               in    64      read word
+======================= ===== ======= ==================================================
 
 The tile has no ``test_mode`` port. Its reset is synchronous and comes from the top,
-which bypasses its own reset synchronizer in test mode.
+which bypasses its reset synchronizer in test mode.
 
 Sample grid and tile walk
 -------------------------
@@ -147,9 +148,9 @@ Coverage
 
 For edge i and a sample at (x, y), E_i = a_i*x + b_i*y + c_i, computed exactly
 (at most 26 bits signed). A sample is covered when its pixel lies in the bounding box
-and E_0, E_1 and E_2 are all at least 0. Samples that lie exactly on an edge are
+and E_0, E_1 and E_2 are all at least 0. Samples that lie on an edge (E_i = 0) are
 covered. The tiler applies the tie rule of its API by subtracting one from c_i of
-every edge that must not own its boundary, so the block has no tie logic.
+every edge that must not own its boundary, and the block therefore has no tie logic.
 
 Depth
 ~~~~~
@@ -162,7 +163,7 @@ With s = 2 to the power of min(zexp, 12), the depth in units of 2^-12 is exact::
 so the slopes are in units of 2^-12 depth per sample unit, scaled by s. A mantissa of
 20 bits with zexp 12 reaches 2^19 depth units per sample unit, enough for a full
 24-bit ramp over half a pixel. With zexp 0 the error at the far corner of the tile is
-below 1/8 of a depth unit, so opaque depth keeps its low bits.
+below 1/8 of a depth unit, and opaque depth keeps its low bits.
 
 Update of one sample
 ~~~~~~~~~~~~~~~~~~~~
@@ -184,7 +185,7 @@ Ordering
 
 The updates of one sample are applied in the order in which their commands were
 accepted on ``prim_``, whatever the distance between them. This holds in particular
-for a pixel touched again one, two or three cycles later (the lane forwards its own
+for a pixel touched again one, two or three cycles later (the lane forwards its
 writes), for OPAQUE followed at once by SHADOW on the same pixel (SHADOW tests against
 the new depth), and for consecutive single-pixel primitives on one lane.
 
@@ -194,10 +195,10 @@ update the cleared buffers.
 
 Commands whose bounding box is empty (x0 > x1 or y0 > y1) are accepted and dropped,
 and set the sticky flag BBOX_ERROR. The distributor drops such a command in its turn
-among the commands ahead of it, so the flag can rise some time after the acceptance
-while earlier commands wait for credits. It is set at the latest once every command
-ahead of it has been issued. A command whose box has no row of lane k never
-reaches lane k.
+among the commands ahead of it. The flag can therefore rise some time after the
+acceptance while earlier commands wait for credits, and it is set at the latest once
+all commands ahead of it have been issued. A command whose box has no row of lane k
+does not reach lane k.
 
 Resolve
 -------
@@ -229,7 +230,7 @@ Register ring
 -------------
 
 The ring is a daisy chain of nodes on ``ring_clk``. Every flit that enters on
-``ring_in`` leaves on ``ring_out`` exactly one ring cycle later. The ring has no
+``ring_in`` leaves on ``ring_out`` one ring cycle later. The ring has no
 flow control. A flit that arrives while the ring domain is in reset is lost.
 
 Flit
@@ -272,8 +273,8 @@ Unused bits read 0. Other addresses read 0 and ignore writes. Writes to read-onl
 registers are ignored (the flit still gets response = 1).
 
 STATUS, PRIM_COUNT and TILE_COUNT are ring-side copies of ``clk``-side values. The
-``clk`` side sends a fresh copy whenever the previous one has been taken, so a copy is
-at most 16 ring cycles old while both domains run. After a ring reset they read 0
+``clk`` side sends a fresh copy whenever the previous one has been taken, which keeps
+a copy at most 16 ring cycles old while both domains run. After a ring reset they read 0
 until the first copy arrives. After a ``clk`` reset the counters and BBOX_ERROR
 restart from 0.
 
@@ -287,11 +288,11 @@ registers and whenever the ``clk`` side asks. Software therefore writes the clea
 values first and ENABLE = 1 last. Clearing ENABLE stops further sends. The ``clk``
 side keeps the last configuration that it received and keeps rendering.
 
-A RESOLVE takes the clear values that the ``clk`` side holds in the cycle in which
-the RESOLVE is accepted on ``prim_``, so a ring write during a tile applies from a
-later tile on. A RESOLVE accepted before the write flit enters ``ring_in`` uses the
-old values, and one accepted more than 12 ring cycles after it uses the new ones. In
-between, either may apply, but one tile is always cleared with one set of values.
+A RESOLVE takes the clear values that the ``clk`` side holds in the cycle in which the
+RESOLVE is accepted on ``prim_``, and a ring write during a tile therefore applies
+from a later tile on. A RESOLVE accepted before the write flit enters ``ring_in`` uses
+the old values, and one accepted more than 12 ring cycles after it uses the new ones.
+In between, either may apply, but one tile is always cleared with one set of values.
 
 Reset of the ``clk`` domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +321,7 @@ keeps the last configuration it received and keeps rendering. No configuration i
 sent after a ring reset until software writes ENABLE = 1.
 
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles, with ``ring_clk``
-running. The reset is released through a two-stage synchronizer, so the ring domain
+running. The reset is released through a two-stage synchronizer, and the ring domain
 leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises. A
 flit that enters at or before that edge is lost. The first flit may enter at the next
 edge.
@@ -344,14 +345,14 @@ Bits      Field       Meaning
 [50:35]   tag         clear tag
 ========= =========== ===================================================
 
-Each lane holds a queue of 8 commands. The distributor's credit counter for each lane
-starts at 0 after a reset, and a lane returns 8 credits once it is out of reset, one a
-cycle. The distributor issues a command only when every lane that it is for has a
-credit, and takes one from each. Commands reach the lanes of the outer columns (0, 3,
-4 and 7) two cycles after issue and the inner ones one cycle after, while every credit
-comes back through a single register. The round trip from issue to the credit's
-return is therefore at most 8 cycles for every lane, so a stream of single-pixel
-primitives to one lane is accepted at one a cycle.
+Each lane holds a queue of 8 commands. The credit counter of the distributor for
+each lane starts at 0 after a reset, and a lane returns 8 credits once it is out of
+reset, one a cycle. The distributor issues a command only when every lane that it is
+for has a credit, and takes one from each. Commands reach the lanes of the outer
+columns (0, 3, 4 and 7) two cycles after issue and the inner ones one cycle after,
+while every credit comes back through a single register. The round trip from issue
+to the return of the credit is therefore at most 8 cycles for every lane, and a
+stream of single-pixel primitives to one lane is accepted at one a cycle.
 
 A lane starts a RESOLVE or CLEAR walk only when its depth/stencil and tag pipelines
 are empty, and starts the next command only after the walk's last write has been
@@ -362,9 +363,9 @@ Lane resolve entries
 
 A lane sends one entry a cycle during a RESOLVE, in beat order, two entries for each
 pixel. ``res_data`` holds the 48-bit field of `Resolve beats`_. The top keeps a FIFO
-of 16 entries for each lane, and the lane's credit counter starts at 16 after its
-reset. The top is out of reset before the lanes, so its FIFOs are empty when a lane
-starts.
+of 16 entries for each lane, and the credit counter of the lane starts at 16 after
+its reset. The top is out of reset before the lanes, and its FIFOs are therefore
+empty when a lane starts.
 
 SRAM words
 ----------
@@ -381,7 +382,7 @@ tag (1 port)   fakeram7_128x64     [16*s+15:16*s] tag of sample s
 ============== =================== ====================================================
 
 The 1R1W macro returns the old word when a read and a write of one address meet at one
-edge, and its write mask is tied on, so every write is a whole word. The single-port
+edge. Its write mask is tied on, which makes every write a whole word. The single-port
 macro reads when ``ce`` is 1 and ``we`` is 0, writes when both are 1, and keeps its
 read data otherwise.
 
@@ -389,9 +390,10 @@ Scan chains
 -----------
 
 ``scan_in[4*k+3:4*k]`` and ``scan_out[4*k+3:4*k]`` are the four chains of lane k.
-``scan_in[39:32]`` are the top's own ``clk`` chains and ``scan_in[40]`` the ring
-chain. Chains are stitched after placement, so the RTL ties ``scan_out`` low. With
-``scan_en`` = 0, ``scan_in`` is not read and ``scan_out`` carries no defined value, so
-a receiver must not sample it.
-Every flop but the reset synchronizers is a scan flop. The scan flop has only an
-inverting output, so a chain inverts at each flop.
+``scan_in[39:32]`` are the ``clk`` chains of the top and ``scan_in[40]`` the ring
+chain. Every flop but the reset synchronizers is a scan flop. The scan flop has only
+an inverting output, and a chain therefore inverts at each flop.
+
+Chains are stitched after placement, and the RTL ties ``scan_out`` low. With
+``scan_en`` = 0, ``scan_in`` is not read and ``scan_out`` carries no defined value. A
+receiver must not sample it then.
