@@ -14,14 +14,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM macros have a typical view only, so they carry 10% in place of 5%. Their
-# setup and hold checks both grow by it, since a smaller hold check would help.
+# setup and hold checks both grow by it, because a smaller hold check would be optimistic.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 
 # MODE
-# Functional mode: the clock muxes select clk and ring_clk, and the reset synchronizers are used.
+# With test_mode at 0 the clock muxes select clk and ring_clk, and the reset
+# synchronizers are used.
 set_case_analysis 0 [get_ports test_mode]
 # Scan enable is held low, so the scan inputs of the flops are not timed.
 set_case_analysis 0 [get_ports scan_en]
@@ -33,6 +34,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
 
+# PORT REFERENCE
 source /opt/signoff/sdc.tcl
 # The flat timing session names the reference registers that the top alone takes,
 # because the tiles' registers would otherwise count into the mean there.
@@ -59,8 +61,8 @@ set_output_delay {*}$clk_outside -min 0 [get_ports {res_valid res_data[*] res_la
 # SCAN INTERFACE
 # With scan_en at 0 only the last flop of each chain reaches scan_out, and scan_in
 # reaches only the first flop's SI check. Chains 0 to 39 hold clk registers and keep
-# the clk budget of the other links. Chain 40 holds the ring registers and keeps the
-# ring budget.
+# the clk budget of the other links, and chain 40 holds the ring registers and keeps
+# the ring budget.
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 40} {incr chain} {
@@ -71,12 +73,12 @@ set_input_delay {*}$clk_outside -max 270 [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
 set_output_delay {*}$clk_outside -max 300 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
-# In func the chains carry no data, since every SE is held low and scan_out is not
-# sampled. The tile chains' wires between the central scan pins and the outer tiles
-# take more than one cycle, and the first flop of a top chain may stand far from its
-# pin, so every clk chain gets two cycles for setup and keeps its hold check at the
-# same edge. The testbench checks that scan_en stays low in every functional run while
-# scan_in takes random values each cycle, on the RTL and on the routed netlist.
+# Every clk chain gets two cycles for setup and keeps its hold check at the same edge,
+# because the tile chains' wires between the central scan pins and the outer tiles take
+# more than one cycle and the first flop of a top chain may stand far from its pin. In
+# func the chains carry no data, since every SE is held low and scan_out is not sampled.
+# The testbench checks that scan_en stays low in every functional run while scan_in
+# takes random values each cycle, on the RTL and on the routed netlist.
 set_multicycle_path 2 -setup -from [get_ports $clk_scan_in]
 set_multicycle_path 1 -hold -from [get_ports $clk_scan_in]
 set_multicycle_path 2 -setup -to [get_ports $clk_scan_out]

@@ -10,15 +10,16 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 # The SRAM macros have a typical view only, so they carry 10% in place of 5%. Their
-# setup and hold checks both grow by it, since a smaller hold check would help.
+# setup and hold checks both grow by it, because a smaller hold check would be optimistic.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_128x64 */fakeram7_128x64}]
 
 # MODE
-# Shift mode: the clock muxes select scan_clk and the reset synchronizers are bypassed.
-# scan_en stays free, so functional paths and the crossings are timed on scan_clk too.
+# With test_mode at 1 the clock muxes select scan_clk and the reset synchronizers are
+# bypassed. scan_en stays free, so functional paths and the crossings are timed on
+# scan_clk too.
 set_case_analysis 1 [get_ports test_mode]
 # clk and ring_clk reach only the deselected inputs of the clock muxes.
 set_case_analysis 0 [get_ports {clk ring_clk}]
@@ -28,6 +29,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [get_ports {prim_ready res_valid res_data[*] res_last scan_out[*]}]
 set_load 10 [get_ports {ring_out_valid ring_out_data[*]}]
 
+# PORT REFERENCE
 source /opt/signoff/sdc.tcl
 # The flat timing session names the reference register that the top alone takes,
 # because the tiles' registers would otherwise count into the mean there.

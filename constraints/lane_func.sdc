@@ -22,6 +22,7 @@ if {![info exists ::abstract_views] || !$::abstract_views} {
 }
 set_load 5 [all_outputs]
 
+# PORT REFERENCE
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -31,9 +32,8 @@ set sram_outputs [get_ports {ds0_raddr[*] ds0_ren ds0_waddr[*] ds0_wen ds0_wdata
                              ds1_raddr[*] ds1_ren ds1_waddr[*] ds1_wen ds1_wdata[*]
                              tag_addr[*] tag_ce tag_we tag_wdata[*]}]
 # The SRAM ports take the tile budget of every other port, which is tighter than the
-# macros need. The read data cannot arrive before 25 ps (specification, section Tile
-# port budgets), but they keep a minimum of 0 because the tile's sign-off
-# configuration binds the minimum delay of every input at 0.
+# macros need. The read data cannot arrive before 25 ps, but its minimum stays at 0
+# because the tile's sign-off configuration binds the minimum delay of every input at 0.
 set_input_delay {*}$outside -max 200 $sram_inputs
 set_input_delay {*}$outside -min 0 $sram_inputs
 set_output_delay {*}$outside -max 250 $sram_outputs

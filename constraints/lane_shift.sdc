@@ -17,6 +17,7 @@ if {![info exists ::abstract_views] || !$::abstract_views} {
 }
 set_load 5 [all_outputs]
 
+# PORT REFERENCE
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 

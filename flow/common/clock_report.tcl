@@ -5,8 +5,8 @@ read_db $build/$stage.odb
 set_routing_layers -signal M2-[plan top_layer]
 
 # CONSTRAINTS
-# The latency is read as the tile's timing views carry it, with the clock pin driven
-# by an ideal edge.
+# The clock port has an ideal edge, as in the tile's timing views, so that the latency
+# is read as those views carry it.
 set abstract_views 1
 read_constraints $root/constraints/${level}_func.sdc
 if {$stage in {5_route 6_eco}} {
@@ -18,8 +18,6 @@ set clock_tree_built 1
 read_constraints $root/constraints/${level}_func.sdc
 
 # GATED SINKS
-# A flop is gated when the walk up its clock net through the tree's buffers and
-# inverters reaches a clock gate before the clock port.
 set block [ord::get_db_block]
 proc clock_source {net} {
     while {1} {
@@ -39,8 +37,7 @@ proc clock_source {net} {
 }
 
 # LATENCY
-# Each flop counts by the midpoint of its early and late arrival, as the port budgets
-# do. The skew is the spread of these midpoints, and the derated extremes are kept.
+# Each flop counts by the midpoint of its early and late arrival, as in the port budgets.
 set latencies {}
 set early {}
 set late {}

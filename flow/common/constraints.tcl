@@ -1,6 +1,6 @@
 # CONSTRAINT READING
-# A query in the constraints that finds nothing is an error here, so that a port or
-# pin renamed in the RTL cannot leave an exception or a budget silently unapplied.
+# A query in the constraints that finds nothing is an error, so that a port or pin
+# renamed in the RTL cannot silently drop an exception or a budget.
 proc read_constraints {file} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     foreach query $queries {
@@ -22,10 +22,10 @@ proc read_constraints {file} {
 }
 
 # CONSTRAINT CHECK
-# Every input, output and register must be timed. Inputs named in asynchronous_inputs
-# by the constraints are bounded by set_max_delay alone and carry no input delay.
-# Outputs that the plan lists as unstitched are fed by scan chains that are stitched
-# after placement, and have no timed path until then.
+# Every input, output and register must be timed, with two exceptions. The inputs in
+# asynchronous_inputs carry no input delay, only a set_max_delay bound, and the
+# outputs in unstitched_outputs have no timed path until their chains are stitched
+# after placement.
 proc check_constraints {report} {
     check_setup -verbose > $report
     set allowed {}
@@ -67,8 +67,7 @@ proc check_constraints {report} {
 
 # BOTH MODES
 # Repairs behind the tree see func and shift at once, so that hold padded in one mode
-# leaves setup of the other alone. Shift takes over the session's corners, and func
-# gets a scene of its own for each of them with the same libraries.
+# leaves setup of the other alone.
 proc read_both_modes {} {
     global root level corners liberty_files
     set_mode shift

@@ -3,6 +3,7 @@ if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
 set prefix [dict get {3_place place 4_cts cts 5_route route 6_eco eco} $stage]
 source [file dirname [info script]]/setup.tcl
 
+# DATABASE
 read_db $build/$stage.odb
 set_routing_layers -signal M2-[plan top_layer]
 stage_hook $prefix
@@ -36,6 +37,7 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $build/reports/${n
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 \
     > $build/reports/${name}_limits.rpt
 
+# PLACEMENT REPORTS
 if {$stage eq "3_place" && $mode eq "func"} {
     source $flow_dir/common/place_reports.tcl
 }

@@ -21,8 +21,6 @@ dict for {name count} $counts { puts $out [format "%-12s %d" $name $count] }
 close $out
 
 # WORST PATHS BY UNIT
-# Endpoints are grouped by the first level of their instance name, so the RTL owner of
-# each unit sees its share of the misses.
 report_checks -path_delay max -group_path_count 2000 -format end -digits 1 > $build/reports/place_endpoints.rpt
 set units [dict create]
 set fh [open $build/reports/place_endpoints.rpt]

@@ -31,8 +31,8 @@ proc plan {key} {
 }
 
 # SRAM SPINE
-# The tile's SRAM pins and the top's macros are both placed from these numbers, so the
-# pins stay in front of their macros when either level changes.
+# The tile's SRAM pins and the top's macros are both placed from these figures, so that
+# the pins stay in front of their macros when either level changes.
 set plan(spine) [dict create \
     margin         5.0 \
     channel        10.0 \
@@ -48,10 +48,10 @@ proc spine {key} {
     dict get $::plan(spine) $key
 }
 
-# Pin channels of one column, in the frame of an R0 tile of the given width. The column
-# centre is the tile centre. The upper lane's tag macro sits west of the tag channel,
-# its ds1 macro west of that, back to back, and ds0 across the ds channel from ds1. The
-# lower lane's macros are the mirror image, which the R180 tile sees in the same frame.
+# Pin channels of one column
+# West to east in the frame of an R0 tile: ds0, the ds channel, ds1 and the upper lane's
+# tag macro back to back, and the tag channel at the tile centre. The lower lane's macros
+# are the mirror image, which the R180 tile sees in the same frame.
 proc sram_channels {tile_width} {
     set db [ord::get_db]
     set regfile_w [ord::dbu_to_microns [[$db findMaster fakeregfile_128x64] getWidth]]

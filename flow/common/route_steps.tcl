@@ -1,5 +1,4 @@
 # GLOBAL ROUTE
-# An overflow stops the stage, with the congestion report for the placement.
 proc route_globally {} {
     set congestion $::build/reports/route_congestion.rpt
     if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
@@ -8,8 +7,7 @@ proc route_globally {} {
 }
 
 # DETAILED ROUTE
-# A route that has not converged after 15 minutes is stopped with its markers left,
-# which the router check counts.
+# The route stops after 15 minutes with its markers left, which the router check counts.
 proc route_in_detail {report} {
     set start [clock seconds]
     detailed_route -output_drc $report -droute_end_iter 64 -droute_time_limit 900 -verbose 1 \
@@ -33,7 +31,6 @@ proc fill_and_check {report} {
 }
 
 # CELL STATE
-# Master and location of every cell but the fillers, to find what a repair touched.
 proc cell_state {block} {
     set state [dict create]
     foreach inst [$block getInsts] {
@@ -45,8 +42,7 @@ proc cell_state {block} {
 
 # CHANGED NETS
 # A net whose cells were added, resized or moved loses its wires, so that the router
-# draws it again from new guides. Returns the changed cells, the removed count and the
-# number of nets unrouted.
+# draws it again from new guides.
 proc unroute_changed {block before after} {
     set changed {}
     dict for {name state} $after {
@@ -71,8 +67,6 @@ proc unroute_changed {block before after} {
 }
 
 # UTILIZATION
-# Cells and taps over the rows, fillers and blocks left out. Returns the cell count,
-# the filler count and the utilization in percent.
 proc row_utilization {block} {
     set cells 0
     set fill 0
@@ -96,7 +90,6 @@ proc row_utilization {block} {
 }
 
 # MODE CHECKS
-# Each mode and corner is timed in a session of its own.
 proc check_modes {stage} {
     foreach mode {func shift} {
         foreach corner {ss ff} {

@@ -5,9 +5,9 @@ proc scan_driver {net} {
     return ""
 }
 
-# The next SI pin along a shift path, or the scan_out port at the end. Repair may have
-# put buffers or pairs of inverters between a QN and the next SI, so an odd count of
-# inverters on the way is an error.
+# Next SI along a shift path
+# Repair may have put buffers or pairs of inverters between a QN and the next SI, so an
+# odd count of inverters on the way is an error.
 proc scan_next {net scan_out} {
     set queue [list [list $net 0]]
     while {[llength $queue]} {
@@ -33,7 +33,7 @@ proc scan_next {net scan_out} {
     error "shift path from [$net getName] reaches neither a flop nor $scan_out"
 }
 
-# Shift paths whose two flops hang on different leaves.
+# Leaf changes along a chain
 proc leaf_changes {order} {
     set changes 0
     set previous ""
@@ -46,11 +46,9 @@ proc leaf_changes {order} {
 }
 
 # SCAN ORDER BY LEAF
-# Each chain keeps its flops, its first and last flop and its ports. The flops in
-# between are grouped by the leaf net of the clock tree, and the groups follow each
-# other in the order in which the old chain met them, so that most shift paths share
-# their clock down to the leaf and the derates of two branches leave their hold alone.
-# Buffers that only fed the old shift paths are removed.
+# The flops between the first and last of each chain are grouped by clock leaf, so that
+# most shift paths share their clock down to the leaf and the derates of two branches
+# leave their hold alone.
 proc order_chains_by_leaf {chains} {
     set block [ord::get_db_block]
     set reordered 0
@@ -113,7 +111,6 @@ proc order_chains_by_leaf {chains} {
         }
 
         # RESTITCH
-        # The last flop keeps its output, so the path to scan_out is left as it is.
         set previous $in_net
         foreach inst $new_order {
             set si [$inst findITerm SI]

@@ -16,10 +16,8 @@ proc centre {inst} {
 }
 
 # ORDER BY LOCATION
-# The flops are cut into one vertical strip a chain, of equal counts. Each chain climbs
-# the west half of its strip and comes back down the east half, in bands of two rows
-# walked alternately east and west, so both of its ends lie at the south edge, where
-# the scan pins are.
+# Each chain climbs the west half of its strip and comes back down the east half, so
+# that both of its ends lie at the south edge, where the scan pins are.
 set by_x [lsort -integer -index 1 [lmap inst $flops { list $inst {*}[centre $inst] }]]
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set per_chain [expr {double([llength $by_x]) / $chain_count}]
@@ -48,7 +46,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # CHAINS TO PORTS
-# The chain whose strip lies furthest west takes the westmost port pair.
 set port_pairs {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set pin_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
@@ -57,9 +54,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set port_order [lmap pair [lsort -integer -index 1 $port_pairs] { lindex $pair 0 }]
 
 # STITCH
-# SI leaves the flop's own output and takes the previous QN, so the chain inverts at
-# every flop. The port buffer of scan_out, fed by a tie cell until now, moves to the
-# last flop's output.
+# Each SI takes the previous QN, so the chain inverts at every flop. The port buffer of
+# scan_out, fed by a tie cell until now, moves to the last flop's output.
 set ties {}
 set wire_um 0.0
 foreach order $chains port $port_order {
@@ -88,7 +84,7 @@ foreach order $chains port $port_order {
     puts [format "scan chain %d: %d flops, scan_in\[%d\] to scan_out\[%d\]" $port [llength $order] $port $port]
 }
 
-# Tie cells that fed only the scan outputs go.
+# UNUSED TIE CELLS
 foreach net [lsort -unique $ties] {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads]} continue

@@ -4,7 +4,6 @@ set scan_enable [$block findNet scan_en]
 set swapped 0
 
 # SWAP
-# Every plain flop but the reset synchronizers becomes the scan flop of like drive and edge.
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive vt]} continue
@@ -26,7 +25,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL"} { [$scan_inst findITerm $pin] connect $net }
     }
     # SI is tied to the flop's own output until the chains are stitched after
-    # placement, which needs no tie cells and keeps a short shift path timed.
+    # placement, which needs no tie cell and keeps a short shift path timed.
     [$scan_inst findITerm SE] connect $scan_enable
     set output [dict get $nets QN]
     if {$output eq "NULL"} {

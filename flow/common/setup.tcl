@@ -8,8 +8,6 @@ source $flow_dir/common/plan.tcl
 source $flow_dir/common/constraints.tcl
 
 # CORNERS
-# A stage may name its corners before it sources this file. The abstract views are
-# written one corner a session, which the environment names.
 if {![info exists stage_corners]} { set stage_corners {ss tt ff} }
 set corners $stage_corners
 if {[info exists ::env(CORNER)]} { set corners $::env(CORNER) }
@@ -52,8 +50,8 @@ foreach corner $corners {
 
 # DONT USE
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFHQN* DFFLQN*}
-# The delay cells fall under the fractional drives above. The stages behind the tree
-# free them for hold repair, where they give the most delay for their area.
+# The delay cells fall under the fractional drives above and are freed for hold repair
+# behind the tree, where they give the most delay for their area.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # WIRES
@@ -63,8 +61,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # STAGE HOOKS
-# Settings of the router that are not OpenROAD's own stand in an optional hook, which
-# may also add options to the repair.
+# Router settings that are not OpenROAD's own come from an optional hook, which may also
+# add repair options.
 set repair_design_options {}
 proc stage_hook {stage} {
     if {![info exists ::env(STAGE_HOOKS)]} return

@@ -15,7 +15,6 @@ set clock_tree_built 1
 read_constraints $root/constraints/estampie_func.sdc
 
 # TILE INSERTION
-# The routed tile's own report gives its mean insertion at each corner.
 set tile_insertion ""
 set fh [open $build/../lane/reports/eco_clock.rpt]
 set tile_corner ""
@@ -29,9 +28,6 @@ close $fh
 if {$tile_insertion eq ""} { error "no tile insertion at $corners" }
 
 # SINKS BY CLOCK
-# Each clock's sinks are found from its port, through the tree's buffers, its clock
-# mux and the clock gates. Every pin counts by the midpoint of its early and late
-# arrival.
 set block [ord::get_db_block]
 proc midpoint {pin} {
     set pin [get_pins $pin]
@@ -39,7 +35,7 @@ proc midpoint {pin} {
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Registers behind one clock gate, with the deepest count of cells between them.
+# Registers behind a clock gate
 proc behind_gate {net {depth 1}} {
     set found {}
     foreach iterm [$net getITerms] {

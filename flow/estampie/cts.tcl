@@ -12,13 +12,12 @@ set block [ord::get_db_block]
 set sram_early_ff 70.0      ;# aim for the SRAM clock pins at FF, ps before the registers
 set sram_early_ss 100.0     ;# and at SS
 set sram_early_ss_limit 140.0   ;# latest SRAM lead at SS, which the tile's write paths and read data budget allow
-# The repair already keeps the share of hold that switching neighbours take, so the
-# margin covers only the gap to sign-off's extraction. At 5 ps, 2,127 endpoints of the
-# top took a buffer for the margin alone, most of them short shift paths.
+# The hold margin covers only the gap to sign-off's extraction, because the repair
+# already keeps the share of hold that switching neighbours take. At 5 ps, 2,127
+# endpoints of the top took a buffer for the margin alone, most of them short shift paths.
 set hold_margin 2
 
 # CLOCK ROOTS
-# Each root is the clock mux behind its port. In func the muxes pass clk and ring_clk.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -52,9 +51,9 @@ set clk_root [root_net clk]
 set ring_root [root_net ring_clk]
 
 # BLOCK CLOCK PINS
-# The tree builder would put the SRAMs and tiles on one macro tree, and it balances the
-# tiles' insertion by delaying the whole register tree. Their clock pins are taken off
-# before the tree and hung on the register tree after it, each at its own arrival.
+# The clock pins of the SRAMs and tiles are taken off before the tree and hung on the
+# register tree after it, each at its own arrival. The tree builder would put them on
+# one macro tree and balance the tiles' insertion by delaying the whole register tree.
 set sram_pins {}
 set tile_pins {}
 foreach iterm [$clk_root getITerms] {
@@ -71,7 +70,6 @@ foreach iterm [$clk_root getITerms] {
 puts "block clock pins off the tree: [dict size $sram_pins] SRAMs, [dict size $tile_pins] tiles"
 
 # TILE INSERTION
-# The routed tile's own report gives its mean insertion at each corner.
 set tile_insertion [dict create]
 set fh [open $build/../lane/reports/eco_clock.rpt]
 set tile_corner ""
@@ -87,13 +85,12 @@ foreach corner {ss ff} {
 }
 
 # CLOCK TREE
-# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS. Clusters of
-# 32 within 60 um took 10 ps off it against 24 within 40 um. The gates of 300 and more
-# registers sit on top of subtrees of up to six levels, so their enables, some from
-# ports, see the clock up to 330 ps before the registers. Copies of each gate for each
-# cluster of its registers cut that to 40 ps, but the equivalence check left the copies
-# without a partner, so the tree keeps one gate each. The gate cells are freed for the
-# tree only and barred again for the repairs.
+# BUFx24 beside BUFx12 took 75 ps off the insertion of the registers at SS, and clusters
+# of 32 within 60 um took 10 ps more against 24 within 40 um. The clock gates are not
+# copied, although the enables of the gates of 300 and more registers, some from ports,
+# see the clock up to 330 ps before the registers. A copy of each gate for each cluster
+# of its registers cut that to 40 ps, but the equivalence check left the copies without
+# a partner.
 estimate_parasitics -placement
 unset_dont_use ICG*
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx24_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
@@ -103,10 +100,10 @@ report_cts -out_file $build/reports/cts_tree.rpt
 estimate_parasitics -placement
 
 # RING TREE DELAY
-# In shift both roots carry scan_clk, and the crossings between the ring and clk
-# registers are timed for hold. The ring tree is short, so its root is delayed by
-# buffers until the ring registers see the mean arrival of the clk registers. ring_clk
-# has a period of 5 ns and its port budgets follow the tree, so func loses nothing.
+# The short ring tree is delayed by buffers at its root until the ring registers see
+# the mean arrival of the clk registers, because in shift both roots carry scan_clk and
+# the crossings are timed for hold. ring_clk has a period of 5 ns and its port budgets
+# follow the tree, so func loses nothing.
 proc arrival {pin {property arrival_max_rise}} {
     get_property [get_pins $pin] $property
 }
@@ -147,8 +144,8 @@ puts [format "ring tree delayed by %d buffers: ring %.1f ps, clk %.1f ps at SS" 
     [register_mean $ring_root] [register_mean $clk_root]]
 
 # FEED ROOT
-# The feeds that must start at the clock mux hang on a buffer of their own. Hung on the
-# mux output itself, 13 of them slowed the mux and the whole register tree by 50 ps.
+# The feeds that must start at the clock mux hang on a buffer of their own, because 13
+# of them on the mux output slowed the mux and the whole register tree by 50 ps.
 set mux [[driver_of $clk_root] getInst]
 set feed_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] clk_feed_root]
 set feed_net [odb::dbNet_create $block clk_feed]
@@ -161,9 +158,6 @@ detailed_placement
 estimate_parasitics -placement
 
 # REGISTER TREE
-# The nets of the clk tree ahead of the clock gates, with the arrival at their driver
-# early at FF, where the SRAM hold is closest, and late at SS, where the tiles are
-# balanced.
 set early arrival_min_rise
 set late arrival_max_rise
 set tree_nets {}
@@ -186,21 +180,17 @@ set register_mean_ss [register_mean $clk_root $late]
 set clk_root_name [$clk_root getName]
 
 # HANG THE BLOCKS
-# Each SRAM and each tile is fed by a feed of its own: a buffer beside the driver of a
-# tree net, repeaters at most 60 um apart along the way, and trim buffers at the block.
-# Fed at the block, long wires loaded the upper levels of the tree and delayed every
-# register by about 170 ps.
+# Each block has a feed of its own from beside the driver of a tree net, with repeaters
+# at most 60 um apart and trim buffers at the block. Fed at the block, long wires loaded
+# the upper levels of the tree and delayed every register by about 170 ps.
 # - The SRAMs aim at 70 ps before the register mean at FF and must stay at least 60 ps
-#   early there. Their feeds are RVT, so that they slow from FF to SS a little more
-#   than the tree does and come about 100 ps early at SS, where the tile's write paths
-#   into them end. An SRAM at the die's end that no RVT feed reaches in time gets
-#   SLVT repeaters, with RVT trims to set its time.
+#   early there. Their RVT feeds slow from FF to SS a little more than the tree, which
+#   brings them about 100 ps early at SS, where the tile's write paths into them end.
+#   An SRAM at the die's end that no RVT feed reaches in time gets SLVT repeaters, with
+#   RVT trims to set its time.
 # - The tiles aim at the register mean less their own insertion, at SS first. Their
-#   repeaters are SLVT, which reaches a tile at the die's end in time and slows from FF
-#   to SS less than the tile's own tree does.
-# Every round measures the arrivals and the register means again, since the feeds load
-# the tree. Each feed then takes trims on or off by the error at its main corner, or
-# moves to the next earlier tree net, and keeps the best state seen over both corners.
+#   SLVT repeaters reach a tile at the die's end in time and slow from FF to SS less
+#   than the tile's own tree does.
 set repeater_spacing [ord::microns_to_dbu 60]
 set spine_y [expr {round([tcl::mathop::+ {*}[lmap {inst pins} $tile_pins { lindex [centre [lindex $pins 0]] 1 }]] \
     / double([dict size $tile_pins]))}]
@@ -209,9 +199,7 @@ set fast_cell BUFx24_ASAP7_75t_SL
 set trim_cell BUFx4_ASAP7_75t_R
 set trim_step {ff 17.0 ss 33.0}     ;# rough delay of one trim at each corner
 
-# The nets that a feed may hang on, latest first by a rough guess of the arrival at the
-# block, so that a feed that comes late moves to an earlier net and one that comes
-# early takes trims.
+# Candidate nets, latest first
 proc window_nets {aim corner x y} {
     set stage [dict get {ss 40.0 ff 22.0} $corner]
     set found {}
@@ -330,6 +318,10 @@ dict for {inst pins} $sram_pins {
 dict for {inst pins} $tile_pins {
     hang $inst $pins tile [$inst getName]
 }
+
+# Every round measures again, since the feeds load the tree. A feed takes trims on or
+# off by its error at its main corner or moves to the next earlier tree net, and keeps
+# the best state seen over both corners.
 for {set round 0} {$round < 24} {incr round} {
     detailed_placement
     estimate_parasitics -placement
@@ -404,12 +396,10 @@ foreach entry $hangs {
 close $out
 
 # SCAN ORDER BY LEAF
-# Each top chain keeps its flops and its ends, and is ordered again so that flops on
-# one leaf net of the tree follow each other. A shift path then shares its clock up to
-# the leaf, and the derates leave its hold alone. The leaves follow each other in the
-# order in which the placement walk met them. Buffers and inverters that placement put
-# into the shift paths are passed, and those left without a load go. A chain inverts at
-# every flop anyway, and the scan shift check traces its parity.
+# Each top chain is ordered again so that the flops of one leaf follow each other, a
+# shift path then shares its clock up to the leaf and the derates leave its hold alone.
+# Inverters in the shift paths are passed like buffers, since a chain inverts
+# at every flop anyway and the scan shift check traces its parity.
 proc shift_repeater {inst} {
     regexp {^(BUF|INV)} [[$inst getMaster] getName]
 }
@@ -476,9 +466,9 @@ for {set chain 32} {$chain <= 40} {incr chain} {
         dict lappend leaves $leaf $inst
         incr index
     }
-    # The last flop drives scan_out, a port path in func, and sign-off holds its clock
-    # within 5% of the period of the register mean at every corner. The leaf whose
-    # first flop is nearest the mean at SS and at FF goes last; the first leaf stays.
+    # The leaf whose first flop is nearest the register mean at SS and at FF goes last,
+    # and the first leaf stays. The last flop drives scan_out, a port path in func, and
+    # sign-off holds its clock within 5% of the period of the mean at every corner.
     # Chain 40 holds the ring registers.
     lassign [lrange $chain_means [expr {$chain == 40 ? 2 : 0}] end] chain_mean_ss chain_mean_ff
     set leaf_order [lmap {leaf position} [lsort -stride 2 -integer -index 1 $first] { set leaf }]
@@ -520,6 +510,8 @@ for {set chain 32} {$chain <= 40} {incr chain} {
     $input connect $previous
     incr reordered [llength $new_order]
 }
+
+# Unloaded shift path buffers
 set removed 0
 set queue [lsort -unique $shift_buffers]
 while {[llength $queue]} {
@@ -542,10 +534,11 @@ if {$reordered != $scan_flops} {
 puts "scan flops ordered by leaf: $reordered, shift path buffers removed: $removed"
 
 # PORT REGISTER SKEW
-# Sign-off holds each register on a port path within 33.3 ps of the register mean at
-# every corner, and the builder balances the gated subtrees only within 60 ps. The
-# early port registers of a leaf move to a buffer of their own, sized by their count,
-# since a BUFx2 left 139 ps of clock slew. A buffer that makes them late goes to SLVT.
+# The early port registers of a leaf move to a buffer of their own, because sign-off
+# holds each register on a port path within 33.3 ps of the register mean at every
+# corner and the builder balances the gated subtrees only within 60 ps. The buffer is
+# sized by their count, since a BUFx2 left 139 ps of clock slew, and goes to SLVT if it
+# makes them late.
 set port_skew_aim 15.0   ;# lead at SS, ps, above which a port register is delayed
 set port_skew_lag 10.0   ;# lag at FF, ps, above which it is not
 set port_names {}
@@ -635,7 +628,6 @@ set clock_tree_built 1
 read_constraints $root/constraints/estampie_func.sdc
 
 # REPAIR
-# Hold is repaired at SS and FF together, with the delay cells freed.
 repair_design {*}$repair_design_options
 repair_timing -setup
 unset_dont_use $hold_cells
@@ -663,7 +655,6 @@ puts $out [format "port_skew_after_ps SS %+.1f %+.1f FF %+.1f %+.1f" {*}$port_sk
 close $out
 
 # REPORTS
-# Each corner has a session of its own for the clock report, and each mode for timing.
 file delete $build/reports/cts_clock.rpt
 foreach corner {ss tt ff} {
     exec env CORNER=$corner STAGE=4_cts REPORT=cts_clock \

@@ -6,8 +6,7 @@ source $flow_dir/common/route_steps.tcl
 read_db $build/5_route.odb
 set_routing_layers -signal M2-[plan top_layer]
 set route_options {}
-# The slews of the shift mode are read in a session of their own, which the environment
-# names.
+# Shift session for the slews
 set mode func
 if {[info exists ::env(MODE)]} { set mode $::env(MODE) }
 read_constraints $root/constraints/estampie_$mode.sdc
@@ -26,11 +25,11 @@ set hold_slack [sta::worst_slack_cmd min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # SLEW NETS
-# The full route leads a few long nets round crowded places, such as write nets from a
-# tile's pins over the tile on M7 (91 um for 28 um between the pins), and their pins then
-# miss the slew limit. Every net with a pin within 10% of the limit in either mode loses
-# its wires and is routed again with the ECO's nets, which took those write nets back to
-# about 33 um. scan_en is a constant in func, so the slews of its tree are read in shift.
+# Every net with a pin within 10% of the slew limit in either mode loses its wires and is
+# routed again with the ECO's nets. The full route leads a few long nets round crowded
+# places, such as write nets from a tile's pins over the tile on M7 (91 um for 28 um
+# between the pins, about 33 um once routed again). scan_en is a constant in func, so
+# the slews of its tree are read in shift.
 set slew_margin 0.10
 set slew_limit [sta::max_slew_check_limit]
 set slew_names {}
@@ -43,8 +42,7 @@ if {$mode ne "func"} {
     set fh [open $build/reports/eco_slew_nets_$mode.txt w]
     puts $fh [join [lsort -unique $slew_names] \n]
     close $fh
-    # The hold budget in this mode of each delay cell of the hold repair, at SS and FF,
-    # for the trim of the func session.
+    # Shift hold of delay cells
     set trim_procedures_only 1
     source $flow_dir/estampie/hold_trim.tcl
     set fh [open $build/reports/eco_hold_cells_$mode.txt w]
@@ -82,16 +80,16 @@ foreach line [split [string trim [read $fh]] \n] {
 close $fh
 
 # SRAM CLOCK TRIMS
-# Routing moves each SRAM feed by 10 to 25 ps, so an SRAM can come more than 140 ps
-# ahead of the register mean at SS, beyond the tile's read data hold budget. Such an
-# SRAM gets a trim buffer at its clock pins while it stays 62 ps early at FF. The lead
-# is read late at SS and early at FF.
+# An SRAM too far ahead of the register mean at SS gets a trim buffer at its clock pins
+# while it stays 62 ps early at FF. Routing moves each SRAM feed by 10 to 25 ps, so an
+# SRAM can come more than 140 ps ahead, beyond the tile's read data hold budget. The
+# trims start at 135 ps to leave room for the reroute of this stage.
 remove_fillers
 global_route -start_incremental
 set sram_trim_cell BUFx4_ASAP7_75t_R
 set sram_early_ss_limit 135.0
 set sram_early_ff_floor 62.0
-set sram_trim_ff_ps 10.0    ;# a trim's delay at FF, about
+set sram_trim_ff_ps 10.0    ;# rough delay of a trim at FF
 set sram_trims 0
 proc clock_register_mean {property} {
     set arrivals {}
@@ -149,12 +147,11 @@ set trimmed_setup_slack [sta::worst_slack_cmd max]
 set trimmed_hold_slack [sta::worst_slack_cmd min]
 
 # REPAIR
-# Only what misses is repaired. A miss of setup that the route stage could not close is
-# left to the report, since a repair on the routed top would move most of its cells.
-# The design repair is not run here: for two limit misses it buffered 4,916 nets of the
-# routed top and left 2,700 more router markers.
-# Larger misses take only new sizes and thresholds of a few cells in place, which
-# leaves the rest of the routed top alone.
+# Only what misses is repaired, and the design repair is not run, because for two limit
+# misses it buffered 4,916 nets of the routed top and left 2,700 more router markers.
+# Setup misses beyond the limit take only new sizes and thresholds of a few cells in
+# place, since a full repair on the routed top would move most of its cells, and what
+# that cannot close is left to the report.
 set setup_limit -20.0
 if {$trimmed_setup_slack < 0 && [sta::time_sta_ui $trimmed_setup_slack] <= $setup_limit} {
     repair_timing -setup -few_cells -skip_cell_moves -skip_placing_again -sequence {size vt_swap}
@@ -166,7 +163,8 @@ detailed_placement
 
 # CHANGED NETS
 lassign [unroute_changed $block $before [cell_state $block]] changed removed rerouted
-# A slew net that was the output of a trimmed cell is gone; its loads are on a trim net.
+# A slew net that was the output of a removed delay cell is gone, and its loads are on
+# a trim net.
 foreach name [list {*}[dict keys $slew_nets] {*}[dict keys $trim_nets]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} continue

@@ -14,10 +14,10 @@ if {![info exists ::env(CORNER)]} {
     write_abstract_lef $build/estampie.lef
 
     # PARASITICS
-    # The top still has router markers, and extraction refuses a layout with opens or
-    # shorts unless told to keep its result. Its parasitics, and every figure taken from
-    # them, then carry those faults. The kit's extraction rules hold a single process
-    # corner, so the three files carry the same extraction under the name of each corner.
+    # Extraction is told to keep its result in spite of the top's router markers, so the
+    # parasitics and every figure taken from them carry those opens and shorts. The kit's
+    # extraction rules hold a single process corner, so the three files carry the same
+    # extraction under the name of each corner.
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
     foreach corner {ss tt ff} {
         write_spef $build/estampie_$corner.spef

@@ -2,6 +2,7 @@ set stage_corners ss
 source [file dirname [info script]]/../common/setup.tcl
 file mkdir $build/reports
 
+# NETLIST
 read_verilog $build/1_synth.v
 link_design estampie
 stage_hook floorplan
@@ -45,8 +46,7 @@ if {[dict size $tiles] != 8 || [llength $srams] != 24} {
   error "expected 8 tiles and 24 SRAMs, found [dict size $tiles] and [llength $srams]"
 }
 
-# The netlist names of the SRAMs are not relied on: each one is matched to its lane and
-# port group through the net that joins it to a tile pin.
+# SRAM OWNERS
 proc sram_owner {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -140,8 +140,9 @@ proc place_block {inst x y orient direction} {
 }
 
 # TILES
-# Upper row R0 holds lanes 0 to 3 west to east, the lower row R180 holds lane c+4 below
-# lane c, so each tile's SRAM pins face its own half of the column.
+# The upper row (R0) holds lanes 0 to 3 from west to east, and the lower row (R180)
+# holds lane c+4 below lane c, so that each tile's SRAM pins face its own half of the
+# column.
 dict for {lane inst} $tiles {
   set column [expr {$lane % 4}]
   set x [expr {$left + $column * $tile_pitch}]
@@ -194,12 +195,9 @@ puts [format "pin channels %.1f and %.1f um, at least %.1f and %.1f um needed" $
   $tag_channel $ds_channel_min $tag_channel_min]
 
 # SRAMS
-# Each lane's three macros stand upright in its half of the column. The two
-# depth/stencil macros face each other across a pin channel, and the tag macros of the
-# upper and lower lane face each other across the channel at the column centre. The
-# upper lane's macros are flipped in y, so their data pins lie next to the tile above.
-# The channels are taken in the tile frame, and the lower row, being R180, takes their
-# mirror image.
+# The upper lane's macros are flipped in y, so that their data pins lie next to the tile
+# above. The channels are taken in the tile frame, and the lower row, being R180, takes
+# their mirror image.
 proc bbox {inst} {
   set box [$inst getBBox]
   lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
@@ -241,7 +239,7 @@ for {set column 0} {$column < 4} {incr column} {
   lappend keepouts [list $upper_tag_x1 $spine_y0 [lindex [bbox $tag] 0] $spine_y1]
 }
 
-# Each SRAM keeps a halo free of cells.
+# SRAM HALOS
 set halo [plan macro_halo]
 dict for {lane groups} $sram_of {
   dict for {group inst} $groups {
@@ -251,8 +249,6 @@ dict for {lane groups} $sram_of {
 }
 
 # SRAM PIN CHECK
-# In both rows the centre of each group of tile pins must lie in the pin channel of
-# its own macros.
 proc pin_centre {inst pattern} {
   set sum 0.0
   set count 0
@@ -290,9 +286,6 @@ dict for {lane inst} $tiles {
 close $pin_report
 
 # PLACEMENT BLOCKAGES
-# The top's cells live in the spine and the channels between tiles. The pin channels,
-# their mouths and the strip between each SRAM group and its tile stay empty for the
-# SRAM wiring.
 proc block_area {x0 y0 x1 y1} {
   odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] \
     [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
@@ -343,10 +336,10 @@ foreach area $keepouts {
 }
 
 # MARGINS
-# The north and south margins keep no rows. Port registers and their buffers there
-# crowded the strip between tile and die edge with clock and scan wiring, and the
-# global route overflowed. From the spine their wires cross the tiles on M7 unbuffered,
-# about 75 um, which the port budgets allow.
+# The north and south margins keep no rows, because port registers and their buffers
+# there crowded the strip between tile and die edge with clock and scan wiring until
+# the global route overflowed. From the spine their wires cross the tiles on M7
+# unbuffered, about 75 um, which the port budgets allow.
 cut_rows_out 0 0 $die_w $bottom
 cut_rows_out 0 [expr {$die_h - $bottom}] $die_w $die_h
 
@@ -357,6 +350,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x [lindex $row_halo 0] -halo_width_y [lindex $row_halo 1]
 
+# TAP CHECK
 set tapped_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_master} {
@@ -383,9 +377,7 @@ if {$untapped} {
   error "$untapped rows have no tap"
 }
 
-# TOP PINS
-# Pins sit on M7, which the top uses to cross the tiles. A group is spread evenly over
-# its stretch of the edge, in the order given.
+# TOP PINS ON M7
 set m7 [$tech findLayer M7]
 set m7_grid [$block findTrackGrid $m7]
 lassign [lmap value [$m7_grid getGridPatternX 0] {ord::dbu_to_microns $value}] m7_origin - m7_pitch
@@ -436,8 +428,7 @@ place_pin_group [concat [lrange [bits res_data 384] 192 end] [bits scan_out 41]]
 
 # CENTRE CELLS
 # The reset synchronizers are fixed in the middle of the spine, from where the released
-# resets fan out to the four columns at equal reach. Each takes the free spot nearest to
-# the centre, with a gap of one site to each neighbour.
+# resets fan out to the four columns at equal reach.
 proc free_spot {row_key x width} {
   set best ""
   set gap_x0 [dict get $::strip_rows $row_key x0]
@@ -530,12 +521,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offs
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # BUMP MESH
-# The package's bumps stand 9 by 4 on a 50 um checkerboard centred on the die, VDD at
-# the lower-left site. M8 and M9 are meshes of 2 um wires with VDD and VSS alternating.
-# The kit limits both layers to 2 um wires (M8.W.5, M9.W.5) spaced 1 um apart
-# (M8.S.8, M9.S.8), so a pitch of 6 um gives each net 33% of both layers, the most
-# the rules allow. The mesh no longer divides the bump pitch, and every pad still
-# covers two or three wires of its own net.
+# The kit limits M8 and M9 to 2 um wires (M8.W.5, M9.W.5) spaced 1 um apart (M8.S.8,
+# M9.S.8), so a pitch of 6 um gives each net 33% of both layers, the most the rules
+# allow. The mesh does not divide the bump pitch, but every pad still covers two or
+# three wires of its own net.
 set bump_pitch 50.0
 set bump_columns 9
 set bump_rows 4
@@ -558,11 +547,13 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_gap -pitch 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-# The default via arrays above M6 break the kit's cut spacing, hence the cut pitches.
+# The cut pitches are set because the default via arrays above M6 break the kit's cut
+# spacing.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# MACRO GRIDS
 define_pdn_grid -macro -name sram -cells {fakeregfile_128x64 fakeram7_128x64} \
   -voltage_domains CORE -halo {0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
@@ -570,11 +561,11 @@ add_pdn_connect -grid sram -layers {M4 M5}
 define_pdn_grid -macro -name tile -cells lane -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M7 M8}
 
-# The tiles obstruct only M1 to M6, so pdngen would run the top's M7 straps over them
-# where the tile pins of the same net lie. It also threaded M5 and M6 straps through
-# the gaps of the tiles' obstruction, 0.024 um from it. Temporary obstructions on M5 to
-# M7 keep the straps to the spine and channels, which leaves M7 over the tiles to the
-# top's signals.
+# TILE KEEPOUTS
+# Temporary obstructions on M5 to M7 over the tiles keep the straps to the spine and
+# channels, which leaves M7 over the tiles to the top's signals. The tiles obstruct only
+# M1 to M6, so pdngen would run M7 straps over the tile pins of the same net, and it
+# threaded M5 and M6 straps through the gaps of the tiles' obstruction, 0.024 um from it.
 set tile_keepouts {}
 dict for {lane inst} $tiles {
   set box [$inst getBBox]
@@ -610,9 +601,8 @@ foreach layer {M8 M9} span [list $die_h $die_w] {
 }
 
 # BUMP FEED POINTS
-# A bump lands on the M9 wires of its own net at points 4 um apart along each wire,
-# where they lie under its pad. The wires are read back from the grid, so a wire that
-# pdngen dropped gives no feed point.
+# The M9 wires are read back from the grid, so that a wire that pdngen dropped gives no
+# feed point.
 set feed [open $build/bump_sources.toml w]
 puts $feed "\[power.sources\]"
 foreach net {VDD VSS} {
@@ -679,8 +669,10 @@ puts $report "rows [llength [$block getRows]]"
 close $report
 report_design_area
 
+# GRID CHECK
 check_power_grid -net VDD -floorplanning -error_file $build/reports/floorplan_grid_vdd.rpt
 check_power_grid -net VSS -floorplanning -error_file $build/reports/floorplan_grid_vss.rpt
 
+# OUTPUTS
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def

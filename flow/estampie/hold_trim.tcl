@@ -1,10 +1,8 @@
 # HOLD CELLS ON LATE PATHS
 # The hold repair of the tree and route stages pads ends on estimated wires, and on the
-# extracted layout many of its delay cells are not needed. A cell on a path that misses
-# setup at SS by less than trim_aim is removed if every end behind it keeps trim_margin
-# of hold at SS and FF, on either edge, in func and in shift (shift_hold, read in a
-# session of its own). The two edges are read apart because a delay cell's rise and
-# fall delays differ.
+# extracted layout many of its delay cells are not needed. A cell on a path within
+# trim_aim of a setup miss at SS is removed if every end behind it keeps trim_margin of
+# hold at SS and FF, on either edge, in func and in shift (shift_hold).
 set trim_corners {ss ff}
 
 proc trim_candidate {inst} {
@@ -19,7 +17,7 @@ proc trim_candidate {inst} {
     if {$output eq "NULL" || $input eq "NULL"} { return 0 }
     if {[llength [$output getBTerms]] || [$output isSpecial] || [$input isSpecial]} { return 0 }
     if {[$output isDoNotTouch] || [$input isDoNotTouch]} { return 0 }
-    # The input buffers are kept untouched.
+    # Loads that are kept untouched
     foreach iterm [$output getITerms] {
         if {[[$iterm getInst] isDoNotTouch]} { return 0 }
     }
@@ -28,7 +26,8 @@ proc trim_candidate {inst} {
 
 # HOLD BEHIND A CELL
 # By corner: the hold left once the cell is gone, the hold now and the cell's largest
-# delay, in ps. An output on no timed hold path has no bound.
+# delay, in ps. The two edges are read apart because a delay cell's rise and fall
+# delays differ.
 proc hold_through {name} {
     set found [dict create]
     foreach corner $::trim_corners {
@@ -66,17 +65,18 @@ set trim_removed 0
 set trim_delay_ps 0.0
 set trim_nets [dict create]
 set trim_paths 0
-# The func hold of every candidate before any removal.
+# Func hold before removals
 set func_start [dict create]
 foreach inst [$block getInsts] {
     if {[trim_candidate $inst]} { dict set func_start [$inst getName] [hold_through [$inst getName]] }
 }
 
+# REMOVAL ROUNDS
 for {set round 1} {$round <= 4} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $trim_aim -sort_by_slack]
-    # The hold cells on each path, in order from its start, with their delay at SS, are
-    # read before any removal, since a removal deletes pins of other paths too.
+    # The hold cells of every path are read before any removal, since a removal deletes
+    # pins of other paths too.
     set paths {}
     foreach path_end $ends {
         set cells {}
@@ -104,7 +104,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         if {![llength $cells]} continue
 
-        # Budgets on the timing at hand, then the removals of this path.
+        # Budgets, then removals
         set chosen {}
         set taken [dict create ss 0.0 ff 0.0]
         set setup_taken 0.0
@@ -161,9 +161,9 @@ puts [format "hold trim: %d delay cells removed on %d paths, %.1f ps at SS in al
     $trim_removed $trim_paths $trim_delay_ps]
 
 # SMALLER HOLD CELLS
-# Delay cells that hold still needs can be larger than needed, mostly at the input
-# ports, whose cells were chosen by rough figures. On paths within trim_aim of a setup
-# miss each one steps down while its ends keep trim_margin of hold in both modes.
+# On paths within trim_aim of a setup miss each remaining delay cell steps down while
+# its ends keep trim_margin of hold in both modes. The cells at the input ports were
+# chosen by rough figures and are often larger than needed.
 set smaller_cell {
     HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
     HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R

@@ -8,9 +8,9 @@ set_routing_layers -signal M2-[plan top_layer]
 stage_hook top_place
 
 # SRAM NETS
-# A net that joins a tile pin straight to an SRAM pin runs in the pin channel, where no
-# cell may stand. Repair placed its buffers outside the channel, up to 40 um off, and
-# lengthened the net, so these nets are kept as they are during placement.
+# Nets that join a tile pin straight to an SRAM pin are kept as they are during
+# placement. They run in the pin channel, where no cell may stand, and repair placed
+# their buffers outside it, up to 40 um off, and lengthened them.
 set block [ord::get_db_block]
 set sram_nets {}
 foreach net [$block getNets] {
@@ -32,9 +32,9 @@ proc centre {object} {
 }
 
 # PORT BUFFERS
-# buffer_ports passes by inputs under case analysis, so scan_clk, which reaches only the
-# clock muxes, gets its buffer by hand. The repair took the buffer of res_ready off
-# again in placement, so every input buffer is kept from then on.
+# scan_clk gets its buffer by hand, because buffer_ports passes by inputs under case
+# analysis and scan_clk reaches only the clock muxes. Every input buffer is then kept
+# from the repairs, since the repair took the buffer of res_ready off again in placement.
 buffer_ports
 insert_buffer -net scan_clk -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_clk_input \
     -net_name scan_clk_buffered
@@ -51,16 +51,12 @@ set density 0.6
 global_placement -timing_driven -density $density
 
 # SCAN CHAINS
-# The chains are stitched by location once the flops have their places, and the
-# placement then goes on from there with the new scan nets. The tile chains use
-# scan_in[31:0] and are already wired through the tiles. The top adds eight chains for
-# its clk registers and one for the ring.
+# The tile chains use scan_in[31:0] and are already wired through the tiles. The top
+# adds eight chains for its clk registers and one for the ring.
 set chain_ports [dict create clk {32 33 34 35 36 37 38 39} ring_clk {40}]
 set chain_limit 1600
 
 # CLOCK DOMAINS
-# A flop belongs to the clock port that reaches its root through the clock mux. The
-# walk passes buffers, inverters and clock gates.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -108,9 +104,8 @@ foreach inst [$block getInsts] {
 }
 
 # ORDER BY LOCATION
-# The flops of a domain are cut into one vertical strip a chain, of equal counts. A
-# chain runs from the north end of its strip, where scan_in enters, to the south end,
-# where scan_out leaves, in bands of two rows walked alternately east and west.
+# A chain runs from the north end of its strip, where scan_in enters, to the south end,
+# where scan_out leaves.
 set band [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set chains {}
 dict for {domain ports} $chain_ports {
@@ -120,7 +115,7 @@ dict for {domain ports} $chain_ports {
         error "$domain needs [format %.0f $per_chain] flops a chain, more than $chain_limit"
     }
 
-    # The westmost strip takes the westmost scan_in of the domain.
+    # Ports from west to east
     set port_order [lsort -integer -index 1 [lmap port $ports {
         list $port [lindex [centre [$block findBTerm "scan_in\[$port\]"]] 0]
     }]]
@@ -157,9 +152,8 @@ dict for {domain ports} $chain_ports {
 }
 
 # STITCH
-# SI leaves the flop's own output and takes the previous QN, so the chain inverts at
-# every flop. The buffer of scan_out, fed by a tie cell until now, moves to the last
-# flop's output.
+# Each SI takes the previous QN, so the chain inverts at every flop. The buffer of
+# scan_out, fed by a tie cell until now, moves to the last flop's output.
 set ties {}
 set report [open $build/reports/place_scan.rpt w]
 puts $report [format "%-9s %-13s %-13s %6s %10s  %s" domain scan_in scan_out flops wire_um last_flop]
@@ -196,7 +190,7 @@ foreach chain $chains {
 }
 close $report
 
-# Tie cells that fed only the scan outputs go.
+# UNUSED TIE CELLS
 foreach net [lsort -unique $ties] {
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $loads]} continue
@@ -206,11 +200,11 @@ foreach net [lsort -unique $ties] {
 puts "scan stitch: [llength [dict get $flops clk]] clk and [llength [dict get $flops ring_clk]] ring_clk flops in [llength $chains] chains"
 
 # TEST_MODE TREE
-# test_mode and its inverse are case constants in both modes, so neither the repair nor
-# the extraction of the layout tool sees their slew, which sign-off reads with the
-# constant lifted (0.511 ns at SS behind an INVx1 over 255 um). They get a tree of their
-# own: a buffer at the port, and a branch buffer with its own inverter beside each
-# clock or reset mux that lies far from the port.
+# test_mode and its inverse get a tree of their own, with a buffer at the port and a
+# branch buffer and inverter beside each clock or reset mux far from the port. Both are
+# case constants in both modes, so neither the repair nor the layout tool's extraction
+# sees their slew, which sign-off reads with the constant lifted (0.511 ns at SS behind
+# an INVx1 over 255 um).
 set test_mode_port [$block findBTerm test_mode]
 set test_mode_input [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] test_mode_input]
 set test_mode_net [$test_mode_port getNet]
@@ -267,6 +261,7 @@ puts "test_mode tree: a port buffer and $branches branches"
 # The new cells reach the supply nets only through this.
 global_connect
 
+# INCREMENTAL PLACEMENT
 global_placement -incremental -timing_driven -density $density
 
 # REPAIR
@@ -290,8 +285,6 @@ foreach net $sram_nets {
 }
 
 # UTILIZATION
-# The rows cover exactly the free area, so cell area over row area is the utilization
-# that counts at the top. Taps and end caps are counted in the area but not as cells.
 set block [ord::get_db_block]
 set row_area 0.0
 foreach row [$block getRows] {
@@ -326,7 +319,6 @@ write_def $build/3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
 
 # TIMING AT SS
-# Each mode is timed in a session of its own on the saved layout.
 foreach mode {func shift} {
     exec env MODE=$mode CORNER=ss [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
 }

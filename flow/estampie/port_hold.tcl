@@ -1,20 +1,19 @@
 # HOLD AT THE INPUTS
 # An input that misses hold at FF gets its delay cells on its own net, after the input
 # buffer and ahead of its fan-out. The hold repair would put them in front of each
-# register instead, on the segment that register-to-register paths share: prim_data
-# reaches head_data_q through the same select as the skid register, so the skid path
-# would carry the input's hold delay at SS as well. An input whose setup would then miss
-# is left to the hold repair.
-
+# register, on segments that register-to-register paths share (prim_data reaches
+# head_data_q through the same select as the skid register, whose path would then carry
+# the input's hold delay at SS). An input whose setup would then miss is left to the
+# hold repair.
 set port_hold_target [expr {$hold_margin + 3.0}]
-# Delay of each cell at SS in ps, used to keep setup from the port met. The first
-# figures are rough; each insertion replaces its cell's figure by the measured one.
+# Delay of each cell at SS in ps, to keep setup from the port met. The first figures
+# are rough, and each insertion replaces its cell's figure by the measured one.
 array set port_hold_ss_delay {
     HB1xp67_ASAP7_75t_R 35.0
     HB2xp67_ASAP7_75t_R 60.0
     HB4xp67_ASAP7_75t_R 110.0
 }
-# Delay of each cell at FF in ps, to choose the cell for the hold that is missing.
+# Delays at FF in ps
 array set port_hold_ff_delay {
     HB1xp67_ASAP7_75t_R 12.0
     HB2xp67_ASAP7_75t_R 22.0
@@ -27,7 +26,7 @@ proc port_slack {port delay} {
     return [get_property [lindex $ends 0] slack]
 }
 
-# The net that fans out from the port: the input buffer's output where there is one.
+# Fan-out net of a port
 proc port_fanout_net {port} {
     set net [[[ord::get_db_block] findBTerm $port] getNet]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
@@ -40,12 +39,14 @@ proc port_fanout_net {port} {
     return $net
 }
 
+# PORTS LEFT OUT
 set port_hold_skipped {scan_en test_mode}
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
+# DELAY CELLS BY PORT
 set port_hold_cells 0
 set port_hold_ports 0
 set port_hold_setup_bound {}

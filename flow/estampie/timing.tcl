@@ -2,8 +2,6 @@ set stage_corners ss
 source [file dirname [info script]]/../common/setup.tcl
 
 # SESSIONS
-# Each mode and corner is timed in a session of its own on the extracted layout, and
-# the clocks at every corner.
 file delete $build/reports/final_clock.rpt
 foreach corner {ss tt ff} {
     exec env CORNER=$corner STAGE=6_eco REPORT=final_clock \

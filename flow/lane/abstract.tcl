@@ -5,12 +5,11 @@ stage_hook abstract
 
 if {![info exists ::env(CORNER)]} {
     # LEF VIEW
-    # The views come from one session for each corner, because a session with several
-    # corners loaded writes the slow clock-to-output into every view.
     write_abstract_lef $build/lane.lef
 
-    # The obstruction on M7 covers the supply pins and the gaps between them. The top
-    # routes over the tile on M7, so only the pins themselves may block it.
+    # M7 OBSTRUCTION
+    # The obstruction on M7 is left out, because it also covers the gaps between the
+    # supply pins, and the top routes over the tile on M7.
     set fh [open $build/lane.lef]
     set lines [split [read $fh] \n]
     close $fh
@@ -25,11 +24,10 @@ if {![info exists ::env(CORNER)]} {
     }
 
     # M5 PIN BANDS
-    # The obstruction is drawn as large rectangles that also cover the pins, so the
-    # router holds a wire on an M5 pin to the wide-metal spacing of 0.072 um from the
-    # obstruction beside it, which no pin at the 0.096 um pitch can meet. Between the
-    # pin edges and the ends of the tile's M5 straps the tile has only minimum-width M5,
-    # so that part of the obstruction is given a design rule width of 0.024 um.
+    # Between the pin edges and the ends of the tile's M5 straps the tile has only
+    # minimum-width M5, so that part of the obstruction is given a design rule width of
+    # 0.024 um. Drawn as large rectangles over the pins, it would hold a wire on an M5 pin
+    # to the wide-metal spacing of 0.072 um, which no pin at the 0.096 um pitch can meet.
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set strap_bottom {}
@@ -50,10 +48,10 @@ if {![info exists ::env(CORNER)]} {
     set band_north [expr {double([tcl::mathfunc::max {*}$strap_top]) / $dbu + $wide_spacing}]
     puts [format "abstract: M5 pin bands below %.3f and above %.3f um" $band_south $band_north]
 
-    # The abstract writer covers the lower part of the clk pin with a piece of obstruction
-    # as wide as the pin, which ends 1 nm beyond the end of the top's wire on it. The
-    # router check of sign-off then reads an end-of-line keep-out between the two. Such a
-    # piece is the pin's own metal, so obstruction that lies wholly within a pin is left out.
+    # Obstruction that lies wholly within a pin is left out. The abstract writer covers
+    # the lower part of the clk pin with such a piece, ending 1 nm beyond the top's wire
+    # on it, and the router check of sign-off then reads an end-of-line keep-out between
+    # the two.
     set die [$block getDieArea]
     set pin_boxes {}
     foreach bterm [$block getBTerms] {
@@ -70,6 +68,7 @@ if {![info exists ::env(CORNER)]} {
     set grain 1e-6
     set dropped 0
 
+    # M5 OBSTRUCTION REWRITE
     set lines $kept
     set kept {}
     set in_obs 0
@@ -124,6 +123,9 @@ if {![info exists ::env(CORNER)]} {
     set fh [open $build/lane.lef w]
     puts -nonewline $fh [join $kept \n]
     close $fh
+
+    # The timing views come from one session for each corner, because a session with
+    # several corners loaded writes the slow clock-to-output into every view.
     foreach corner {ss tt ff} {
         exec env CORNER=$corner [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
     }

@@ -10,9 +10,6 @@ set hold_repair_options {}
 stage_hook cts
 
 # CLOCK TREE
-# The tree is built of RVT BUFx12 with a BUFx24 root. The ICGx1 gates are leaves of
-# the tree above and roots of their own branches, which the builder balances against
-# the ungated flops.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_R -buf_list {BUFx12_ASAP7_75t_R} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}$cts_options
@@ -26,8 +23,8 @@ set clock_tree_built 1
 read_both_modes
 
 # SCAN ORDER BY LEAF
-# The chains were stitched by location before the tree existed. Most shift paths then
-# crossed leaves, and the derates on the two branches cost them their hold.
+# The chains are ordered again by clock leaf, because the stitch by location left most
+# shift paths across two branches, whose derates cost them their hold.
 source $flow_dir/common/scan_order.tcl
 set block [ord::get_db_block]
 set chains {}
@@ -41,8 +38,6 @@ if {[dict get $scan_order flops] != $scan_flops} {
 estimate_parasitics -placement
 
 # HOLD ENDS BY GROUP
-# Every end below the hold margin in either mode, at its worst scene, is counted by
-# what drives it: the SRAM read data, a shift path into SI, another port or a register.
 proc hold_groups {report title} {
     set margin [plan hold_margin]
     set worst [dict create]
@@ -85,8 +80,6 @@ proc hold_groups {report title} {
 }
 
 # DELAY CELLS BY GROUP
-# Each cell that the hold repair added is counted by the ends it feeds and the start
-# behind it, through buffers and delay cells, in the groups above.
 proc delay_cell_groups {report cells} {
     set groups [dict create sram_inputs 0 scan 0 link_ports 0 internal 0]
     foreach inst $cells {
@@ -138,7 +131,7 @@ proc delay_cell_groups {report cells} {
 
 # REPAIR
 # Hold is repaired with a few ps in hand, which flat timing of the top takes from the
-# tile's own hold. The buffer cap of the repair is raised to let it finish.
+# tile's own hold, and the buffer cap of the repair is raised to let it finish.
 repair_design {*}$repair_design_options
 repair_timing -setup
 set out [open $build/reports/cts_hold_groups.rpt w]
@@ -163,7 +156,6 @@ write_db $build/4_cts.odb
 write_def $build/4_cts.def
 
 # REPORTS
-# Each corner has a session of its own for the clock report, and each mode for timing.
 file delete $build/reports/cts_insertion.rpt
 foreach corner {ss tt ff} {
     exec env CORNER=$corner STAGE=4_cts REPORT=cts_insertion \

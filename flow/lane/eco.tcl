@@ -22,8 +22,8 @@ set hold_slack [sta::worst_slack_cmd min]
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 
 # REPAIR
-# Only what misses is repaired. The hold repair would otherwise also pad ends that
-# meet hold narrowly, which the route stage has already judged.
+# Only what misses is repaired, because the hold repair would also pad ends that meet
+# hold narrowly, which the route stage has already judged.
 remove_fillers
 global_route -start_incremental
 if {$limit_misses} { repair_design {*}$repair_design_options }

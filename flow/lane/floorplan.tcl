@@ -11,8 +11,6 @@ stage_hook floorplan
 source $flow_dir/common/scan_swap.tcl
 
 # OUTLINE
-# The core holds the cells after the scan swap, with room for taps, repair and the
-# clock tree at the planned utilization, long edge south towards the spine.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -32,9 +30,10 @@ set sites [expr {int(ceil($rows * $row_height * [plan aspect] / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space [plan core_margin]
 source $platform/openRoad/make_tracks.tcl
 
-# The lower row of tiles is R180. Its pins stay on the top's tracks only if mirroring
-# maps the pin layer's tracks onto themselves, so the width is widened by whole sites
-# until it spans a whole number of pitches plus twice the track offset.
+# WIDTH FOR MIRRORING
+# The width grows by whole sites until it spans a whole number of pin layer pitches plus
+# twice the track offset. The lower row of tiles is R180, and its pins stay on the top's
+# tracks only if mirroring maps the pin layer's tracks onto themselves.
 set pin_grid [$block findTrackGrid [[ord::get_db_tech] findLayer [plan pin_layer]]]
 lassign [$pin_grid getGridPatternX 0] track_origin - track_pitch
 set margin_dbu [expr {2 * [ord::microns_to_dbu [plan core_margin]]}]
@@ -61,8 +60,8 @@ tapcell -distance [plan tap_distance] \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # POWER GRID
-# M5 and M6 straps at twice the pitch of the M7 pins leave every other site on M7
-# free for the IR fix stage, and the M5 and M6 pitch leaves half-pitch sites free.
+# The M7 pins stand at twice the pitch of the M5 and M6 straps, which leaves every
+# other M7 site free for the IR fix stage, and half-pitch sites stay free on M5 and M6.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -80,11 +79,7 @@ add_pdn_connect -grid tile -layers {M5 M6}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
-# PINS
-# All signal pins sit on the south edge. The SRAM ports are centred over the pin channels
-# of their macros in the spine, ds0 and ds1 over the ds channel and the tag port over
-# the tag channel at the middle. clk follows the tag pins, and the command, credit,
-# resolve, reset and scan pins take the rest of the east half.
+# PINS ON THE SOUTH EDGE
 proc place_group {patterns x0 x1} {
     set ports {}
     foreach pattern $patterns {
@@ -106,6 +101,7 @@ proc place_centred {patterns centre} {
     list $x0 [expr {$x0 + $span}]
 }
 
+# SRAM ports
 set edge_gap 2.0
 set channels [sram_channels $width]
 lassign [dict get $channels ds] ds_x0 ds_x1
@@ -120,6 +116,7 @@ if {$ds_pins_x0 < $edge_gap || $ds_pins_x1 > $tag_pins_x0} {
         $ds_pins_x0 $ds_pins_x1 $tag_pins_x0 $tag_pins_x1]
 }
 
+# Clock and link ports
 set clk_x [expr {$tag_pins_x1 + 1.0}]
 place_group clk $clk_x [expr {$clk_x + 0.5}]
 place_group {rst_n lane_id* scan_en scan_in* scan_out* cmd_valid cmd_data* cmd_credit

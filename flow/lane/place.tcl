@@ -12,14 +12,12 @@ set density [expr {[plan utilization] + 0.05}]
 global_placement -timing_driven -density $density
 
 # SCAN CHAINS
-# The chains are stitched by location once the flops have their places, and the
-# placement then goes on from there with the new scan nets.
 source $flow_dir/common/scan_stitch.tcl
 
 # PORT BUFFERS
 # An input that meets logic gates, not only registers, gets a buffer at its pin, so
-# the top drives one known load. The buffers are kept from the repairs, which would
-# take them out again where they cost time.
+# that the top drives one known load. The buffers are kept from the repairs, which
+# would take them out again where they cost time.
 set block [ord::get_db_block]
 foreach port [get_ports -filter "direction == input"] {
     set name [get_name $port]
@@ -55,7 +53,6 @@ write_def $build/3_place.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/3_place.v
 
 # TIMING AT SS
-# Each mode is timed in a session of its own on the saved layout.
 foreach mode {func shift} {
     exec env MODE=$mode CORNER=ss [info nameofexecutable] -exit $flow_dir/common/mode_check.tcl >@ stdout 2>@ stderr
 }
