@@ -1,7 +1,6 @@
 # SIGN-OFF
-# Every level from the committed files to GDS, the whole sign-off run of each level one
-# after the other, and the project's own scripts. A failure does not stop the rest.
-# Each script runs all of its parts (make -k), so that one miss does not hide the others.
+# A failure does not stop the rest, and each script runs all of its parts (make -k), so
+# that one miss does not hide the others.
 SIGNOFF_OUT     := $(BUILD)/signoff
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv. SIGNOFF_JOBS sets
 # the sign-off runs' parallel jobs apart from the layout's pinned thread count.

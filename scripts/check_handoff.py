@@ -153,8 +153,6 @@ def check_abstract(args):
             fail(f"pin {name}: use {lef['use']} in the abstract, {routed['use']} in the layout")
 
     # PIN LAYERS AND SHAPES
-    # A pin of the layout must lie inside the abstract's pin on the same layer, and the
-    # abstract must not show a pin where the layout has none.
     for name in shared:
         lef_layers = sorted({layer for layer, _ in lef_pins[name]["rects"]})
         routed_layers = sorted({layer for layer, _ in routed_pins[name]["rects"]})
@@ -424,12 +422,10 @@ def check_liberty(args):
             print(f"{clock}: minimum period {minimum[0]:.1f} ps in the view, period {period:.1f} ps, {state}")
 
     # ARCS OF THE VIEW
-    # Setup and hold of an input are read at zero slew on the clock and the data pin, as
-    # the layout was timed with no driving cell. The worse of rise and fall is the port's
-    # figure. An output's delay is read at zero clock slew and at the compared load plus
-    # the pin's own capacitance, which stands for the wire behind the pin. It is written
-    # without derates, which the level above applies, so it is scaled here by the
-    # derates of the constraints before the comparison.
+    # The tables are read at zero slew, as the layout was timed with no driving cell, and
+    # outputs at the compared load plus the pin's own capacitance. The view leaves the
+    # derates to the level above, so its output delays are scaled by those of the
+    # constraints here.
     view = {}
     for pin, entry in pins.items():
         for arc in entry["arcs"]:
@@ -476,8 +472,6 @@ def check_liberty(args):
 
 
 # MANIFEST
-# Each view must exist, hold the level's design by name and be listed with its size
-# and checksum.
 def check_view(kind, path, level):
     if kind == "gds":
         import klayout.db as db

@@ -1,10 +1,9 @@
 import re
 import sys
 
-# Every tile's clock pin plus the tile's own insertion must land within TILE_BUDGET of
-# the top registers' mean at every corner, and every SRAM clock pin must come SRAM_EARLY
-# ahead of that mean at FF and no more than its upper bound ahead at any corner
-# (specification, section Tile port budgets).
+# WINDOWS IN PS
+# TILE_BUDGET applies to a tile's clock pin plus the tile's own insertion. SRAM_EARLY
+# bounds the SRAM lead from below at FF and from above at every corner.
 TILE_BUDGET = 30.0
 SRAM_EARLY = (60.0, 140.0)
 

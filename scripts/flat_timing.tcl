@@ -1,7 +1,3 @@
-# FLAT TIMING
-# The top with its eight tiles as routed netlists and parasitics, one corner and one
-# mode a session. The top's own sign-off times the tiles by their views; this shows
-# what the views leave out (DR-08, DR-09).
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
@@ -25,6 +21,8 @@ read_liberty $lib_dir/fakeregfile_128x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
 
 # NETLISTS
+# The tiles are read as routed netlists and parasitics in place of their views, to show
+# what the views leave out (DR-08, DR-09).
 read_verilog $tile_build/lane.v
 read_verilog $build/estampie.v
 link_design estampie
@@ -91,7 +89,6 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
 puts [exec head -5 $report]
 
 # VERDICT
-# Setup is judged at SS and hold at both corners.
 set faults {}
 if {$corner eq "ss" && $setup_wns < 0} { lappend faults [format "setup %.1f ps" $setup_wns] }
 if {$hold_wns < 0} { lappend faults [format "hold %.1f ps" $hold_wns] }

@@ -47,11 +47,8 @@ foreach port [all_outputs] {
 }
 
 # PORTS AT THE CLOCK EDGE
-# With the external delays and the uncertainty at 0, a path's slack gives the port's
-# own figure directly: the setup time is the capturing edge less the setup slack, the
-# hold time the negated hold slack, and an output's delay from the clock pin its
-# arrival. Inputs that the constraints bound by set_max_delay alone get no input delay
-# here either.
+# With the external delays and the uncertainty at 0, a path's slack gives the port's own
+# setup, hold or output delay. Inputs bound by set_max_delay alone get no input delay.
 set_clock_uncertainty 0 [all_clocks]
 set bounded {}
 if {[info exists asynchronous_inputs]} { set bounded $asynchronous_inputs }
@@ -67,6 +64,7 @@ foreach port [all_outputs] {
         set_output_delay 0 -clock [get_clocks [dict get $port_clocks $name]] $port
     }
 }
+
 # Outputs are timed at one outside load, at which the Liberty check reads the tables.
 set output_load 5.0
 set_load $output_load [all_outputs]

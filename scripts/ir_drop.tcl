@@ -121,14 +121,14 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
 }
 
 # FIXED POWERS
-# The SRAMs count the fixed power of the sign-off limits in both windows, on top of
-# their Liberty power under the window's activity, which is set once that is read.
-# Each tile of the top draws what its own map of the same window found.
+# An SRAM draws the fixed power of the sign-off limits on top of its Liberty power under
+# the window's activity, which is set once that is read. Each tile of the top draws what
+# its own map of the same window found.
 set fixed_watts 0.0
 set sram_watts [dict create]
-# With IR_SRAM_POWER=fixed an SRAM draws the fixed power alone, which is the count of
-# the requirements (3 mW a 1R1W and 2 mW a single-port macro), where sign-off adds that
-# to the Liberty power.
+
+# IR_SRAM_POWER=fixed drops the Liberty share, which gives the required count of 3 mW a
+# 1R1W and 2 mW a single-port macro.
 set sram_power liberty
 if {[info exists ::env(IR_SRAM_POWER)]} { set sram_power $::env(IR_SRAM_POWER) }
 if {$sram_power ni {liberty fixed}} { error "IR_SRAM_POWER must be liberty or fixed, not $sram_power" }

@@ -56,13 +56,12 @@ def feeds(args):
 
 
 # SUMMARY
-# Every instance must have a row of both nets in every window. A missing row fails the
-# summary; a drop over the limit is reported and does not.
-# The requirements hold every rail to 3% at 1.25 times virus power. Static drop is
-# linear in current, so each worst drop is scaled by 1.25. A tile's cells also see the
-# top's drop where the tile stands, which is added to its scaled figure.
+# A missing row of either net in any window fails the summary, and a drop over the limit
+# is only reported. Every rail must stay within 3% at 1.25 times virus power, and a
+# tile's figure also counts the top's drop where the tile stands.
 REQUIRED_PCT = 3.0
 REQUIRED_SCALE = 1.25
+
 
 def read_rows(path, delimiter="\t"):
     with open(path, newline="") as handle:

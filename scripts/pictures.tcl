@@ -2,6 +2,7 @@ set platform $env(PLATFORM_DIR)
 set reports [file dirname $env(DEF)]/reports
 set stage [file rootname [file tail $env(DEF)]]
 
+# LAYOUT
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -14,6 +15,8 @@ if {$env(LEVEL) eq "estampie"} {
 read_def $env(DEF)
 
 file mkdir $reports
+
+# PICTURE
 # The supply straps would hide the cells, so the picture leaves them out. It is about
 # 2,000 pixels across at either level.
 set die [[ord::get_db_block] getDieArea]

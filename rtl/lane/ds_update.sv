@@ -102,7 +102,8 @@ module ds_update (
   end
 
   // FORWARD SELECT
-  // A read misses the writes of the three pixels ahead; pick the newest, a cycle early.
+  // A read misses the writes of the three pixels ahead, and the newest of them is picked
+  // a cycle early.
   logic        stage2_valid;
   logic [6:0]  stage2_address;
   logic        ahead2_valid;
@@ -165,7 +166,7 @@ module ds_update (
   logic [63:0] read_word0;
   logic [63:0] read_word1;
 
-  // read data straight into the input registers
+  // Read data registers
   always_ff @(posedge read_clk) begin
     read_word0 <= ds0_rdata;
     read_word1 <= ds1_rdata;

@@ -1,4 +1,4 @@
-// Lane tile: queue, setup, interpolation and the depth, stencil and tag updates of one pixel row set.
+// Lane tile for one set of pixel rows.
 module lane #(
   parameter int unsigned LANE_SAMPLES = 4
 ) (

@@ -1,4 +1,4 @@
-// Primitive setup: first row, walk limits, start values and slopes of the lane.
+// Setup of each primitive for the lane's pixel walk.
 module lane_setup (
   input  logic         clk,
   input  logic         rst_n,

@@ -23,8 +23,8 @@ module tag_update (
   output logic        busy
 );
 
-  // Every tag pixel writes; OPAQUE and RESOLVE pixels also read first.
-  // Tag reads go out on one clock parity and writes, three clocks later, on the other.
+  // Every tag pixel writes, and OPAQUE and RESOLVE pixels read first. Reads go out on one
+  // clock parity and writes, three clocks later, on the other.
 
   // STAGE 0
   logic        stage0_valid;
@@ -110,7 +110,7 @@ module tag_update (
     stage2_tag <= stage1_tag;
   end
 
-  // read data straight into the input register
+  // Read data register
   always_ff @(posedge read_clk) begin
     read_word <= tag_rdata;
   end

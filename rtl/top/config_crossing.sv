@@ -18,11 +18,9 @@ module config_crossing (
   output logic [15:0] clear_tag
 );
 
-  // Four-phase handshake with held data: the ring side loads the held word,
-  // raises request a cycle later and keeps both until acknowledge rises, then
-  // drops request and waits for acknowledge to fall. The held word and the
-  // captured word have no reset, so a reset of one side alone never changes
-  // data that the other side may still be capturing.
+  // Four-phase handshake with request raised a cycle after the held word is loaded.
+  // The held and captured words have no reset, so a reset of one side alone never
+  // changes data that the other side may still be capturing.
 
   logic        need_sync;
   logic        acknowledge_sync;

@@ -1,4 +1,4 @@
-// Command distributor: input skid buffer, decode, lane credits and issue.
+// Command distributor to the eight lanes.
 module distributor (
   input  logic         clk,
   input  logic         rst_n,
@@ -99,9 +99,8 @@ module distributor (
   assign skid_valid_next = skid_load | (skid_valid_q & !head_free);
 
   // The head and skid gates open on registered state alone, so that prim_valid reaches
-  // only register inputs. They open in every cycle in which their register could take a
-  // command, and head_valid_q and skid_valid_q tell whether it did. The skid is never
-  // loaded while full, because ready_q is low then.
+  // only register inputs, and head_valid_q and skid_valid_q tell whether a command was
+  // taken. The skid is never loaded while full, because ready_q is low then.
   assign head_enable = head_free;
   assign skid_enable = !head_free & !skid_valid_q;
 
@@ -176,7 +175,7 @@ module distributor (
     end
   end
 
-  // clear walk after reset
+  // Clear walk after reset
   assign clear_word = {205'd0, clear_values, 1'b1, OP_RESOLVE};
   assign clear_start = config_valid & !clear_loaded_q;
 

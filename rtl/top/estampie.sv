@@ -1,4 +1,4 @@
-// Top level of estampie-zs: distributor, eight lane tiles, resolve and register ring.
+// Top level of estampie-zs.
 module estampie #(
   parameter logic [7:0] RING_NODE = 8'h2A
 ) (
@@ -154,10 +154,9 @@ module estampie #(
     .synchronized_n (ring_released)
   );
 
-  // The top units leave reset one cycle after the synchronizer, the lanes one
-  // or two cycles later through the column stages. Each pipelined reset is also
-  // cut by the synchronizer output, so that it asserts at once and is known
-  // from the first edge. Only the release is pipelined.
+  // Only the release is pipelined, one cycle for the top units and one or two more
+  // through the column stages for the lanes. The synchronizer output also cuts each
+  // pipelined reset, so that it asserts at once and is known from the first edge.
   always_ff @(posedge clk_root) begin
     top_rst_n_q <= reset_released;
   end

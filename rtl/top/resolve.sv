@@ -1,4 +1,4 @@
-// Resolve FIFOs, beat assembly and the res_ output register.
+// Collection of the lanes' resolve entries into res_ beats.
 module resolve (
   input  logic         clk,
   input  logic         rst_n,
@@ -96,6 +96,7 @@ module resolve (
     end
 
     assign fifo_filled[k] = filled_q;
+
     // The read select is one-hot, so the read mux has no pointer decode in front.
     logic [47:0] read_value;
 
@@ -119,15 +120,10 @@ module resolve (
   assign entry_credit = pop;
 
   // OUTPUT SLOTS
-  // Two output registers take the beats in turn, as a FIFO of two. A beat moves into the
-  // slot that the write pointer names when that slot is empty, so the move, the slot
-  // gates and the FIFO pops follow from registered state alone. res_ready only clears
-  // the valid flag of the slot that is read, advances the read pointer and marks the
-  // end of a tile for the count, and the read pointer selects the data at the pins.
-  // The port's ready thus reaches five registers, never a wide enable or a gate. The
-  // FIFO accepts a beat whenever it holds one or none and offers one whenever it holds
-  // one or more, so the interface behaves as with one output register and a skid
-  // register.
+  // Two output registers take the beats in turn as a FIFO of two, which behaves at the
+  // port as an output register with a skid register. The move, the slot gates and the
+  // FIFO pops follow from registered state alone, so res_ready reaches five registers
+  // and never a wide enable or a gate.
   assign take = res_valid & res_ready;
   assign move = beat_valid_q & !slot_valid_q[write_slot_q];
   assign pop = (fifo_filled == 8'hFF) & (!beat_valid_q | move);

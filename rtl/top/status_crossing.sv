@@ -16,10 +16,9 @@ module status_crossing (
   output logic [31:0] held_tile_count
 );
 
-  // Four-phase handshake with held data, the clk side sending a new snapshot
-  // as soon as the previous one has been taken. The held snapshot has no
-  // reset, so that a clk reset alone leaves it stable while the ring side may
-  // still capture it.
+  // Four-phase handshake that sends a new snapshot as soon as the previous one has
+  // been taken. The held snapshot has no reset, so that a clk reset alone leaves it
+  // stable while the ring side may still capture it.
 
   logic        acknowledge_sync;
   logic        launch_q;
