@@ -1,4 +1,4 @@
-.PHONY: cts-estampie shift-estampie route-estampie eco-estampie gds-estampie timing-estampie
+.PHONY: cts-estampie shift-estampie ir-estampie route-estampie eco-estampie gds-estampie timing-estampie
 
 TOP_SDC     := constraints/estampie_func.sdc constraints/estampie_shift.sdc
 TOP_CLOCKS  := flow/estampie/clock_report.tcl $(L)/reports/eco_clock.rpt
@@ -28,10 +28,23 @@ $(E)/4_shift.odb $(E)/4_shift.def &: $(E)/stamps/shift.hash
 	$(call layout_stage,estampie,flow/estampie/shift_repair.tcl,4_shift)
 	@cat $(E)/reports/shift_repair.rpt
 
+# TOP IR FIX
+# Second M5 and M6 straps over the SRAMs that the grid analysis finds over the top's
+# share. The netlist and the placement stay as they are.
+ir-estampie: $(E)/4_ir.odb
+
+$(E)/stamps/ir.hash: $(E)/4_shift.def FORCE
+	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/ir_fix.tcl scripts/ir_map.py \
+	  constraints/estampie_func.sdc,$(THREADS))
+
+$(E)/4_ir.odb $(E)/4_ir.def &: $(E)/stamps/ir.hash
+	$(call layout_stage,estampie,flow/estampie/ir_fix.tcl,4_ir)
+	@grep -h "^VDD\|^VSS\|^strapped" $(E)/reports/ir_fix.rpt
+
 # TOP ROUTING
 route-estampie: $(E)/5_route.odb
 
-$(E)/stamps/route.hash: $(E)/4_shift.def FORCE
+$(E)/stamps/route.hash: $(E)/4_ir.def FORCE
 	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/route.tcl $(TOP_SDC),$(THREADS))
 
 $(E)/5_route.odb $(E)/5_route.def &: $(E)/stamps/route.hash

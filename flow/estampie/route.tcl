@@ -3,7 +3,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/route_steps.tcl
 
 # DATABASE
-read_db $build/4_shift.odb
+read_db $build/4_ir.odb
 set_routing_layers -signal M2-[plan top_layer]
 set route_options {}
 read_constraints $root/constraints/estampie_func.sdc
@@ -15,13 +15,13 @@ unset_dont_use $hold_cells
 set hold_margin 2
 
 # PIN ACCESS
-# The depth/stencil macros' M4 pins end 0.024 um short of the macros' own M4 supply
-# stripes, and the tiles' M5 pins stand in a strip of M5 obstruction with M6 obstructed
-# behind them. A via dropped onto such a pin breaks spacing to the block's own metal,
-# which the router did wherever no grid strap happened to cover the pin column. Cut
-# blockages over the pin columns leave only the straight exit along the pin's track.
-# They reach 0.012 um into a macro, which blocks every cut on the pin and keeps clear of
-# the grid's vias on the stripe ends behind it.
+# Cut blockages over the pin columns of the depth/stencil macros and the tiles leave only
+# the straight exit along each pin's track. Wherever no grid strap covered a pin column,
+# the router dropped vias that broke spacing to the block's own metal, since the macros'
+# M4 pins end 0.024 um short of their own M4 supply stripes and the tiles' M5 pins stand
+# in M5 obstruction with M6 obstructed behind them. The blockages reach 0.012 um into a
+# macro, which blocks every cut on the pin and keeps clear of the grid's vias on the
+# stripe ends behind it.
 proc block_cuts {layers x0 y0 x1 y1} {
     foreach layer $layers {
         odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
@@ -44,7 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
             block_cuts V4 [expr {$x0 - $pin_reach}] $y0 [expr {$x0 + $pin_depth}] $y1
         }
     } elseif {$master eq "lane"} {
-        # The tile pins run 0.084 um into the tile from its spine-facing edge.
+        # The tile pins run 0.084 um into the tile from its spine-facing edge, and the
+        # blockage reaches 0.2 um, beyond their ends.
         set tile_depth 0.200
         if {[$inst getOrient] eq "R0"} {
             block_cuts {V4 V5} $x0 [expr {$y0 - $pin_reach}] $x1 [expr {$y0 + $tile_depth}]
@@ -59,9 +60,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 route_globally
 
 # REPAIR ON GLOBAL ROUTES
-# Limit misses are left to the reports. On the global routes of the top the design
-# repair took 37,429 nets for nine slew misses and buffered them with 56,577 cells,
-# after which the rows were full and the incremental route overflowed.
+# The design repair is not run, and limit misses are left to the reports. On the global
+# routes of the top it took 37,429 nets for nine slew misses and buffered them with
+# 56,577 cells, after which the rows were full and the incremental route overflowed.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup

@@ -1,5 +1,6 @@
 set stage_corners tt
 source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/ir_steps.tcl
 
 # DATABASE
 read_db $build/4_cts.odb
@@ -11,9 +12,9 @@ set clock_tree_built 1
 read_constraints $root/constraints/lane_func.sdc
 
 # ACTIVITY
-# The clock nets toggle twice a cycle through every gate, as in the shadow phase of the
-# virus, where each lane takes a primitive every cycle. Data nets are set to 0.17 a cycle,
-# which gives the tile about the 35.6 mW that sign-off read over that phase.
+# Data nets are set to 0.17 a cycle, which gives the tile about the 35.6 mW that sign-off
+# read over the shadow phase of the virus, where each lane takes a primitive every cycle.
+# The clock nets toggle twice a cycle through every gate, as in that phase.
 set data_activity 0.17
 set_power_activity -global -activity $data_activity
 set supply 0.7
@@ -50,43 +51,7 @@ foreach net {VDD VSS} {
     close $out
 }
 
-# ANALYSIS
-# Drops are kept by instance as {x y drop}, in um and volts. The drop of VSS is its rise
-# above ground.
-proc analyze {net file} {
-    analyze_power_grid -net $net -corner tt -vsrc $::build/ir/$net.vsrc -voltage_file $file
-    set drops [dict create]
-    set fh [open $file]
-    gets $fh
-    while {[gets $fh line] >= 0} {
-        lassign [split $line ,] name - - x y volts
-        set drop [expr {$net eq "VDD" ? $::supply - $volts : $volts}]
-        dict set drops $name [list $x $y $drop]
-    }
-    close $fh
-    return $drops
-}
-
-proc worst_point {drops} {
-    set worst {"" 0 0 -1}
-    dict for {name point} $drops {
-        if {[lindex $point 2] > [lindex $worst 3]} { set worst [list $name {*}$point] }
-    }
-    return $worst
-}
-
-proc write_drops {drops file} {
-    set out [open $file w]
-    puts $out "instance,master,x_um,y_um,drop_mv,current_ua"
-    dict for {name point} $drops {
-        lassign $point x y drop
-        set master [[[$::block findInst $name] getMaster] getName]
-        set amps [expr {[dict exists $::current $name] ? [dict get $::current $name] : 0.0}]
-        puts $out [format "%s,%s,%.4f,%.4f,%.4f,%.3f" $name $master $x $y [expr {$drop * 1e3}] [expr {$amps * 1e6}]]
-    }
-    close $out
-}
-
+# ANALYSIS BEFORE
 foreach net {VDD VSS} {
     set drops($net) [analyze $net $build/ir/${net}_before.csv]
     set first_drops($net) $drops($net)
@@ -127,6 +92,7 @@ foreach vdd $straps(VDD) {
 }
 set column_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
+# ROWS AND BLOCKED SPANS
 set rows [$block getRows]
 set first_row [lindex $rows 0]
 set site_width [[$first_row getSite] getWidth]
@@ -154,16 +120,11 @@ foreach inst [$block getInsts] {
 }
 
 # SLOTS
-# A slot centres a cell on a column within one column pitch and eight rows of where it
-# stands. Two moved cells on one column keep a row between them, so that no rail node
-# carries two of them. A column takes at most three moved cells in each band between
-# two M6 straps, because the M5 strap of 0.12 um carries their current up to M6.
-# Without that cap the eight gate roots of the queue piled onto one column, whose drop
-# then rose above the worst before the fix.
-# A gate root moves with the clock gate that drives it alone, by the same offset, so
-# that the wire between them keeps its length. The ICGx1 is weak, and a root moved 5 um
-# away from its gate delayed its whole branch by 12 ps, while a gate drawn up to its root
-# advanced the branch by 16 ps.
+# Two moved cells on one column keep a row between them, so that no rail node carries
+# two of them. A column takes at most three moved cells in each band between two M6
+# straps, because the M5 strap of 0.12 um carries their current up to M6, and without
+# that cap the eight gate roots of the queue piled onto one column, whose drop then rose
+# above the worst before the fix.
 set row_reach 8
 set band_cap 3
 set column_rows [dict create]
@@ -177,6 +138,10 @@ proc band_of {y} {
     return $index
 }
 
+# A gate root moves with the clock gate that drives it alone, by the same offset, so
+# that the wire between them keeps its length. The ICGx1 is weak, and a root moved 5 um
+# away from its gate delayed its whole branch by 12 ps, while a gate drawn up to its root
+# advanced the branch by 16 ps.
 proc gate_of {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -250,9 +215,9 @@ proc find_slot {inst} {
 }
 
 # CANDIDATES
-# The cells that may move are those on the rail segment of the worst pin, between the
-# two straps of its net around it, that draw at least 10 uA. At this activity that takes
-# in the 582 buffers of the clock tree and nothing else, since no flop or gate draws 8 uA.
+# Only cells that draw at least 10 uA on the rail segment of the worst pin may move. At
+# this activity that takes in the 582 buffers of the clock tree and nothing else, since
+# no flop or gate draws 8 uA.
 set hot_current 10e-6
 proc candidates {net drops worst} {
     lassign $worst - x y
@@ -276,12 +241,10 @@ proc candidates {net drops worst} {
 }
 
 # FIX
-# Each round moves the largest current off the segment of the worst pin of either net,
-# legalizes and solves both nets again. The moved cells stay locked while the legalizer
-# makes room around them. The fix stops at 0.75% of the supply, which leaves a fifth of
-# the 0.96% limit for the difference between this estimate on the placement and
-# sign-off's on the routed tile. It also stops when the segment of the worst pin holds
-# no cell that may move, since the rest of the drop is then in the straps above.
+# The fix stops at 0.75% of the supply, which leaves a fifth of the 0.96% limit for the
+# difference between this estimate on the placement and sign-off's on the routed tile.
+# It also stops when the worst segment holds no cell that may move, since the rest of
+# the drop is then in the straps above.
 set target [expr {0.0075 * $supply}]
 set moved [dict create]
 set no_slot [dict create]
@@ -330,16 +293,12 @@ while {[dict size $moved] < $max_moves} {
 puts "ir fix: [dict size $moved] cells moved in $rounds rounds"
 
 # RELEASE
-# The moved cells are unlocked, so that the repairs of the route stage may still nudge
-# them.
 dict for {name -} $moved {
     [$block findInst $name] setPlacementStatus PLACED
 }
 check_placement -verbose
 
 # NETLIST CHECK
-# The fix only moves cells, so the instances and their masters must be those of the
-# clock tree stage.
 set displaced {}
 set count [dict size $start]
 foreach inst [$block getInsts] {
@@ -367,8 +326,6 @@ write_db $build/4_ir.odb
 write_def $build/4_ir.def
 
 # CLOCK REPORT
-# The moved buffers shift their branches, so the insertion is reported again beside
-# cts_insertion.rpt, one session a corner.
 file delete $build/reports/ir_insertion.rpt
 foreach corner {ss tt ff} {
     exec env CORNER=$corner STAGE=4_ir REPORT=ir_insertion \
@@ -376,10 +333,6 @@ foreach corner {ss tt ff} {
 }
 
 # REPORT
-proc point_text {point} {
-    lassign $point name x y drop
-    format "%.2f mV (%.3f%%) at %s (%.2f, %.2f)" [expr {$drop * 1e3}] [expr {100 * $drop / $::supply}] $name $x $y
-}
 set moved_names [dict keys $moved]
 set moved_max {"" 0}
 set other_max {"" 0}
@@ -428,14 +381,4 @@ foreach entry $displaced {
 }
 close $out
 
-# MAPS
-# Both maps of a net share the colour scale of the map before the fix.
-set die [$block getDieArea]
-foreach net {VDD VSS} {
-    set top [format %.3f [expr {[lindex $before($net) 3] * 1e3}]]
-    foreach when {before after} {
-        exec python3 $root/scripts/ir_map.py $build/reports/ir_${when}_$net.csv \
-            $build/reports/ir_${when}_$net.png --label $net --range 0 $top \
-            --die [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]] >@ stdout 2>@ stderr
-    }
-}
+write_maps [dict create VDD $before(VDD) VSS $before(VSS)]
