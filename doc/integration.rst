@@ -27,7 +27,7 @@ Pins
 ----
 
 Every signal pin is a 0.032 x 0.160 um shape on M7 at the north or south die edge.
-Positions are measured from the west edge of the block, as routed in top-int-18.
+Positions are measured from the west edge of the block, as routed in top-int-28.
 
 ========================================== ===== ================ =====
 Pins                                       Edge  x (um)           Count
@@ -74,15 +74,15 @@ Clocks
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
 ``clock_mux`` cells at the roots of the trees. The table gives the insertion delay as
-the mean arrival at the registers in the extracted timing of top-int-27
+the mean arrival at the registers in the extracted timing of top-int-28
 (``make timing-estampie``). This is the layout of the last whole run and of the
-release run in ``runs/2026-12-24-port-skew-eco.rst``.
+release run in ``runs/2026-12-24-top-ir-fix.rst``.
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
 =============== ======= ========== ========== ========== ====================
-``clk``         666 ps  582.3      426.3      335.8      64.3 / 50.3 / 44.4
-``ring_clk``    5.0 ns  541.6      393.0      306.8      16.0 / 15.7 / 17.0
+``clk``         666 ps  583.4      427.4      336.8      61.0 / 54.0 / 52.7
+``ring_clk``    5.0 ns  544.6      395.8      309.4      16.8 / 16.4 / 17.6
 =============== ======= ========== ========== ========== ====================
 
 The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
@@ -102,13 +102,13 @@ budget to a register clock pin at the mean arrival of this layout.
 The Liberty views of the block are written in the ``func`` mode only. Their delays
 from ``clk`` to the outputs carry no derate, because the level above applies its own.
 Their setup and hold times already include the 5% derates of the block. The SS view of
-top-int-27 gives 653.7 ps as the minimum period of ``clk`` and 869.5 ps for
+top-int-28 gives 649.8 ps as the minimum period of ``clk`` and 903.3 ps for
 ``ring_clk``, within their periods (``make handoff`` on the build of the last whole
-run, ``runs/2026-12-24-release.rst``).
+run, ``runs/2026-12-24-top-ir-fix.rst``).
 
 The SS view matches the SS timing of the routed block within 2 ps at every input and
 output. ``make handoff-liberty-estampie`` gives 348 setup and hold arcs within
-0.01 ps and 477 output delays within 1.62 ps.
+0.01 ps and 477 output delays within 1.68 ps.
 
 Resets
 ------
@@ -193,13 +193,13 @@ Power by window
 The virus runs two windows. In the shadow phase each lane takes a shadow primitive
 in every cycle, and both ports of all depth/stencil macros are busy. In the OPAQUE
 and RESOLVE window the tag macros are busy and the shadow phase is left out. Power is
-taken at TT from the IR maps of ``make ir-maps`` on top-int-27 in the last whole run
-(``runs/ir/2026-12-24-port-skew-eco-summary.rpt``):
+taken at TT from the IR maps of ``make ir-maps`` on top-int-28 in the last whole run
+(``runs/ir/2026-12-24-top-ir-fix-summary.rpt``):
 
 ===================== =================== =================== =================
 Window                Whole block (mW)    Requirements' count Each tile (mW)
 ===================== =================== =================== =================
-shadow phase          545.0               380.2               35.1 to 35.7
+shadow phase          544.4               379.6               35.1 to 35.7
 OPAQUE and RESOLVE    269.5               104.0               3.33 to 3.39
 ===================== =================== =================== =================
 
@@ -222,28 +222,49 @@ Each analysis feeds the rails at the bumps as ideal 0.7 V sources, and none of t
 is left for the level above. The package and board must hold the bumps at 0.7 V, and
 their drop has to be budgeted outside the limit of the block.
 
-==================== ======================= ========== ====================== ======================
-Instance             Window                  Limit      Worst drop             At 1.25x (limit 3%)
-==================== ======================= ========== ====================== ======================
-each tile            shadow phase            0.96%      0.853% on VDD          1.066%
-each tile            OPAQUE and RESOLVE      0.96%      0.421% on VDD          0.526%
-top                  shadow phase            1.44%      2.978% on VSS          3.722%
-top                  OPAQUE and RESOLVE      1.44%      2.398% on VSS          2.997%
-top, SRAMs at 3/2 mW shadow phase            1.44%      1.928% on VSS          2.410%
-top, SRAMs at 3/2 mW OPAQUE and RESOLVE      1.44%      1.139% on VDD          1.424%
-==================== ======================= ========== ====================== ======================
+The table gives the worst drop of each instance on each rail in both windows, from
+the IR maps of the project before the IR fix stage of the top (top-int-27) and after
+it (top-int-28, ``runs/2026-12-24-top-ir-fix.rst``). The last column is the worst rail
+after the fix at 1.25 times virus power against the 3% limit, for a tile with the drop
+of the top at its pins added. The limits are 1.44% for the top and 0.96% for a tile.
 
-All rows come from the IR maps of the project on top-int-27
-(``runs/2026-12-24-port-skew-eco.rst``). The tile figures are the worst of the eight
-instances, each fed from the grid of the top at its pins. With the drop on the top
-side of its pins added, a tile at 1.25 times virus power reaches 2.7% to 3.7% from the
-bumps. It is over 3% for ``u_lane_0``, ``u_lane_3``, ``u_lane_4`` and ``u_lane_7``
-(``u_lane_0`` and ``u_lane_3`` at the requirements' count). The top is over its
-share. Its worst drops lie at the depth/stencil macros of the east and west ends,
-beyond the outermost bump columns, and at ``u_lane_7`` at the requirements' count.
-The maps of the top in both windows and on both rails are
-``runs/pictures/estampie_ir_int27_*.png``, and ``make ir-maps`` rebuilds the map of
-each instance in ``build/ir/<window>/``.
+============ ============== =========== =========== =========== =========== =============
+Instance     Window          VDD before   VDD after  VSS before   VSS after   1.25x, bump
+============ ============== =========== =========== =========== =========== =============
+top          shadow              2.922%      2.653%      2.978%      2.675%        3.344%
+top          OPAQUE/RESOLVE      2.319%      2.064%      2.398%      2.083%        2.603%
+u_lane_0     shadow              0.845%      0.845%      0.841%      0.841%        3.632%
+u_lane_0     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.692%
+u_lane_1     shadow              0.849%      0.849%      0.846%      0.846%        2.714%
+u_lane_1     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.420%
+u_lane_2     shadow              0.849%      0.849%      0.846%      0.846%        2.846%
+u_lane_2     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.626%
+u_lane_3     shadow              0.850%      0.850%      0.846%      0.846%        3.500%
+u_lane_3     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.681%
+u_lane_4     shadow              0.849%      0.849%      0.846%      0.846%        3.125%
+u_lane_4     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.698%
+u_lane_5     shadow              0.852%      0.852%      0.847%      0.847%        2.666%
+u_lane_5     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.469%
+u_lane_6     shadow              0.852%      0.852%      0.846%      0.846%        2.889%
+u_lane_6     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.632%
+u_lane_7     shadow              0.853%      0.853%      0.846%      0.846%        3.719%
+u_lane_7     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        2.174%
+============ ============== =========== =========== =========== =========== =============
+
+The tiles are the same in both builds. The IR fix stage of the tile comes before both
+and took the tile from 0.961% to 0.758% on VDD in its sign-off
+(``runs/2026-12-22-lane-ir-fix.rst``). Each tile instance is fed from the grid of the
+top at its pins. From the bumps at 1.25 times virus power, ``u_lane_0``, ``u_lane_3``,
+``u_lane_4`` and ``u_lane_7`` are over 3%. The top is over its share. Its worst drops
+lie at the depth/stencil macros of the east and west ends, beyond the outermost bump
+columns. With the SRAMs at the
+requirements' count the top reads 1.927% in the shadow window, with its worst point at
+``u_lane_7``, and 1.135% in the OPAQUE and RESOLVE window
+(``runs/ir/2026-12-24-top-ir-fix-fixed-sram-summary.rpt``).
+
+The maps of every instance on both rails in both windows are in
+``runs/pictures/ir_int28/``, each on a scale from 0 to the limit of the instance, and
+``make ir-maps`` rebuilds them in ``build/ir/<window>/``.
 
 Views and their checks
 ----------------------
@@ -255,14 +276,14 @@ by reading:
   use, layer and shape) and in its 20 M7 supply straps, which are all pins. All of
   its M1 to M6 metal in ``lane.gds`` lies under an obstruction or a pin, and M7 has
   no obstruction, which lets the top route over the tile on M7.
-- The abstract of the top matches the routed top in its 834 pins and in its 72 M9
-  supply straps, which are all pins. All metal of M1 to M9 in ``estampie.gds``, the
+- The abstract of the top matches the routed top in its 834 pins and in its 159 M9
+  supply wires (80 VDD, 79 VSS), which are all pins. All metal of M1 to M9 in ``estampie.gds``, the
   tiles' included, lies under an obstruction or a pin.
 - The SS Liberty of the tile gives the SS timing of the routed tile, under its
   functional constraints without driving cells, within 1.9 ps at every port. The
   comparison takes 457 setup and 457 hold times and 287 output delays in each of the
   early and late views. The view was not compared with the sign-off run of the tile.
-- The SS Liberty of the top, compared in the same way, is within 1.62 ps at every
+- The SS Liberty of the top, compared in the same way, is within 1.68 ps at every
   port (above).
 
 The TT and FF views of either level were not compared, and neither were the three

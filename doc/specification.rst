@@ -456,6 +456,31 @@ of M8 and M9 with this bump map. With the SRAMs at the requirements' 3 and 2 mW 
 the virus draws 380 mW, and the IR maps read 1.928% at the top, still over the share
 (``runs/2026-12-24-port-skew-eco.rst``).
 
+IR fix stages
+~~~~~~~~~~~~~
+
+Each level has a fix stage between the clock tree and routing. It solves both rails on
+the placed layout, with the bumps or the tile pins as ideal sources, and changes only
+the grid or the placement, never the netlist.
+
+- In the tile, a large clock buffer draws its current through a rail segment of
+  0.018 um between two via stacks. The stage moves the buffers on the segment of the
+  worst pin onto a column of M5 straps, round by round, until the worst drop is under
+  0.75% (``runs/2026-12-22-lane-ir-fix.rst``).
+- At the top, the worst points are the depth/stencil macros at the ends of the die. On
+  top-int-27 we solved the grid again with the resistance of whole layers set to
+  nearly zero (``runs/2026-12-24-top-ir-fix.rst``). At the worst macro, 16 of the
+  20.8 mV lie in M8 and M9, 0.3 mV in M7, and about 4.2 mV in M6, M5 and their vias
+  down to the macro's M4 pins. The M5 straps of 0.12 um and the M6 straps of 0.288 um
+  are 2.16 and 4.32 um a pair. The stage gives the SRAM at the worst point a second
+  set of both, half a pitch from the first, with vias to its M4 pins and to M7, and
+  repeats while the worst point is an SRAM without them.
+
+The top stage leaves the mesh part as it is, since M8 and M9 are at the most that the
+rules allow. On top-int-28 it strapped four macros, and sign-off read 2.596% on VDD
+and 2.486% on VSS against 2.843% and 2.764% without the stage
+(``runs/2026-12-24-top-ir-fix.rst``).
+
 Timing budgets
 --------------
 

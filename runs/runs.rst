@@ -808,3 +808,73 @@ reasons.
      - clean
      - 6,998
      - ``2026-12-24-release.rst``
+   * - top-ir-1
+     - estampie
+     - IR fix stage strapping all 24 SRAMs, routed and ECO from top-int-27's tree: stage estimate 21.38 to 19.21 mV, not kept
+     - -13.5 (flow)
+     - -54.0
+     - +16.3 (FF)
+     - 0, 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-top-ir-fix.rst``
+   * - top-ir-2
+     - estampie
+     - IR fix stage strapping the worst SRAM first (4 SRAMs): stage estimate 21.38 to 19.25 mV
+     - +2.4 (flow)
+     - 0
+     - +13.1 (FF)
+     - 0, 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-top-ir-fix.rst``
+   * - top-eco-3
+     - estampie
+     - ECO on top-ir-2's route with SRAM trims without the FF guard: SS lead 38.4 to 122.4 ps, FF 26.9 to 69.2 ps, not kept
+     - +1.9 (flow)
+     - 0
+     - +12.8 (FF)
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-24-top-ir-fix.rst``
+   * - lane-signoff-13
+     - lane
+     - whole sign-off at 2ccf4cf: SIGNOFF PASS, 27 passed (routed DEF as in lane-signoff-12)
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-top-ir-fix.rst``
+   * - top-signoff-11
+     - estampie
+     - whole sign-off of top-int-28 at 2ccf4cf: SIGNOFF OPEN, 28 passed, open ir only (2.596% VDD, 2.486% VSS)
+     - +5.5 (SS)
+     - 0
+     - +12.3
+     - 0 router markers
+     - clean
+     - 6,937
+     - ``2026-12-24-top-ir-fix.rst``
+   * - lane-release-3
+     - lane
+     - ``signoff run --release`` in the build of ``make signoff`` at 2ccf4cf: SIGNOFF PASS, 28 passed
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-release-2ccf4cf.rst``
+   * - top-release-3
+     - estampie
+     - ``signoff run --release`` in the same build, on top-int-28: SIGNOFF FAIL, 29 passed, ir failed
+     - +5.5 (SS)
+     - 0
+     - +12.3
+     - 0 router markers
+     - clean
+     - 6,937
+     - ``2026-12-24-release-2ccf4cf.rst``
