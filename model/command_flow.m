@@ -1,5 +1,3 @@
--- Command and resolve message flow among distributor, lanes and resolve, with credits and clk reset.
-
 const
   LANES: 2;
   QUEUE: 4;                -- lane queue depth, equal to the credit round trip

@@ -1,5 +1,3 @@
--- Read-modify-write pipeline of one lane, one rule firing per clock edge.
-
 const
   PIXELS: 2;
   DEPTHS: 2;

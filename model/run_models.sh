@@ -9,13 +9,13 @@ threads=4
 limit=300
 status=0
 
-# Generate the checker of $1 from $2 and compile it
+# Build checker $1 from model $2
 build_checker() {
     rumur --threads "$threads" --output "$build/$1.c" "$2" > "$build/$1.gen.log" 2>&1
     gcc -std=c11 -O2 -mcx16 -o "$build/$1" "$build/$1.c" -lpthread
 }
 
-# Run checker $1 and print its result, return code 124 is a time-out
+# Run checker $1. A time-out returns code 124.
 run_checker() {
     local start end rc=0
     start=$(date +%s.%N)
@@ -26,7 +26,7 @@ run_checker() {
     return "$rc"
 }
 
-# Copy $1.m with one constant changed by the sed expression $3 into $2.m
+# Variant $2.m of $1.m, one constant changed by sed $3
 make_variant() {
     sed "$3" "$root/model/$1.m" > "$build/$2.m"
     if cmp -s "$root/model/$1.m" "$build/$2.m"; then

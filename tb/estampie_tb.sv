@@ -597,7 +597,7 @@ module estampie_tb;
     return command;
   endfunction
 
-  // Random plane whose every sample in the box lies strictly behind limit.
+  // plane strictly behind limit
   function automatic command_t depth_behind(command_t command, bit [23:0] limit);
     if (limit == 24'(DEPTH_MAX))
       fail("no depth lies behind the far plane");
@@ -622,7 +622,7 @@ module estampie_tb;
     return flat_depth(command, limit + 24'd1);
   endfunction
 
-  // Plane near a depth at the centre of the box, slopes from tiny to steep.
+  // plane near a centre depth
   function automatic command_t depth_near(command_t command, bit [23:0] centre, int spread);
     bit signed [19:0] dzdx = 20'($urandom);
     bit signed [19:0] dzdy = 20'($urandom);
@@ -644,7 +644,7 @@ module estampie_tb;
     return command;
   endfunction
 
-  // Triangle from three points around the box, inside on the positive side.
+  // triangle around the box
   function automatic command_t triangle(command_t command);
     int x [3];
     int y [3];
@@ -706,7 +706,7 @@ module estampie_tb;
     return farthest;
   endfunction
 
-  // Random primitive in a random box for the random tiles.
+  // primitive for random tiles
   function automatic command_t random_primitive(bit [23:0] base, int spread);
     int       width  = ($urandom_range(9, 0) == 0) ? $urandom_range(32, 1) : $urandom_range(8, 1);
     int       height = ($urandom_range(9, 0) == 0) ? $urandom_range(32, 1) : $urandom_range(8, 1);
@@ -1004,13 +1004,13 @@ module estampie_tb;
     offer(depth_near(command, 24'h000200, 16));
     offer(resolve_word());
 
-    // shadow on pixel 0 then resolve
+    // pixel 0 shadow then resolve
     offer(flat_depth(cover_box(command_in_box(OP_SHADOW_BACK, 0, 0, 0, 0)), values.depth + 24'h1000));
     offer(resolve_word());
     offer(flat_depth(cover_box(command_in_box(OP_SHADOW_FRONT, 0, 0, 0, LANES - 1)), values.depth + 24'h1000));
     offer(resolve_word());
 
-    // resolve then opaque on pixel 127
+    // resolve then pixel 127 opaque
     offer(flat_depth(cover_box(command_in_box(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 1,
                                               TILE_PIXELS - LANES, TILE_PIXELS - 1)), 24'h000010));
     offer(resolve_word());
@@ -1042,13 +1042,13 @@ module estampie_tb;
       int        py   = lane + LANES * $urandom_range(3, 0);
       bit [23:0] depth;
 
-      // opaque, front face at equal depth, back face behind
+      // opaque, front face, back face
       depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
       offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
       offer_after(gap, pixel_command(OP_SHADOW_FRONT, px, py, depth, 16'($urandom)));
       offer_after(gap, pixel_command(OP_SHADOW_BACK, px, py, depth + 24'h100, 16'($urandom)));
 
-      // opaque, then back face behind it
+      // opaque then back face
       px    = (px + 1) % TILE_PIXELS;
       depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
       offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
@@ -1060,7 +1060,7 @@ module estampie_tb;
       offer_after(gap, pixel_command(OP_SHADOW_BACK, px, py, depth, 16'($urandom)));
       offer_after(gap, pixel_command(OP_SHADOW_FRONT, px, py, depth, 16'($urandom)));
 
-      // two opaque, the later one passing, then failing
+      // later opaque passes, then fails
       px    = (px + 7) % TILE_PIXELS;
       depth = nearest_in_box(command_in_box(OP_OPAQUE, px, px, py, py)) - 24'h1000;
       offer(pixel_command(OP_OPAQUE, px, py, depth, 16'($urandom)));
@@ -1082,7 +1082,7 @@ module estampie_tb;
       offer_after(gap, resolve_word());
     end
 
-    // opaque right behind a resolve tests against the clear depth
+    // An opaque right behind a resolve must test against the clear depth.
     offer(pixel_command(OP_OPAQUE, 0, 3, 24'h000020, 16'($urandom)));
     offer(pixel_command(OP_OPAQUE, TILE_PIXELS - 1, TILE_PIXELS - 5, 24'h000020, 16'($urandom)));
     offer(resolve_word());
@@ -1212,7 +1212,7 @@ module estampie_tb;
       offer(random_primitive(base, 24'h40000));
     offer(resolve_word());
 
-    // long stalls in mid-resolve while the next tiles queue
+    // long stalls in mid-resolve
     fork
       begin
         wait_beats(20);
@@ -1238,7 +1238,7 @@ module estampie_tb;
     join
     wait_resolved();
 
-    // resolve offered while res_ready is low
+    // resolve under low res_ready
     ready_mode = READY_LOW;
     for (int i = 0; i < 12; i++)
       offer(random_primitive(base, 24'h40000));
@@ -1255,7 +1255,7 @@ module estampie_tb;
     ready_percent = 10;
     wait_resolved();
 
-    // two resolves in a row behind a stalled res_, until the FIFOs are full
+    // Two resolves in a row wait behind a stalled res_ until the FIFOs are full.
     ready_mode = READY_LOW;
     for (int i = 0; i < 8; i++)
       offer(random_primitive(base, 24'h40000));
@@ -1279,7 +1279,7 @@ module estampie_tb;
       offer(random_primitive(24'h400000, 24'h100000));
   endtask
 
-  // Commands with empty boxes, one a cycle, where the count alone matters.
+  // empty boxes, one a cycle
   task automatic empty_box_stream(int count);
     align();
     prim_valid = 1'b1;
@@ -1312,7 +1312,7 @@ module estampie_tb;
       ring_post(1'b0, 6'(addr), $urandom, ticket);
     ring_drain();
 
-    // clear values written in mid-tile take effect from the next tile
+    // clear values written in mid-tile
     random_primitives(10);
     ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth});
     ring_write(ADDR_CLEAR_STENCIL, {24'd0, second.stencil});
@@ -1322,7 +1322,7 @@ module estampie_tb;
     offer(resolve_word());
     random_primitives(10);
 
-    // a write just before a resolve, either set may clear the next tile
+    // write just before a resolve
     ring_post(1'b1, ADDR_CLEAR_STENCIL, {24'd0, 8'($urandom)}, ticket);
     ring_post(1'b1, ADDR_CLEAR_TAG, {16'd0, 16'($urandom)}, ticket);
     ring_wait(ticket, response);
@@ -1331,7 +1331,7 @@ module estampie_tb;
     offer(resolve_word());
     random_primitives(10);
 
-    // resolve accepted before the write flit enters keeps the old values
+    // resolve before the write flit
     wait_ring_cycles(CONFIG_WINDOW_RING + 2);
     offer(resolve_word());
     ring_write(ADDR_CLEAR_TAG, {16'd0, 16'($urandom)});
@@ -1339,7 +1339,7 @@ module estampie_tb;
     offer(resolve_word());
     random_primitives(6);
 
-    // no sends while ENABLE is 0, the clk side keeps its values
+    // writes while ENABLE is 0
     ring_write(ADDR_CTRL, 32'hFFFFFFFE);
     ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth ^ 24'h0F0F0F});
     ring_write(ADDR_CLEAR_TAG, {16'd0, 16'($urandom)});
@@ -1352,7 +1352,7 @@ module estampie_tb;
     random_primitives(6);
     offer(resolve_word());
 
-    // counters after quiet time, then an empty box sets BBOX_ERROR
+    // quiet counters, then BBOX_ERROR
     wait_resolved();
     quiet_status_read();
     offer(command_in_box(OP_SHADOW_BACK, 3, 2, 0, TILE_PIXELS - 1));
@@ -1477,7 +1477,7 @@ module estampie_tb;
     for (int addr = 0; addr < 8; addr++)
       ring_read(6'(addr), data);
 
-    // longer reset, a primitive offered at once
+    // longer reset, then a primitive
     traffic_then_reset(90, flat_depth(cover_box(command_in_box(OP_SHADOW_FRONT, 4, 9, 2, 12)), 24'h700000));
     quiet_status_read();
     offer(command_in_box(OP_OPAQUE, 0, TILE_PIXELS - 1, 20, 3));
@@ -1486,7 +1486,7 @@ module estampie_tb;
     offer(resolve_word());
     wait_resolved();
 
-    // reset while ENABLE is 0 waits for the next ENABLE
+    // reset while ENABLE is 0
     quiet_status_read();
     ring_write(ADDR_CTRL, 32'd0);
     ring_write(ADDR_CLEAR_STENCIL, {24'd0, 8'($urandom)});
@@ -1564,17 +1564,17 @@ module estampie_tb;
     background_percent = 40;
     wait_ring_cycles(CONFIG_WINDOW_RING + 2);
 
-    // ring reset while primitives stream, registers back at reset values
+    // ring reset during primitives
     ring_reset_in_traffic(4);
     for (int addr = 0; addr < 8; addr++)
       ring_read(6'(addr), data);
 
-    // rendering goes on with the values held before the reset
+    // rendering after the ring reset
     wait_ring_cycles(CONFIG_WINDOW_RING + 2);
     random_primitives(12);
     offer(resolve_word());
 
-    // new values are not sent while ENABLE is 0
+    // new values, ENABLE still 0
     ring_write(ADDR_CLEAR_DEPTH, {8'd0, second.depth});
     ring_write(ADDR_CLEAR_STENCIL, {24'd0, second.stencil});
     ring_write(ADDR_CLEAR_TAG, {16'd0, second.tag});
@@ -1582,7 +1582,7 @@ module estampie_tb;
     random_primitives(12);
     offer(resolve_word());
 
-    // ENABLE again, new values from the next tile
+    // ENABLE set again
     ring_write(ADDR_CTRL, 32'd1);
     wait_ring_cycles(CONFIG_WINDOW_RING + 2);
     random_primitives(12);
