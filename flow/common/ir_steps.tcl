@@ -1,3 +1,16 @@
+# STAGE INPUT
+# Both fix stages read the placed database with the func constraints, before and after
+# the clock tree is marked built, and estimate parasitics from placement.
+proc read_ir_stage {database constraints} {
+    read_db $::build/$database
+    set_routing_layers -signal M2-[plan top_layer]
+    stage_hook ir
+    read_constraints $::root/constraints/$constraints
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_constraints $::root/constraints/$constraints
+}
+
 # GRID ANALYSIS
 # Drops are kept by instance as {x y drop}, in um and volts. The drop of VSS is its rise
 # above ground.

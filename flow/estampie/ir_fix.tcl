@@ -3,13 +3,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/ir_steps.tcl
 
 # DATABASE
-read_db $build/4_shift.odb
-set_routing_layers -signal M2-[plan top_layer]
-stage_hook ir
-read_constraints $root/constraints/estampie_func.sdc
-estimate_parasitics -placement
-set clock_tree_built 1
-read_constraints $root/constraints/estampie_func.sdc
+read_ir_stage 4_shift.odb estampie_func.sdc
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 

@@ -3,13 +3,7 @@ source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/ir_steps.tcl
 
 # DATABASE
-read_db $build/4_cts.odb
-set_routing_layers -signal M2-[plan top_layer]
-stage_hook ir
-read_constraints $root/constraints/lane_func.sdc
-estimate_parasitics -placement
-set clock_tree_built 1
-read_constraints $root/constraints/lane_func.sdc
+read_ir_stage 4_cts.odb lane_func.sdc
 
 # ACTIVITY
 # Data nets are set to 0.17 a cycle, which gives the tile about the 35.6 mW that sign-off
