@@ -25,7 +25,7 @@ IR_FEED_UM  := 2.0
 # missing.
 IR_SIM_TOP_DB = $(firstword $(wildcard $(IR_TOP_DB) $(E)/5_route.odb $(E)/4_cts.odb))
 
-.PHONY: ir-maps ir-maps-fails
+.PHONY: ir-maps ir-maps-fails ir-layers
 
 # NETLISTS AND SIMULATION
 # The netlists are written from the layouts that are mapped, so that every net of the
@@ -112,6 +112,24 @@ ir-maps: $(IR_OUT)/windows/windows.tsv
 	  $${reason:+--reason "estampie=$$reason"} || status=1; \
 	exit $$status
 
+# LAYER SHARES
+# The top's shadow map is solved again at its worst cell of each net, with M9 to M5 made
+# ideal one at a time from the top down. The tiles draw the power of their shadow maps.
+IR_LAYER_STEPS := M9 M8 M7 M6 M5
+
+ir-layers: $(IR_OUT)/windows/windows.tsv
+	@test -f $(IR_OUT)/shadow/estampie_results.tsv || { echo "FAIL no top shadow map; run make ir-maps first"; exit 1; }
+	@rm -rf $(IR_OUT)/layers && mkdir -p $(IR_OUT)/layers $(IR_OUT)/logs
+	@cp $(foreach tile,$(IR_TILES),$(IR_OUT)/shadow/$(tile).power) $(IR_OUT)/layers/
+	@echo "ir layers: top, shadow, $(IR_LAYER_STEPS) made ideal in turn"
+	@env IR_DB=$(IR_TOP_DB) IR_WINDOW=shadow IR_OUT=$(IR_OUT)/layers IR_VCD_DIR=$(IR_OUT)/windows/shadow \
+	  IR_SCOPE=$(subst .,/,$(IR_SCOPE)) IR_SUPPLY=$(IR_SUPPLY) IR_FEEDS=$(IR_OUT)/feeds \
+	  IR_SRAM_POWER=$(IR_SRAM_POWER) IR_LAYERS="$(IR_LAYER_STEPS)" \
+	  $(call layout_run,estampie,scripts/ir_drop.tcl,$(IR_OUT)/logs/estampie_layers.log) \
+	  || { tail -20 $(IR_OUT)/logs/estampie_layers.log; exit 1; }
+	@grep "^IR estampie\|^IR layers" $(IR_OUT)/logs/estampie_layers.log
+	@cat $(IR_OUT)/layers/estampie_layers.tsv
+
 # BROKEN INPUTS
 # Each case must fail for its own reason:
 # - a tile whose nets hold still through a window, cut from the real shadow window
@@ -120,6 +138,7 @@ ir-maps: $(IR_OUT)/windows/windows.tsv
 # - the top's sign-off configuration without its VSS feed points
 # - a VDD feed point moved off its strap
 # - a tile's rows taken out of the results
+# - a cut layer named among the layers that the layer shares make ideal
 IR_BROKEN := $(IR_OUT)/broken
 
 ir-maps-fails: $(IR_OUT)/windows/windows.tsv
@@ -170,3 +189,9 @@ ir-maps-fails: $(IR_OUT)/windows/windows.tsv
 	  echo "the summary passed results without u_lane_5"; exit 1; fi
 	@grep "^FAIL u_lane_5 shadow: no result" $(IR_BROKEN)/results.log
 	@echo "the summary rejected the results without u_lane_5"
+	@if env IR_DB=$(IR_SIM_TOP_DB) IR_WINDOW=shadow IR_OUT=$(IR_BROKEN)/layers IR_VCD_DIR=$(IR_BROKEN)/none \
+	    IR_SCOPE=$(subst .,/,$(IR_SCOPE)) IR_SUPPLY=$(IR_SUPPLY) IR_FEEDS=$(IR_OUT)/feeds IR_LAYERS="M9 V8" \
+	    $(call layout_run,estampie,scripts/ir_drop.tcl,$(IR_BROKEN)/layers.log); then \
+	  echo "the layer shares passed a cut layer among the routing layers"; exit 1; fi
+	@grep -m1 "IR_LAYERS: V8 is no routing layer" $(IR_BROKEN)/layers.log
+	@echo "the layer shares rejected a cut layer among the routing layers"

@@ -7,7 +7,7 @@ SIGNOFF_OUT     := $(BUILD)/signoff
 SIGNOFF_ARGS    ?=
 SIGNOFF_JOBS    ?= $(THREADS)
 SIGNOFF_SCRIPTS := reset-check scan-shift-lane scan-shift-estampie vt-share check-floorplan \
-  flat-timing ir-maps clock-windows flow-gate
+  flat-timing ir-maps ir-layers clock-windows flow-gate
 
 .PHONY: signoff
 

@@ -12,6 +12,21 @@ file mkdir $out_dir
 # DATABASE
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
+
+# LAYER STEPS
+# IR_LAYERS names routing layers from the top down. After the map, the top's worst cell
+# of each net is solved again with one more of them, and the cut layer under it, made
+# ideal at each step, so that each step's fall is the drop that lies in the layer it
+# adds. A name that is no routing layer fails here, before any solve.
+set layer_steps {}
+if {[info exists ::env(IR_LAYERS)] && [string trim $::env(IR_LAYERS)] ne ""} {
+    if {$level ne "estampie"} { error "IR_LAYERS serves the top only" }
+    foreach name $::env(IR_LAYERS) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { error "IR_LAYERS: $name is no routing layer" }
+        lappend layer_steps [list $name [[$layer getLowerLayer] getName]]
+    }
+}
 set clock_tree_built 1
 read_constraints $root/constraints/${level}_func.sdc
 
@@ -247,9 +262,66 @@ foreach run $runs {
         lassign [write_drops $net $out_dir/${name}_${net}_volts.csv $out_dir/${name}_${net}.csv] drop cell x y
         file delete $out_dir/${name}_${net}_volts.csv
         puts [format "IR %s %s %s: worst %.3f mV at %s (%.2f, %.2f um)" $name $window $net $drop $cell $x $y]
+        set worst_cell($net) [list $cell $drop]
         puts $results [join [list $name $window $net [format %.4f $drop] $x $y $cell \
             [format %.3f [expr {1e3 * $watts}]] [format %.4f $share] $parasitics $die_um \
             [file tail $::env(IR_DB)]] \t]
     }
 }
 close $results
+
+# LAYER SHARES
+proc cell_drop {net volts_file cell} {
+    set fh [open $volts_file]
+    gets $fh
+    while {[gets $fh line] >= 0} {
+        lassign [split $line ,] name - - - - volts
+        if {$name eq $cell} {
+            close $fh
+            return [expr {1e3 * ($net eq "VDD" ? $::supply - $volts : $volts)}]
+        }
+    }
+    close $fh
+    error "no voltage of $cell in $volts_file"
+}
+
+if {[llength $layer_steps]} {
+    set ideal_ohms 1e-9
+    set out [open $out_dir/estampie_layers.tsv w]
+    puts $out "net\tcell\tlayers_ideal\tdrop_mv\tin_layer\tshare_mv"
+    foreach net {VDD VSS} {
+        lassign $worst_cell($net) cell drop
+        set previous($net) $drop
+        puts $out [join [list $net $cell none [format %.3f $drop] - -] \t]
+    }
+    set ideal {}
+    set changed 0
+    foreach step $layer_steps {
+        lassign $step name cut
+        set_layer_rc -layer $name -resistance $ideal_ohms
+        set_layer_rc -via $cut -resistance $ideal_ohms
+        lappend ideal $name
+        foreach net {VDD VSS} {
+            set file $out_dir/layers_${net}_volts.csv
+            analyze_power_grid -net $net -corner tt -vsrc $feeds($net) -voltage_file $file
+            set cell [lindex $worst_cell($net) 0]
+            set drop [cell_drop $net $file $cell]
+            file delete $file
+            set share [expr {$previous($net) - $drop}]
+            if {$share < -1e-3} {
+                error [format "IR layers: %s rose by %.3f mV at %s with %s ideal" $net [expr {-$share}] $cell $name]
+            }
+            if {abs($share) > 1e-3} { set changed 1 }
+            puts [format "IR layers %s: %.3f mV at %s with %s ideal, %.3f mV in %s and %s" \
+                $net $drop $cell [join $ideal ,] $share $name $cut]
+            puts $out [join [list $net $cell [join $ideal ,] [format %.3f $drop] "$name+$cut" [format %.3f $share]] \t]
+            set previous($net) $drop
+        }
+    }
+    foreach net {VDD VSS} {
+        puts $out [join [list $net [lindex $worst_cell($net) 0] [join $ideal ,] - below \
+            [format %.3f $previous($net)]] \t]
+    }
+    close $out
+    if {!$changed} { error "IR layers: no ideal layer changed the drop, so the solve did not take the resistances" }
+}
