@@ -41,12 +41,15 @@ define layout_stage
   || { tail -30 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-# A layout script whose status the caller judges.
+# A layout script whose status the caller judges, on the level's build folder or on
+# a folder of the caller's.
 # $(call layout_run,level,script,log)
-define layout_run
-env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-    STAGE_HOOKS=$(TOOLS_DIR)/hooks $(LAYOUT_EXE) -exit $(2) > $(3) 2>&1
+# $(call layout_run_at,level,folder,script,log)
+define layout_run_at
+env LEVEL=$(1) BUILD_DIR=$(2) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+    STAGE_HOOKS=$(TOOLS_DIR)/hooks $(LAYOUT_EXE) -exit $(3) > $(4) 2>&1
 endef
+layout_run = $(call layout_run_at,$(1),$(BUILD)/$(1),$(2),$(3))
 
 # EQUIVALENCE
 # $(call equivalence,level,top,netlist,file lists,black boxes,clocks,outputs left out)
