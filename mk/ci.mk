@@ -7,7 +7,7 @@ CI_OUT  := $(BUILD)/ci
 .PHONY: ci ci-function ci-flow ci-early ci-equivalence flow-gate flow-gate-fails model
 
 ci: ci-function reset-check reset-check-fails ci-flow flow-gate flow-gate-fails ci-early ci-equivalence ir-map-fails scan-quiet-fails \
-  check-floorplan check-floorplan-fails clock-windows-fails
+  check-floorplan check-floorplan-fails clock-windows-fails ir-fix-fails
 
 ci-function:
 	$(SIGNOFF) run signoff/estampie.toml --only lock,design,bench,mutants,coverage -j $(THREADS) \

@@ -1,4 +1,4 @@
-.PHONY: cts-estampie shift-estampie ir-estampie route-estampie eco-estampie gds-estampie timing-estampie
+.PHONY: cts-estampie shift-estampie ir-estampie ir-fix-fails route-estampie eco-estampie gds-estampie timing-estampie
 
 TOP_SDC     := constraints/estampie_func.sdc constraints/estampie_shift.sdc
 TOP_CLOCKS  := flow/estampie/clock_report.tcl $(L)/reports/eco_clock.rpt
@@ -40,6 +40,22 @@ $(E)/stamps/ir.hash: $(E)/4_shift.def FORCE
 $(E)/4_ir.odb $(E)/4_ir.def &: $(E)/stamps/ir.hash
 	$(call layout_stage,estampie,flow/estampie/ir_fix.tcl,4_ir)
 	@grep -h "^VDD\|^VSS\|^strapped" $(E)/reports/ir_fix.rpt
+
+# The stage must refuse landing points without VSS. It runs on the shift layout in a
+# folder of its own, with the tile's views beside it.
+IR_FIX_BROKEN := $(BUILD)/ir_fix_broken
+
+ir-fix-fails: $(E)/4_shift.odb
+	@rm -rf $(IR_FIX_BROKEN) && mkdir -p $(IR_FIX_BROKEN)/estampie/logs $(IR_FIX_BROKEN)/estampie/reports
+	@ln -s $(abspath $(L)) $(IR_FIX_BROKEN)/lane
+	@ln -s $(abspath $(E))/4_shift.odb $(IR_FIX_BROKEN)/estampie/4_shift.odb
+	@sed '/^VSS = \[/,/^\]/d' $(E)/bump_sources.toml > $(IR_FIX_BROKEN)/estampie/bump_sources.toml
+	@grep -q '^VDD = \[' $(IR_FIX_BROKEN)/estampie/bump_sources.toml || { echo "FAIL no VDD points left"; exit 1; }
+	@if $(call layout_run_at,estampie,$(IR_FIX_BROKEN)/estampie,flow/estampie/ir_fix.tcl,\
+	    $(IR_FIX_BROKEN)/estampie/logs/4_ir.log); then \
+	  echo "the top IR fix stage ran without VSS landing points"; exit 1; fi
+	@grep -m1 "ir fix: no feed point of VSS" $(IR_FIX_BROKEN)/estampie/logs/4_ir.log
+	@echo "the top IR fix stage rejected landing points without VSS"
 
 # TOP ROUTING
 route-estampie: $(E)/5_route.odb
