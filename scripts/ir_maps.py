@@ -177,9 +177,11 @@ def report(args):
                   f"{line['bump_x1.25_pct']}% on {line['rail']} against {line['required_pct']}%")
     for item in missing:
         print(f"FAIL {item}")
-    if missing:
+    over = [line for line in lines if "over" in (line["state"], line["state_x1.25"])]
+    if missing or over:
+        print(f"IR MAPS FAIL: {len(over)} of {len(lines)} maps over a limit, {len(missing)} missing")
         sys.exit(1)
-    print(f"IR MAPS DONE {len(lines)} maps")
+    print(f"IR MAPS PASS {len(lines)} maps")
 
 
 def main():
