@@ -878,3 +878,33 @@ reasons.
      - clean
      - 6,937
      - ``2026-12-24-release-2ccf4cf.rst``
+   * - top-int-29
+     - estampie
+     - ``make signoff`` at 2e566e7, fresh clone: ``4_ir.def`` and ``6_eco.def`` byte-identical to top-int-28
+     - +5.5 (SS)
+     - 0
+     - +12.3
+     - 0 router markers
+     - clean
+     - 6,937
+     - ``2026-12-24-make-signoff-2e566e7.rst``
+   * - lane-signoff-14
+     - lane
+     - whole sign-off at 2e566e7: SIGNOFF PASS, 27 passed (routed DEF as in lane-signoff-13)
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-make-signoff-2e566e7.rst``
+   * - top-signoff-12
+     - estampie
+     - whole sign-off of top-int-29 at 2e566e7: SIGNOFF OPEN, 28 passed, open ir only (2.596% VDD, 2.486% VSS)
+     - +5.5 (SS)
+     - 0
+     - +12.3
+     - 0 router markers
+     - clean
+     - 6,937
+     - ``2026-12-24-make-signoff-2e566e7.rst``
