@@ -475,6 +475,10 @@ the grid or the placement, never the netlist.
   are 2.16 and 4.32 um a pair. The stage gives the SRAM at the worst point a second
   set of both, half a pitch from the first, with vias to its M4 pins and to M7, and
   repeats while the worst point is an SRAM without them.
+  ``make ir-layers`` makes the same solve on the routed top with M9 to M5 made ideal one
+  at a time. On top-int-29 (the layout of top-int-28) M9 and M8 hold 15.9 of the
+  18.6 mV on VDD and 16.7 of the 18.7 mV on VSS, and M5 to M7 under 2.5 mV
+  (``runs/2026-12-24-make-signoff-2e566e7.rst``).
 
 The top stage leaves the mesh part as it is, since M8 and M9 are at the most that the
 rules allow. On top-int-28 it strapped four macros, and sign-off read 2.596% on VDD
