@@ -77,7 +77,8 @@ Release runs
 In the same clone and build, brought to 4f478a8 (changes to make targets and the
 README only, no stage input), ``signoff run signoff/lane.toml --release -j 4`` and
 then ``signoff run signoff/estampie.toml --release -j 6``, each with its own
-``--out``: see the rows lane-release-4 and top-release-4 in ``runs.rst``.
+``--out``. lane-release-4: SIGNOFF PASS at the release bars, 28 passed, ``record``
+among them (``signoff/lane-release-4.txt``).
 
 Not done
 --------

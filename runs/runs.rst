@@ -908,3 +908,13 @@ reasons.
      - clean
      - 6,937
      - ``2026-12-24-make-signoff-2e566e7.rst``
+   * - lane-release-4
+     - lane
+     - ``signoff run --release`` in the build of ``make signoff`` at 2e566e7 (clone at 4f478a8): SIGNOFF PASS, 28 passed
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-24-make-signoff-2e566e7.rst``
