@@ -78,7 +78,10 @@ In the same clone and build, brought to 4f478a8 (changes to make targets and the
 README only, no stage input), ``signoff run signoff/lane.toml --release -j 4`` and
 then ``signoff run signoff/estampie.toml --release -j 6``, each with its own
 ``--out``. lane-release-4: SIGNOFF PASS at the release bars, 28 passed, ``record``
-among them (``signoff/lane-release-4.txt``).
+among them (``signoff/lane-release-4.txt``). The top's release run (top-release-4)
+had not ended when this record was written: 24 checks had passed and ``ir`` had
+failed with the figures of top-signoff-12 (2.5963% on VDD and 2.486% on VSS against
+1.44%). It has no verdict, and the release of the top stands on top-release-3.
 
 Not done
 --------
