@@ -21,6 +21,15 @@ module config_crossing (
   // Four-phase handshake with request raised a cycle after the held word is loaded.
   // The held and captured words have no reset, so a reset of one side alone never
   // changes data that the other side may still be capturing.
+  //
+  // Only words loaded after a clk release are captured. Through the clk reset and for
+  // 15 cycles after it, acknowledge follows request without a capture and the
+  // clk side does not ask, so every send that the ring side started before then runs
+  // out unseen. A word shows its request on the clk side at most one ring cycle and
+  // three clk cycles after it is loaded (10.5 clk cycles at the functional clocks), so
+  // a request that first shows at the end of the window carries a word loaded after
+  // the release. The ask then goes out and the ring side answers with its registers
+  // as they are.
 
   logic        need_sync;
   logic        acknowledge_sync;
@@ -36,6 +45,9 @@ module config_crossing (
   logic        request_sync;
   logic        acknowledge_q;
   logic        need_q;
+  logic        ask_q;
+  logic [3:0]  settle_q;
+  logic        settled;
   logic        capture;
   logic        capture_clk;
   logic [47:0] config_q;
@@ -43,7 +55,7 @@ module config_crossing (
   // RING SIDE
   sync_cell u_need_sync (
     .clk (ring_clk),
-    .d   (need_q),
+    .d   (ask_q),
     .q   (need_sync)
   );
 
@@ -93,7 +105,8 @@ module config_crossing (
     .q   (request_sync)
   );
 
-  assign capture = request_sync & !acknowledge_q & rst_n;
+  assign settled = &settle_q;
+  assign capture = request_sync & !acknowledge_q & settled & rst_n;
 
   clock_gate u_capture_gate (
     .clk         (clk),
@@ -106,15 +119,21 @@ module config_crossing (
     config_q <= held_q;
   end
 
-  // A clk reset drops acknowledge. If the ring side missed it, request is
-  // still high after the reset and the same held word is captured again.
+  // Acknowledge follows request in and out of reset; it is 0 once the ring side's
+  // request has been 0 for two cycles.
+  always_ff @(posedge clk) begin
+    acknowledge_q <= request_sync;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge_q <= 1'b0;
+      settle_q <= '0;
       need_q <= 1'b1;
+      ask_q <= 1'b0;
     end else begin
-      acknowledge_q <= request_sync;
+      settle_q <= settle_q + 4'(!settled);
       need_q <= need_q & !capture;
+      ask_q <= need_q & !capture & settled;
     end
   end
 
