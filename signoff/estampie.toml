@@ -99,8 +99,8 @@ reason = "with test_mode at 1 the reset pins bypass their synchronizers and act 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_crossing.acknowledge_q", "u_config_crossing.need_q", "u_config_crossing.request_q", "u_status_crossing.acknowledge_q", "u_status_crossing.request_q"]
-reason = "request, acknowledge and need of the two handshakes between clk and ring_clk, each into its own two-flop sync_cell"
+from = ["u_config_crossing.acknowledge_q", "u_config_crossing.ask_q", "u_config_crossing.request_q", "u_status_crossing.acknowledge_q", "u_status_crossing.request_q"]
+reason = "request, acknowledge and ask of the two handshakes between clk and ring_clk, each into its own two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
@@ -135,7 +135,13 @@ from = ["rst_n", "ring_rst_n"]
 reason = "the assertion passes the synchronizers' asynchronous clear at once, as the interface specification requires; release comes only from their second stage on the clock, so the registers and clock gate enables that it reaches see the asynchronous edge only while they are being reset"
 
 # POWER
-# Feed points where the bumps land on the M9 mesh, written by the floorplan.
+# The window is the shadow phase of the virus, as for the tile: every lane takes a
+# primitive each cycle and both ports of every 1R1W macro are busy. Feed points where
+# the bumps land on the M9 mesh, written by the floorplan.
+[power]
+from_ns = "shadow_from_ns"
+to_ns = "shadow_to_ns"
+
 [power.sources]
 VDD = [
   ["M9", 47.880, 28.165],
