@@ -181,16 +181,15 @@ $(E)/3_place.odb $(E)/3_place.def &: $(E)/stamps/place.hash
 	$(call layout_stage,estampie,flow/estampie/place.tcl,3_place)
 
 # EQUIVALENCE
-# The last netlist of the flow is proved against the RTL.
+# The last netlist of each level's flow is proved against the RTL: the tile's final
+# netlist and the netlist of the top's ECO stage.
 # The scan outputs are tied low in the RTL and driven by the chains in the netlist, so
 # they are left out of the comparison, which holds scan_en at 0.
-last_netlist = $(firstword $(wildcard $(1)/$(notdir $(1)).v $(1)/3_place.v $(1)/2_floorplan.v $(1)/1_synth.v))
-
 equivalence-lane: $(L)/lane.v
-	$(call equivalence,lane,lane,$(call last_netlist,$(L)),$(LANE_FILELIST),,clk,scan_out)
+	$(call equivalence,lane,lane,$(L)/lane.v,$(LANE_FILELIST),,clk,scan_out)
 
-equivalence-estampie: $(E)/1_synth.v
-	$(call equivalence,estampie,estampie,$(call last_netlist,$(E)),$(TOP_FILES),lane,clk ring_clk scan_clk,scan_out)
+equivalence-estampie: $(E)/6_eco.v
+	$(call equivalence,estampie,estampie,$(E)/6_eco.v,$(TOP_FILES),lane,clk ring_clk scan_clk,scan_out)
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: check-floorplan-lane check-floorplan-estampie

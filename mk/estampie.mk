@@ -73,7 +73,7 @@ eco-estampie: $(E)/6_eco.odb
 $(E)/stamps/eco.hash: $(E)/5_route.def FORCE
 	$(call refresh,$@,$< $(LANE_VIEWS) $(STAGE_COMMON) flow/estampie/eco.tcl flow/estampie/hold_trim.tcl $(TOP_SDC),$(THREADS))
 
-$(E)/6_eco.odb $(E)/6_eco.def &: $(E)/stamps/eco.hash
+$(E)/6_eco.odb $(E)/6_eco.def $(E)/6_eco.v &: $(E)/stamps/eco.hash
 	$(call layout_stage,estampie,flow/estampie/eco.tcl,6_eco)
 	@cat $(E)/reports/eco_summary.rpt
 

@@ -180,6 +180,9 @@ set markers [fill_and_check $build/reports/eco_check_drc.rpt]
 # OUTPUTS
 write_db $build/6_eco.odb
 write_def $build/6_eco.def
+# The netlist of the last stage, which equivalence proves against the RTL.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
+    $build/6_eco.v
 
 # SUMMARY
 set out [open $build/reports/eco_summary.rpt w]
