@@ -136,14 +136,16 @@ Reset          Minimum low time       Release
 2. Write CLEAR_DEPTH, CLEAR_STENCIL and CLEAR_TAG over the ring, then CTRL with
    ENABLE = 1. ENABLE must be written last, because the block takes no configuration
    before it.
-3. Wait for ``prim_ready``. The block clears its SRAMs in 128 cycles before it rises.
-   STATUS.RUNNING reads 1 once the clear walk has been issued.
+3. Wait for ``prim_ready``. It rises once the clear walk of the SRAMs has been issued,
+   and commands accepted from then on queue behind its 128 cycles of writes.
+   STATUS.RUNNING reads 1 at the same point.
 4. Send each tile's OPAQUE primitives, then its shadow primitives, then RESOLVE. The
    next tile's commands may follow the RESOLVE at once.
 
 A ``clk`` reset alone repeats steps 3 and 4 with the configuration that the ring side
-still holds. After a ring reset alone rendering goes on, and software must repeat step
-2 before the configuration can change again.
+holds after the release, writes made during the reset included. After a ring reset
+alone rendering goes on, and software must repeat step 2 before the configuration can
+change again or a later ``clk`` reset can end.
 
 Neighbouring blocks
 -------------------

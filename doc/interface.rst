@@ -274,9 +274,10 @@ registers are ignored (the flit still gets response = 1).
 
 STATUS, PRIM_COUNT and TILE_COUNT are ring-side copies of ``clk``-side values. The
 ``clk`` side sends a fresh copy whenever the previous one has been taken, which keeps
-a copy at most 16 ring cycles old while both domains run. After a ring reset they read 0
-until the first copy arrives. After a ``clk`` reset the counters and BBOX_ERROR
-restart from 0.
+a copy at most 16 ring cycles old in functional mode, counting only time in which both
+domains run. After a ring reset they read 0 until the first copy arrives, which can be
+one taken before the reset. After a ``clk`` reset the counters and BBOX_ERROR restart
+from 0.
 
 Configuration and reset
 -----------------------
@@ -286,12 +287,14 @@ CLEAR_TAG) to the ``clk`` side over a request/acknowledge handshake with held da
 It sends only while ENABLE is 1, and then after every write to one of the four
 registers and whenever the ``clk`` side asks. Software therefore writes the clear
 values first and ENABLE = 1 last. Clearing ENABLE stops further sends. The ``clk``
-side keeps the last configuration that it received and keeps rendering.
+side keeps the last configuration that it received and keeps rendering. A write
+followed within 12 ring cycles by clearing ENABLE may wait for the next ENABLE = 1.
 
 A RESOLVE takes the clear values that the ``clk`` side holds in the cycle in which the
 RESOLVE is accepted on ``prim_``, and a ring write during a tile therefore applies
 from a later tile on. A RESOLVE accepted before the write flit enters ``ring_in`` uses
-the old values, and one accepted more than 12 ring cycles after it uses the new ones.
+the old values, and one accepted more than 12 ring cycles after it uses the new ones
+in functional mode.
 In between, either may apply, but one tile is always cleared with one set of values.
 
 Reset of the ``clk`` domain
@@ -302,7 +305,8 @@ idle. Commands in flight and a resolve in progress are lost, and the SRAM conten
 are undefined. ``prim_ready`` and ``res_valid`` fall at once. After the release the
 ``clk`` side asks the ring side for the configuration, waits until it has one with
 ENABLE set, and issues a clear walk to all lanes with those values (128 cycles of
-writes in each lane). ``prim_ready`` rises once the clear walk has been issued, and
+writes in each lane). Only a configuration that the ring side loads after the release
+is taken, so a write made during the reset applies to the clear walk. ``prim_ready`` rises once the clear walk has been issued, and
 commands accepted from then on queue behind it. The ring side keeps its registers.
 
 ``rst_n`` must stay low for at least 32 ``clk`` cycles, with ``clk`` running. This
@@ -353,6 +357,10 @@ columns (0, 3, 4 and 7) two cycles after issue and the inner ones one cycle afte
 while every credit comes back through a single register. The round trip from issue
 to the return of the credit is therefore at most 8 cycles for every lane, and a
 stream of single-pixel primitives to one lane is accepted at one a cycle.
+
+The block holds up to 18 commands for one lane that is still walking: 3 in the
+distributor (skid, head and decode registers), 8 in the lane queue, 6 in the setup
+pipeline and the one being walked.
 
 A lane starts a RESOLVE or CLEAR walk only when its depth/stencil and tag pipelines
 are empty, and starts the next command only after the walk's last write has been

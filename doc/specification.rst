@@ -317,7 +317,7 @@ The tile is 1.5:1 at 72% utilization. Its cell area after the scan swap is
 with its clock tree, hold buffers and repairs (77.1% of an outline sized at 10%
 growth). The outline is therefore the swapped cell area grown by 19%, at 72%, which
 gives 2,012 sites by 268 rows, 110.808 x 74.520 um and 8,257 um2. The routed tile
-fills 71.4% of its rows. The width is rounded up to whole sites until the pin tracks
+fills 66.4% of its rows (5,183 um2 of cells in lane-hold-4). The width is rounded up to whole sites until the pin tracks
 of the tile mirror onto themselves, so that the R180 row keeps its pins on the M5
 tracks of the top.
 
