@@ -399,9 +399,10 @@ close $out
 # Each top chain is ordered again so that the flops of one leaf follow each other, a
 # shift path then shares its clock up to the leaf and the derates leave its hold alone.
 # Inverters in the shift paths are passed like buffers, since a chain inverts
-# at every flop anyway and the scan shift check traces its parity.
+# at every flop anyway and the scan shift check traces its parity. Timing repair
+# can put a clock inverter (CKINVDC) into a shift path.
 proc shift_repeater {inst} {
-    regexp {^(BUF|INV)} [[$inst getMaster] getName]
+    regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
 }
 proc next_in_chain {net scan_out} {
     set queue [list $net]
