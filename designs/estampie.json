@@ -70,6 +70,7 @@
    "+test=backpressure",
    "+test=ring",
    "+test=clk_reset",
+   "+test=clk_reset_config",
    "+test=ring_reset",
    "+test=lane_stream",
    "+test=depth_bits"

@@ -58,6 +58,8 @@ module estampie_tb;
   real             clk_reset_end_ns   = -1.0e9;
   real             ring_reset_end_ns  = -1.0e9;
   int              clk_edges_released = 0;
+  tile_model       expected_tiles [$];
+  int              expected_index   = 0;
   ring_node_model  ring_model       = new();
   config_history   config_log       = new();
   status_history   status_log       = new();
@@ -211,6 +213,22 @@ module estampie_tb;
       tile_count++;
   endfunction
 
+  // Tiles known exactly, such as the first ones after a clk release, are checked beat
+  // by beat ahead of the candidates.
+  function automatic void check_expected_beat();
+    bit [383:0] expected;
+    if (expected_tiles.size() == 0)
+      return;
+    expected = expected_tiles[0].beat(beat_index);
+    if (res_data !== expected)
+      fail($sformatf("tile %0d after the clk release: %s", expected_index + 1,
+                     describe_mismatch(expected, res_data)));
+    if (beat_index == BEATS - 1) begin
+      void'(expected_tiles.pop_front());
+      expected_index++;
+    end
+  endfunction
+
   function automatic int beats_outstanding();
     int most = 0;
     foreach (candidates[i])
@@ -220,9 +238,19 @@ module estampie_tb;
   endfunction
 
   // COMMAND SCOREBOARD
+  // After a clk release the clk side asks for the configuration, and the ring side
+  // answers with the registers it holds then. Of the sends whose write entered before
+  // the release, only the newest can apply to the clear walk and the RESOLVEs after it.
+  function automatic real config_window_ns();
+    real window_ns = CONFIG_WINDOW_RING * ring_period_ns;
+    if (now_ns() - clk_reset_end_ns < window_ns)
+      return now_ns() - clk_reset_end_ns;
+    return window_ns;
+  endfunction
+
   function automatic void clear_tile();
     clear_values_t choices [$];
-    config_log.candidates(now_ns(), CONFIG_WINDOW_RING * ring_period_ns, choices);
+    config_log.candidates(now_ns(), config_window_ns(), choices);
     if (choices.size() == 0)
       fail("prim_ready rose with no configuration sent");
     candidates.delete();
@@ -241,7 +269,7 @@ module estampie_tb;
     if (word[1:0] == OP_RESOLVE) begin
       clear_values_t choices [$];
       tile_model     next [$];
-      config_log.candidates(now_ns(), CONFIG_WINDOW_RING * ring_period_ns, choices);
+      config_log.candidates(now_ns(), config_window_ns(), choices);
       foreach (candidates[i]) begin
         for (int j = 0; j < choices.size(); j++) begin
           tile_model tile = (j == choices.size() - 1) ? candidates[i] : candidates[i].duplicate();
@@ -281,8 +309,10 @@ module estampie_tb;
 
         if (res_held && (res_valid !== 1'b1 || res_data !== res_held_data || res_last !== res_held_last))
           fail("res_ beat changed or withdrawn before its transfer");
-        if (res_valid && res_ready)
+        if (res_valid && res_ready) begin
+          check_expected_beat();
           check_beat();
+        end
         res_held      = res_valid && !res_ready;
         res_held_data = res_data;
         res_held_last = res_last;
@@ -369,6 +399,7 @@ module estampie_tb;
   int            background_percent  = 0;
   bit   [1:0]    ring_done   [int];
   flit_t         ring_result [int];
+  real           ring_entered_ns [int];
 
   function automatic flit_t background_flit();
     flit_t flit = flit_t'({$urandom, $urandom});
@@ -516,6 +547,8 @@ module estampie_tb;
           bit config_sent;
           ring_expect_valid  = 1'b1;
           ring_expect_ticket = ring_in_ticket;
+          if (ring_in_ticket >= 0)
+            ring_entered_ns[ring_in_ticket] = now_ns();
           ring_expect_flit   = ring_model.serve(flit_t'(ring_in_data), served, config_sent);
           ring_expect_copy   = served && !ring_in_data[39] && ring_node_model::is_copy(ring_in_data[37:32]);
           if (config_sent)
@@ -1676,6 +1709,157 @@ module estampie_tb;
     finish_test();
   endtask
 
+  // TEST: CONFIGURATION AFTER A CLK RESET
+  // The depth stays below the far plane, so that a pixel one unit behind it exists.
+  function automatic clear_values_t changed_register(clear_values_t values, bit [5:0] addr);
+    bit [23:0] old_depth = values.depth;
+    case (addr)
+      ADDR_CLEAR_DEPTH:
+        while (values.depth == old_depth)
+          values.depth = 24'($urandom_range(24'hEFFFFF, 24'h100000));
+      ADDR_CLEAR_STENCIL: values.stencil = values.stencil + 8'($urandom_range(255, 1));
+      default:            values.tag     = values.tag + 16'($urandom_range(16'hFFFF, 1));
+    endcase
+    return values;
+  endfunction
+
+  task automatic post_clear_register(clear_values_t values, bit [5:0] addr, output int ticket);
+    case (addr)
+      ADDR_CLEAR_DEPTH:   ring_post(1'b1, addr, {8'($urandom), values.depth}, ticket);
+      ADDR_CLEAR_STENCIL: ring_post(1'b1, addr, {24'($urandom), values.stencil}, ticket);
+      default:            ring_post(1'b1, addr, {16'($urandom), values.tag}, ticket);
+    endcase
+  endtask
+
+  // The first tile after the release comes from the clear walk and the second from the
+  // clear of the first RESOLVE. Two pixels of the second tile are written at the clear
+  // depth and one unit behind it, so that the depth of that clear shows in the tags.
+  task automatic check_first_tiles(clear_values_t values);
+    tile_model first  = new();
+    tile_model second = new();
+    int        lane   = $urandom_range(LANES - 1, 0);
+    command_t  level  = pixel_command(OP_OPAQUE, $urandom_range(TILE_PIXELS - 1, 0), lane,
+                                      values.depth, 16'($urandom));
+    command_t  behind = pixel_command(OP_OPAQUE, $urandom_range(TILE_PIXELS - 1, 0), lane + LANES,
+                                      values.depth + 24'd1, 16'($urandom));
+    first.clear(values);
+    second.clear(values);
+    void'(second.apply(level));
+    void'(second.apply(behind));
+    expected_tiles.delete();
+    expected_tiles.push_back(first);
+    expected_tiles.push_back(second);
+    expected_index = 0;
+    offer(resolve_word());
+    offer(level);
+    offer(behind);
+    offer(resolve_word());
+    wait_resolved();
+    if (expected_tiles.size() != 0)
+      fail("first two tiles after the clk release never left res_");
+  endtask
+
+  function automatic real ring_cycles_before_release(int ticket);
+    if (!ring_entered_ns.exists(ticket))
+      fail($sformatf("ring write %0d never entered", ticket));
+    return (clk_reset_end_ns - ring_entered_ns[ticket]) / ring_period_ns;
+  endfunction
+
+  // new stencil early in a long reset, read back in it
+  task automatic resets_after_write(ref clear_values_t values, input int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      int written;
+      int read_back;
+      idle(100);
+      rst_n = 1'b0;
+      idle(10);
+      values.stencil = 8'h22 + 8'(17 * round);
+      post_clear_register(values, ADDR_CLEAR_STENCIL, written);
+      ring_post(1'b0, ADDR_CLEAR_STENCIL, $urandom, read_back);
+      idle(200);
+      rst_n = 1'b1;
+      check_first_tiles(values);
+      $display("reset %0d: stencil %02h written %0.1f ring cycles before the release", round, values.stencil,
+               ring_cycles_before_release(written));
+    end
+  endtask
+
+  // The fall of rst_n is swept in steps of 3 cycles over the first 7 ring cycles after a
+  // first write, the time in which its send runs, and a second write to the same
+  // register follows in the reset.
+  task automatic sends_open_at_fall(ref clear_values_t values, input int steps);
+    for (int step = 0; step < steps; step++) begin
+      bit [5:0] addr = 6'(ADDR_CLEAR_DEPTH + step % 3);
+      int       ticket;
+      real      entered_ns;
+      idle(30);
+      values = changed_register(values, addr);
+      post_clear_register(values, addr, ticket);
+      do
+        @(posedge ring_clk);
+      while (ring_in_ticket != ticket);
+      entered_ns = now_ns();
+      repeat (1 + 3 * step)
+        next_cycle();
+      rst_n = 1'b0;
+      $display("fall %0.2f ring cycles after the write", (now_ns() - entered_ns) / ring_period_ns);
+
+      idle(10);
+      values = changed_register(values, addr);
+      post_clear_register(values, addr, ticket);
+      idle(110);
+      rst_n = 1'b1;
+      check_first_tiles(values);
+    end
+  endtask
+
+  // A reset of the minimum width, with the write posted from 6 cycles before the
+  // fall to 14 after it, so that it enters in the last ring cycles of the reset.
+  task automatic short_resets_with_write(ref clear_values_t values);
+    real closest = 1.0e9;
+    for (int lead = -6; lead <= 14; lead += 4) begin
+      int  ticket;
+      real gap;
+      idle(30);
+      values = changed_register(values, ADDR_CLEAR_STENCIL);
+      fork
+        begin
+          repeat (lead < 0 ? -lead : 0)
+            next_cycle();
+          rst_n = 1'b0;
+          repeat (MIN_RESET_CYCLES)
+            next_cycle();
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (lead > 0 ? lead : 0)
+            next_cycle();
+          post_clear_register(values, ADDR_CLEAR_STENCIL, ticket);
+        end
+      join
+      check_first_tiles(values);
+      gap = ring_cycles_before_release(ticket);
+      if (gap <= 0.0)
+        fail("write of the short reset entered after the release");
+      if (gap < closest)
+        closest = gap;
+      $display("short reset: stencil %02h written %0.2f ring cycles before the release", values.stencil, gap);
+    end
+    if (closest > 2.0)
+      fail($sformatf("no write within 2 ring cycles of a short reset's release (closest %0.2f)", closest));
+  endtask
+
+  task automatic test_clk_reset_config();
+    clear_values_t values = '{tag: 16'h1111, stencil: 8'h11, depth: 24'h123456};
+    start_up(values);
+    background_percent = 30;
+    resets_after_write(values, 6);
+    sends_open_at_fall(values, 18);
+    short_resets_with_write(values);
+    background_percent = 0;
+    finish_test();
+  endtask
+
   // TEST SELECTION
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1692,6 +1876,7 @@ module estampie_tb;
       "ring_reset":  test_ring_reset();
       "lane_stream": test_lane_stream();
       "depth_bits":  test_depth_bits();
+      "clk_reset_config": test_clk_reset_config();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
   end
