@@ -2,8 +2,21 @@ set stage_corners {ss ff}
 source [file dirname [info script]]/../common/setup.tcl
 source $flow_dir/common/route_steps.tcl
 
+# PASSES
+# The ECO runs twice, the second pass on the routed result of the first. Routing the
+# first pass's changes moves slack by a few ps (a port path with two hold cells of its
+# repair missed setup by 4 ps after it), and the second pass trims and repairs again.
+set pass 2
+if {[info exists ::env(ECO_PASS)]} { set pass $::env(ECO_PASS) }
+set eco_input [dict get {1 5_route 2 6_eco_first} $pass]
+set eco_output [dict get {1 6_eco_first 2 6_eco} $pass]
+set tag [dict get {1 eco_first 2 eco} $pass]
+if {$pass == 2 && ![info exists ::env(MODE)]} {
+    exec env ECO_PASS=1 [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
+}
+
 # DATABASE
-read_db $build/5_route.odb
+read_db $build/$eco_input.odb
 set_routing_layers -signal M2-[plan top_layer]
 set route_options {}
 # Shift session for the slews
@@ -39,13 +52,13 @@ foreach pin [get_pins -hierarchical *] {
     }
 }
 if {$mode ne "func"} {
-    set fh [open $build/reports/eco_slew_nets_$mode.txt w]
+    set fh [open $build/reports/${tag}_slew_nets_$mode.txt w]
     puts $fh [join [lsort -unique $slew_names] \n]
     close $fh
     # Shift hold of delay cells
     set trim_procedures_only 1
     source $flow_dir/estampie/hold_trim.tcl
-    set fh [open $build/reports/eco_hold_cells_$mode.txt w]
+    set fh [open $build/reports/${tag}_hold_cells_$mode.txt w]
     foreach inst [$block getInsts] {
         if {[trim_candidate $inst]} {
             set found [hold_through [$inst getName]]
@@ -57,7 +70,7 @@ if {$mode ne "func"} {
     exit
 }
 exec env MODE=shift [info nameofexecutable] -exit [info script] >@ stdout 2>@ stderr
-set fh [open $build/reports/eco_slew_nets_shift.txt]
+set fh [open $build/reports/${tag}_slew_nets_shift.txt]
 lappend slew_names {*}[split [string trim [read $fh]] \n]
 close $fh
 set slew_nets [dict create]
@@ -69,10 +82,10 @@ foreach name [lsort -unique $slew_names] {
 
 # SHIFT HOLD
 set shift_hold [dict create]
-set fh [open $build/reports/eco_hold_cells_shift.txt]
+set fh [open $build/reports/${tag}_hold_cells_shift.txt]
 foreach line [split [string trim [read $fh]] \n] {
     if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
-        error "eco_hold_cells_shift.txt: unparsed line '$line'"
+        error "${tag}_hold_cells_shift.txt: unparsed line '$line'"
     }
     lassign $line name ss ff
     dict set shift_hold $name [dict create ss $ss ff $ff]
@@ -126,7 +139,7 @@ for {set round 1} {$round <= 3} {incr round} {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             insert_buffer -load_pins [get_pins $pins] -buffer_cell $sram_trim_cell \
                 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name sram_eco_trim_$sram_trims -net_name sram_eco_trim_net_$sram_trims
+                -buffer_name sram_${tag}_trim_$sram_trims -net_name sram_${tag}_trim_net_$sram_trims
             set driver [[[$inst findITerm [file tail [lindex $pins 0]]] getNet] getName]
             [$block findNet $driver] setSigType CLOCK
             incr trimmed_in_round
@@ -135,7 +148,7 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "sram clock trims round $round: $trimmed_in_round"
     if {!$trimmed_in_round} break
 }
-set fh [open $build/reports/eco_sram_leads.txt w]
+set fh [open $build/reports/${tag}_sram_leads.txt w]
 puts $fh [join $sram_leads \n]
 close $fh
 
@@ -145,6 +158,26 @@ set trim_aim 30.0
 source $flow_dir/estampie/hold_trim.tcl
 set trimmed_setup_slack [sta::worst_slack_cmd max]
 set trimmed_hold_slack [sta::worst_slack_cmd min]
+
+# DELAY CELLS BESIDE THEIR LOAD
+# A delay cell far from its one load drives the whole wire with its weak output and can
+# miss the slew limit (an HB1xp67 gave 324 ps on a 76 um net). Such a cell is placed on
+# its load, where the legalizer finds it a site, so that the cell ahead of it drives the
+# wire.
+set slew_moves 0
+foreach name [dict keys $slew_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] != 1 || ![trim_candidate $driver]} continue
+    if {[get_property [get_pins [$driver getName]/Y] slew_max] <= $slew_limit} continue
+    $driver setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    incr slew_moves
+}
 
 # REPAIR
 # Only what misses is repaired, and the design repair is not run, because for two limit
@@ -174,18 +207,20 @@ foreach name [list {*}[dict keys $slew_nets] {*}[dict keys $trim_nets]] {
 global_route -end_incremental
 
 # ROUTE
-route_in_detail $build/reports/eco_drc.rpt
-set markers [fill_and_check $build/reports/eco_check_drc.rpt]
+route_in_detail $build/reports/${tag}_drc.rpt
+set markers [fill_and_check $build/reports/${tag}_check_drc.rpt]
 
 # OUTPUTS
-write_db $build/6_eco.odb
-write_def $build/6_eco.def
-# The netlist of the last stage, which equivalence proves against the RTL.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
-    $build/6_eco.v
+write_db $build/$eco_output.odb
+if {$pass == 2} {
+    write_def $build/$eco_output.def
+    # The netlist of the last stage, which equivalence proves against the RTL.
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*} \
+        $build/$eco_output.v
+}
 
 # SUMMARY
-set out [open $build/reports/eco_summary.rpt w]
+set out [open $build/reports/${tag}_summary.rpt w]
 puts $out [format "slack_before      setup %.1f ps, hold %.1f ps, limit violations %d" \
     [sta::time_sta_ui $setup_slack] [sta::time_sta_ui $hold_slack] $limit_misses]
 puts $out [format "hold_trim         %d cells on %d paths, %.1f ps at SS; setup %.1f ps, hold %.1f ps after" \
@@ -197,5 +232,6 @@ puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
 puts $out "nets_rerouted     $rerouted"
 puts $out "slew_nets         [dict size $slew_nets]"
+puts $out "slew_moves        $slew_moves"
 puts $out "router_markers    $markers"
 close $out
