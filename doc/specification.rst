@@ -206,7 +206,13 @@ Sign-off requires every register on a port path to be clocked within 5% of the p
 subtrees only within its 60 ps bound. After clock tree synthesis, the port registers
 of a leaf that come more than 15 ps early at SS therefore move to a separate clock
 buffer placed among them. This is a BUFx4 for up to 8 registers, a BUFx8 for up to 24
-and a BUFx12 above, in SLVT where RVT makes them late.
+and a BUFx12 above, in SLVT where RVT makes them late. That step works on placement
+estimates. The routed wires of a long gated subtree can be faster than estimated, and
+can take its port registers more than 33.3 ps early at SS. Each pass of the ECO
+therefore reads the routed and extracted timing and puts a trim buffer of the same
+sizes among the port registers of each leaf that come more than 30 ps early at SS,
+as long as none of them is more than 10 ps late at FF and their data pins keep 15 ps
+of hold, since the trim takes their clock about 10 to 15 ps later at FF.
 
 ``ring_clk`` clocks only the ring node. ``scan_clk`` exists only in ``shift``, where
 two ``clock_mux`` cells at the roots select it for both domains.

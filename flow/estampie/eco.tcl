@@ -152,6 +152,94 @@ set fh [open $build/reports/${tag}_sram_leads.txt w]
 puts $fh [join $sram_leads \n]
 close $fh
 
+# PORT REGISTER TRIMS
+# Sign-off holds each register on a port path within 33.3 ps of the register mean at
+# every corner. The tree stage balances the port registers on placement estimates, and
+# routed wires can take a long gated subtree 35 ps earlier than that estimate (the slot
+# registers behind one resolve slot gate, whose subtree spans 190 um). A leaf whose port
+# registers come more than 30 ps early at SS, and none of them more than 10 ps late at
+# FF, gets a trim buffer among them, sized by their count as in the tree stage. A trim
+# takes their clock about 10 to 15 ps later at FF, which an input port path into them
+# pays in hold, so a leaf whose registers have less than 15 ps of hold at their data
+# pins is left to the report. The second pass measures the routed result and trims a
+# leaf again where needed.
+set port_trim_aim 30.0   ;# lead at SS, ps, above which a leaf of port registers is trimmed
+set port_trim_lag 10.0   ;# lag at FF, ps, above which it is not
+set port_trim_hold 15.0  ;# least hold slack at the data pins, ps, for a trim
+set port_names {}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^(ring_|scan_en$|test_mode$|rst_n$)} $name]} continue
+    lappend port_names $name
+}
+set clk_register_names {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    dict set clk_register_names [get_full_name [get_cells -of_objects $pin]] 1
+}
+set port_registers {}
+foreach cell [concat [get_fanout -from [get_ports $port_names] -endpoints_only -only_cells] \
+                     [get_fanin -to [get_ports $port_names] -startpoints_only -only_cells]] {
+    if {![dict exists $clk_register_names [get_full_name $cell]]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { dict set port_registers [$inst getName] $inst }
+}
+if {![dict size $port_registers]} { error "no port register of clk found" }
+set mean_ss [clock_register_mean arrival_max_rise]
+set mean_ff [clock_register_mean arrival_min_rise]
+proc port_offsets {insts} {
+    set ss {}
+    set ff {}
+    foreach inst $insts {
+        set pin [get_pins [$inst getName]/CLK]
+        lappend ss [expr {[get_property $pin arrival_max_rise] - $::mean_ss}]
+        lappend ff [expr {[get_property $pin arrival_min_rise] - $::mean_ff}]
+    }
+    list [tcl::mathfunc::min {*}$ss] [tcl::mathfunc::max {*}$ss] [tcl::mathfunc::min {*}$ff] [tcl::mathfunc::max {*}$ff]
+}
+set leaves {}
+foreach inst [dict values $port_registers] {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set port_trims 0
+set port_trim_lines {}
+dict for {leaf members} $leaves {
+    lassign [port_offsets $members] ss_min ss_max ff_min ff_max
+    if {-$ss_min <= $port_trim_aim || $ff_max >= $port_trim_lag} continue
+    set data_pins [get_pins -of_objects [get_cells [lmap inst $members { $inst getName }]] -filter "direction == input"]
+    set hold [tcl::mathfunc::min {*}[lmap pin $data_pins {
+        if {[get_property $pin is_clock]} continue
+        get_property $pin slack_min
+    }]]
+    if {$hold < $port_trim_hold} {
+        lappend port_trim_lines [format "%s %d not trimmed, hold %.1f ps: SS %+.1f to %+.1f FF %+.1f to %+.1f" \
+            $leaf [llength $members] $hold $ss_min $ss_max $ff_min $ff_max]
+        continue
+    }
+    set count [llength $members]
+    set cell [expr {$count <= 8 ? "BUFx4_ASAP7_75t_R" : $count <= 24 ? "BUFx8_ASAP7_75t_R" : "BUFx12_ASAP7_75t_R"}]
+    set x 0
+    set y 0
+    foreach inst $members {
+        lassign [$inst getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+    }
+    incr port_trims
+    insert_buffer -load_pins [lmap inst $members { get_pins [$inst getName]/CLK }] -buffer_cell $cell \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+        -buffer_name port_${tag}_trim_$port_trims -net_name port_${tag}_trim_net_$port_trims
+    [[[lindex $members 0] findITerm CLK] getNet] setSigType CLOCK
+    lappend port_trim_lines [format "%s %d %s, hold %.1f ps: SS %+.1f to %+.1f FF %+.1f to %+.1f" $leaf $count \
+        $cell $hold $ss_min $ss_max $ff_min $ff_max]
+}
+set port_skew_after [port_offsets [dict values $port_registers]]
+set fh [open $build/reports/${tag}_port_trims.txt w]
+puts $fh [join $port_trim_lines \n]
+puts $fh [format "port registers %d after %d trims, unrouted trim nets: SS %+.1f to %+.1f, FF %+.1f to %+.1f ps" \
+    [dict size $port_registers] $port_trims {*}$port_skew_after]
+close $fh
+puts "port register trims: $port_trims"
+
 # HOLD TRIM
 set trim_margin 10.0
 set trim_aim 30.0
@@ -228,6 +316,7 @@ puts $out [format "hold_trim         %d cells on %d paths, %.1f ps at SS; setup 
     [sta::time_sta_ui $trimmed_hold_slack]]
 puts $out "hold_cells_smaller $trim_resized"
 puts $out "sram_clock_trims  $sram_trims"
+puts $out "port_clock_trims  $port_trims"
 puts $out "cells_changed     [llength $changed]"
 puts $out "cells_removed     $removed"
 puts $out "nets_rerouted     $rerouted"
