@@ -482,14 +482,22 @@ the grid or the placement, never the netlist.
   set of both, half a pitch from the first, with vias to its M4 pins and to M7, and
   repeats while the worst point is an SRAM without them.
   ``make ir-layers`` makes the same solve on the routed top with M9 to M5 made ideal one
-  at a time. On top-int-29 (the layout of top-int-28) M9 and M8 hold 15.9 of the
-  18.6 mV on VDD and 16.7 of the 18.7 mV on VSS, and M5 to M7 under 2.5 mV
-  (``runs/2026-12-24-make-signoff-2e566e7.rst``).
+  at a time. On top-int-31 M9 and M8 hold 14.3 of the 18.8 mV on VDD at
+  ``u_ds1_ram_7``, which the stage left without a second set of straps, and 16.7 of
+  the 18.7 mV on VSS at ``u_ds0_ram_0``. M5 to M7 hold 4.3 mV at ``u_ds1_ram_7`` and
+  1.8 mV at ``u_ds0_ram_0``. The stage judges on the placed top at an activity of 0.17
+  and stopped after three macros, while the maps of the routed top in the virus's
+  shadow window find their worst point of VDD at a fourth
+  (``runs/2026-12-25-clk-reset-config.rst``).
 
 The top stage leaves the mesh part as it is, since M8 and M9 are at the most that the
 rules allow. On top-int-28 it strapped four macros, and sign-off read 2.596% on VDD
 and 2.486% on VSS against 2.843% and 2.764% without the stage
-(``runs/2026-12-24-top-ir-fix.rst``).
+(``runs/2026-12-24-top-ir-fix.rst``). On top-int-31 it strapped three, and took the
+worst drop of its own solve on the placed top from 3.030% to 2.769% on VDD and from
+3.076% to 2.772% on VSS. Sign-off read 2.6146% and 2.4959% on the routed top, with the
+top's power taken in the shadow window (top-signoff-14,
+``runs/2026-12-25-clk-reset-config.rst``).
 
 Timing budgets
 --------------
@@ -632,8 +640,10 @@ reset of one edge. The pin reset passes the two-flop synchronizer, the register 
 top, the column stage and the register of the tile. The tile therefore sees at least
 4 edges in func and 3 in test mode, and the interface asks for at least 32 cycles.
 
-Two mutants of the top survive because no input lets them change a port. Each passes
-all ten testbench runs in both simulators when applied by hand.
+Two mutants of the top survive because no input lets them change a port. Each passed
+the ten testbench runs that stood before ``test=clk_reset_config`` in both simulators
+when applied by hand. Sign-off's mutant check, which runs the current eleven, still
+draws both, and ``slot_last_q[0]`` below, as survivors (top-signoff-13 and -14).
 
 - Bit 2 of ``command_y0`` stuck at 0 in ``first_row_above`` of lane 7. With
   ``lane_id`` tied to 7 the sum is y0 + 7 - 7, which stays within its 6 bits.
@@ -651,9 +661,11 @@ all ten testbench runs in both simulators when applied by hand.
   unobservable in the same way. That of edge 0 (bit 46) is not, because it is also
   bit 11 of the clear tag of a RESOLVE.
 
-Four more mutants of the top survive the draw for the same reason. Three of them pass
-all ten runs in the simulator when applied by hand to a copy of the RTL, and the fourth
-changes no bit that the design stores.
+Four more mutants of the top survive the draw for the same reason. Three of them
+passed the ten runs that stood before ``test=clk_reset_config`` in the simulator when
+applied by hand to a copy of the RTL, and the fourth changes no bit that the design
+stores. Of the three, only ``slot_last_q[0]`` has met the eleventh run, in sign-off's
+draw; the other two were not run against it.
 
 - Bit 3 of the tag address inverted at the address pin of the tag macro of lane 5.
   The macro has a single port. Each read and each write of word a therefore goes to
