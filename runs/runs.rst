@@ -918,3 +918,83 @@ reasons.
      - clean
      - 5,183
      - ``2026-12-24-make-signoff-2e566e7.rst``
+   * - top-int-30
+     - estampie
+     - ``make signoff`` at 8e13403, fresh clone: new synthesis for the config crossing change, layout to the two-pass ECO
+     - +10.7 (SS)
+     - 0
+     - +7.5
+     - 0 router markers
+     - clean
+     - 6,975
+     - ``2026-12-25-clk-reset-config.rst``
+   * - lane-signoff-15
+     - lane
+     - whole sign-off at 8e13403: SIGNOFF PASS, 27 passed (figures of lane-signoff-13)
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-signoff-13
+     - estampie
+     - whole sign-off of top-int-30 at 8e13403, power in the shadow window: SIGNOFF FAIL, 27 passed, clocks failed (port skew 39.5 ps at SS), ir open (2.6146% VDD, 2.4959% VSS, 538.98 mW)
+     - +10.7 (SS)
+     - 0
+     - +7.5
+     - 0 router markers
+     - clean
+     - 6,975
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-eco-4
+     - estampie
+     - ECO on the route of top-int-30 with port register trims at a 25 ps aim; ``--only clocks,slack,electrical``: pass, not kept (hold +0.9 ps)
+     - +9.3 (SS)
+     - 0
+     - +0.9
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-eco-5
+     - estampie
+     - ECO on the route of top-int-30 with port register trims at a 30 ps aim and a 15 ps hold guard (4eb2a75); ``--only clocks,slack,electrical``: pass, port skew 20.8 ps at SS
+     - +8.8 (SS)
+     - 0
+     - +10.4
+     - 0 router markers
+     - \-
+     - \-
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-int-31
+     - estampie
+     - ``make signoff`` at 4eb2a75, fresh clone: ``4_ir.def`` as in top-int-30, ``6_eco.def`` as in top-eco-5 and CI's clone
+     - +8.8 (SS)
+     - 0
+     - +10.4
+     - 0 router markers
+     - clean
+     - 6,971
+     - ``2026-12-25-clk-reset-config.rst``
+   * - lane-signoff-16
+     - lane
+     - whole sign-off at 4eb2a75: SIGNOFF PASS, 27 passed (figures of lane-signoff-15)
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-signoff-14
+     - estampie
+     - whole sign-off of top-int-31 at 4eb2a75, power in the shadow window: SIGNOFF OPEN, 28 passed, open ir only (2.6146% VDD, 2.4959% VSS, 538.96 mW)
+     - +8.8 (SS)
+     - 0
+     - +10.4
+     - 0 router markers
+     - clean
+     - 6,971
+     - ``2026-12-25-clk-reset-config.rst``

@@ -4,20 +4,20 @@ estampie,bench_opaque_from_ns,210
 estampie,bench_resolve_to_ns,2677
 estampie,bench_shadow_from_ns,423
 estampie,bench_shadow_to_ns,2470
-estampie,cell_area_um2,6937.02
+estampie,cell_area_um2,6971.4
 estampie,core_area_um2,96153.6
 estampie,die_area_um2,101539
-estampie,excepted_endpoints,2574
+estampie,excepted_endpoints,2590
 estampie,exceptions,17
-estampie,hold_slack_ns,0.012302
+estampie,hold_slack_ns,0.010401
 estampie,max_delays_ns,1
 estampie,multicycles,3
 estampie,period_ns,0.666
-estampie,power_mw,533.141
-estampie,setup_slack_ns,0.005511
-estampie,synth_cells,20261
-estampie,timed_endpoints,66314
-estampie,wire_length_um,723375
+estampie,power_mw,538.96
+estampie,setup_slack_ns,0.00883
+estampie,synth_cells,20216
+estampie,timed_endpoints,66339
+estampie,wire_length_um,726606
 lane,bench_fill_rate_msps,48032
 lane,bench_opaque_from_ns,210
 lane,bench_resolve_to_ns,2677
