@@ -84,19 +84,19 @@ names the testbench run, model or flow run that covers the finding.
      - Plan 200 to 250 ps at SS; the top delivers the tile pins early by the
        measured insertion at each corner.
      - Tile clock tree report at each corner; ``make clock-windows`` on the routed top,
-       where the tile pins with the tile's insertion land -18.6 to +21.7 ps from the
+       where the tile pins with the tile's insertion land -8.5 to +28.0 ps from the
        top registers' mean at SS, TT and FF, and ``make flat-timing`` on the same
-       layout, met in both modes at SS and FF (+2.5 ps setup, +8.6 ps hold;
-       ``runs/2026-12-24-top-ir-fix.rst``, top-int-28).
+       layout, met in both modes at SS and FF (+7.7 ps setup, +8.6 ps hold;
+       ``runs/2026-12-25-clk-reset-config.rst``, top-int-31).
    * - DR-09
      - moderate
      - A 60 ps early SRAM clock at SS shrinks to about 35 ps at FF, which leaves no
        margin for the 50 ps SRAM hold with its derate on about 1,900 nets.
      - SRAM clock pins at least 60 ps early at FF (about 100 ps at SS).
-     - ``make clock-windows`` on the routed top: the SRAM pins come 39.9 to 79.2 ps
-       early at FF in top-int-28, so some miss the 60 ps, and up to 161.9 ps early at
-       SS, over the 140 ps ceiling (open in ``signoff/pending``). The top's hold is met
-       at every corner in top-signoff-11 (+12.3 ps; ``runs/2026-12-24-top-ir-fix.rst``).
+     - ``make clock-windows`` on the routed top: the SRAM pins come 41.9 to 75.1 ps
+       early at FF in top-int-31, so some miss the 60 ps, and up to 143.0 ps early
+       at SS, over the 140 ps ceiling (open in ``signoff/pending``). The top's hold is
+       met at every corner in top-signoff-14 (+10.4 ps; ``runs/2026-12-25-clk-reset-config.rst``).
    * - DR-10
      - moderate
      - Shadow primitives never use the tag macro, so a virus with every SRAM port busy
@@ -126,9 +126,9 @@ names the testbench run, model or flow run that covers the finding.
      - The one-cycle forwarding loop is about 14 gate levels, about 790 ps at SS in
        RVT.
      - LVT or SLVT on that loop within the 35% SLVT share.
-     - Routed timing of the tile at SS (+15.8 ps at sign-off in lane-signoff-13); the
+     - Routed timing of the tile at SS (+15.8 ps at sign-off in lane-signoff-16); the
        SLVT share script ``make vt-share`` (13.3% of the tile's cells,
-       ``runs/2026-12-24-top-ir-fix.rst``).
+       ``runs/2026-12-25-clk-reset-config.rst``).
    * - DR-14
      - risk
      - The top's IR share of 10.1 mV is met or missed depending on M8 and M9 widths
@@ -137,9 +137,10 @@ names the testbench run, model or flow run that covers the finding.
      - Top ``ir`` check with the bumps as sources, in every whole run of the top:
        4.70% on VDD with column straps (top-signoff-6), 2.843% on VDD and 2.764%
        on VSS on the densest M8 and M9 mesh the kit's rules allow (top-signoff-10),
-       and 2.596% and 2.486% with the top's IR fix stage (top-signoff-11), against
+       2.596% and 2.486% with the top's IR fix stage (top-signoff-11), and 2.6146%
+       and 2.4959% with the top's power in the shadow window (top-signoff-14), against
        1.44%; missed, open in ``signoff/pending`` (``runs/2026-12-23-top-grid-3.rst``,
-       ``runs/2026-12-24-top-ir-fix.rst``).
+       ``runs/2026-12-24-top-ir-fix.rst``, ``runs/2026-12-25-clk-reset-config.rst``).
    * - DR-15
      - serious
      - Full-tile shadow primitives keep each lane busy for 128 cycles, so the
@@ -182,5 +183,5 @@ names the testbench run, model or flow run that covers the finding.
        timed on ``scan_clk``, and their hold is repaired at both corners.
      - The ``shift`` SDC at each level; hold in ``shift`` at every corner in the
        release runs (tile lane-release-1, top top-release-1 with +25.4 ps at SS and
-       +17.2 ps at FF) and in the last whole run (top-signoff-11, +23.8 ps at SS and
-       +13.5 ps at FF, ``runs/2026-12-24-top-ir-fix.rst``).
+       +17.2 ps at FF) and in the last whole run (top-signoff-14, +24.3 ps at SS and
+       +10.8 ps at FF, ``runs/2026-12-25-clk-reset-config.rst``).

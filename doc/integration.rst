@@ -27,7 +27,7 @@ Pins
 ----
 
 Every signal pin is a 0.032 x 0.160 um shape on M7 at the north or south die edge.
-Positions are measured from the west edge of the block, as routed in top-int-28.
+Positions are measured from the west edge of the block, as routed in top-int-31.
 
 ========================================== ===== ================ =====
 Pins                                       Edge  x (um)           Count
@@ -74,15 +74,15 @@ Clocks
 All three clocks enter on the north edge and are asynchronous to each other.
 ``scan_clk`` replaces both ``clk`` and ``ring_clk`` in test mode, behind the two
 ``clock_mux`` cells at the roots of the trees. The table gives the insertion delay as
-the mean arrival at the registers in the extracted timing of top-int-28
-(``make timing-estampie``). This is the layout of the last whole run and of the
-release run in ``runs/2026-12-24-top-ir-fix.rst``.
+the mean arrival at the registers in the extracted timing of top-int-31
+(``make timing-estampie``), the layout of the last whole run
+(``runs/2026-12-25-clk-reset-config.rst``).
 
 =============== ======= ========== ========== ========== ====================
 Clock           Period  SS (ps)    TT (ps)    FF (ps)    Skew SS/TT/FF (ps)
 =============== ======= ========== ========== ========== ====================
-``clk``         666 ps  583.4      427.4      336.8      61.0 / 54.0 / 52.7
-``ring_clk``    5.0 ns  544.6      395.8      309.4      16.8 / 16.4 / 17.6
+``clk``         666 ps  572.4      420.1      332.1      65.5 / 53.9 / 48.6
+``ring_clk``    5.0 ns  518.1      376.7      295.0      27.6 / 24.9 / 23.4
 =============== ======= ========== ========== ========== ====================
 
 The timing run reports no insertion for ``scan_clk`` (10.0 ns), which runs through
@@ -102,13 +102,13 @@ budget to a register clock pin at the mean arrival of this layout.
 The Liberty views of the block are written in the ``func`` mode only. Their delays
 from ``clk`` to the outputs carry no derate, because the level above applies its own.
 Their setup and hold times already include the 5% derates of the block. The SS view of
-top-int-28 gives 649.8 ps as the minimum period of ``clk`` and 903.3 ps for
+top-int-31 gives 639.2 ps as the minimum period of ``clk`` and 746.2 ps for
 ``ring_clk``, within their periods (``make handoff`` on the build of the last whole
-run, ``runs/2026-12-24-top-ir-fix.rst``).
+run, ``runs/2026-12-25-clk-reset-config.rst``).
 
 The SS view matches the SS timing of the routed block within 2 ps at every input and
-output. ``make handoff-liberty-estampie`` gives 348 setup and hold arcs within
-0.01 ps and 477 output delays within 1.68 ps.
+output. On top-int-31 ``make handoff-liberty-estampie`` gives 348 setup arcs within
+0.14 ps, 348 hold arcs within 0.01 ps and 477 output delays within 1.35 ps.
 
 Resets
 ------
@@ -195,14 +195,14 @@ Power by window
 The virus runs two windows. In the shadow phase each lane takes a shadow primitive
 in every cycle, and both ports of all depth/stencil macros are busy. In the OPAQUE
 and RESOLVE window the tag macros are busy and the shadow phase is left out. Power is
-taken at TT from the IR maps of ``make ir-maps`` on top-int-28 in the last whole run
-(``runs/ir/2026-12-24-top-ir-fix-summary.rpt``):
+taken at TT from the IR maps of ``make ir-maps`` on top-int-31 in the last whole run
+(``runs/ir/2026-12-25-clk-reset-config-summary.rpt``):
 
 ===================== =================== =================== =================
 Window                Whole block (mW)    Requirements' count Each tile (mW)
 ===================== =================== =================== =================
-shadow phase          544.4               379.6               35.1 to 35.7
-OPAQUE and RESOLVE    269.5               104.0               3.33 to 3.39
+shadow phase          544.0               379.2               35.1 to 35.7
+OPAQUE and RESOLVE    269.4               103.8               3.33 to 3.39
 ===================== =================== =================== =================
 
 The whole block counts each SRAM at its Liberty power under the activity of the
@@ -225,47 +225,48 @@ is left for the level above. The package and board must hold the bumps at 0.7 V,
 their drop has to be budgeted outside the limit of the block.
 
 The table gives the worst drop of each instance on each rail in both windows, from
-the IR maps of the project before the IR fix stage of the top (top-int-27) and after
-it (top-int-28, ``runs/2026-12-24-top-ir-fix.rst``). The last column is the worst rail
-after the fix at 1.25 times virus power against the 3% limit, for a tile with the drop
-of the top at its pins added. The limits are 1.44% for the top and 0.96% for a tile.
+the IR maps of the project on top-int-31 (``runs/2026-12-25-clk-reset-config.rst``,
+``runs/ir/2026-12-25-clk-reset-config-results.tsv``), after the IR fix stage of the
+top. The last column is the worst rail at 1.25 times virus power against the 3% limit,
+for a tile with the drop of the top at its pins added. The limits are 1.44% for the top
+and 0.96% for a tile.
 
-============ ============== =========== =========== =========== =========== =============
-Instance     Window          VDD before   VDD after  VSS before   VSS after   1.25x, bump
-============ ============== =========== =========== =========== =========== =============
-top          shadow              2.922%      2.653%      2.978%      2.675%        3.344%
-top          OPAQUE/RESOLVE      2.319%      2.064%      2.398%      2.083%        2.603%
-u_lane_0     shadow              0.845%      0.845%      0.841%      0.841%        3.632%
-u_lane_0     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.692%
-u_lane_1     shadow              0.849%      0.849%      0.846%      0.846%        2.714%
-u_lane_1     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.420%
-u_lane_2     shadow              0.849%      0.849%      0.846%      0.846%        2.846%
-u_lane_2     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.626%
-u_lane_3     shadow              0.850%      0.850%      0.846%      0.846%        3.500%
-u_lane_3     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.681%
-u_lane_4     shadow              0.849%      0.849%      0.846%      0.846%        3.125%
-u_lane_4     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.698%
-u_lane_5     shadow              0.852%      0.852%      0.847%      0.847%        2.666%
-u_lane_5     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.469%
-u_lane_6     shadow              0.852%      0.852%      0.846%      0.846%        2.889%
-u_lane_6     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        1.632%
-u_lane_7     shadow              0.853%      0.853%      0.846%      0.846%        3.719%
-u_lane_7     OPAQUE/RESOLVE      0.421%      0.421%      0.415%      0.415%        2.174%
-============ ============== =========== =========== =========== =========== =============
+============ ============== =========== =========== =============
+Instance     Window                 VDD         VSS   1.25x, bump
+============ ============== =========== =========== =============
+top          shadow              2.688%      2.677%        3.360%
+top          OPAQUE/RESOLVE      2.169%      2.090%        2.711%
+u_lane_0     shadow              0.845%      0.841%        3.630%
+u_lane_0     OPAQUE/RESOLVE      0.421%      0.415%        1.695%
+u_lane_1     shadow              0.849%      0.846%        2.711%
+u_lane_1     OPAQUE/RESOLVE      0.421%      0.415%        1.418%
+u_lane_2     shadow              0.849%      0.846%        2.851%
+u_lane_2     OPAQUE/RESOLVE      0.421%      0.415%        1.621%
+u_lane_3     shadow              0.850%      0.846%        3.499%
+u_lane_3     OPAQUE/RESOLVE      0.421%      0.415%        1.679%
+u_lane_4     shadow              0.849%      0.846%        3.129%
+u_lane_4     OPAQUE/RESOLVE      0.421%      0.415%        1.702%
+u_lane_5     shadow              0.852%      0.847%        2.677%
+u_lane_5     OPAQUE/RESOLVE      0.421%      0.415%        1.467%
+u_lane_6     shadow              0.852%      0.846%        2.898%
+u_lane_6     OPAQUE/RESOLVE      0.421%      0.415%        1.635%
+u_lane_7     shadow              0.853%      0.846%        3.730%
+u_lane_7     OPAQUE/RESOLVE      0.421%      0.415%        2.179%
+============ ============== =========== =========== =============
 
-The tiles are the same in both builds. The IR fix stage of the tile comes before both
-and took the tile from 0.961% to 0.758% on VDD in its sign-off
+The IR fix stage of the tile took the tile from 0.961% to 0.758% on VDD in its sign-off
 (``runs/2026-12-22-lane-ir-fix.rst``). Each tile instance is fed from the grid of the
 top at its pins. From the bumps at 1.25 times virus power, ``u_lane_0``, ``u_lane_3``,
 ``u_lane_4`` and ``u_lane_7`` are over 3%. The top is over its share. Its worst drops
 lie at the depth/stencil macros of the east and west ends, beyond the outermost bump
 columns. With the SRAMs at the
-requirements' count the top reads 1.927% in the shadow window, with its worst point at
-``u_lane_7``, and 1.135% in the OPAQUE and RESOLVE window
-(``runs/ir/2026-12-24-top-ir-fix-fixed-sram-summary.rpt``).
+requirements' count the top reads 1.928% in the shadow window, with its worst point at
+``u_lane_7``, and 1.336% in the OPAQUE and RESOLVE window, and ``u_lane_0`` and
+``u_lane_3`` reach 3.329% and 3.159% from the bumps at 1.25 times virus power
+(``runs/ir/2026-12-25-clk-reset-config-fixed-sram-summary.rpt``).
 
 The maps of every instance on both rails in both windows are in
-``runs/pictures/ir_int28/``, each on a scale from 0 to the limit of the instance, and
+``runs/pictures/ir_int31/``, each on a scale from 0 to the limit of the instance, and
 ``make ir-maps`` rebuilds them in ``build/ir/<window>/``.
 
 Views and their checks
