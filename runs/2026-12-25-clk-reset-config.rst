@@ -44,7 +44,7 @@ First whole run (top-int-30)
 
 - lane-signoff-15: SIGNOFF PASS, 27 passed (``signoff/lane-whole-15.txt``). Setup
   +15.8 ps, hold +8.8 ps, 34.98 mW, cell area 5,183.2 um2: the figures of
-  lane-signoff-13 and -14. The tile's inputs did not change.
+  lane-signoff-13 and -14. The tile's RTL, constraints and stage scripts did not change.
 - top-signoff-13: SIGNOFF FAIL, 27 passed, ``clocks`` failed and ``ir`` open
   (``signoff/estampie-whole-13.txt``). Setup +10.7 ps, hold +7.5 ps, power 538.98 mW
   in the shadow window (423 to 2,470 ns). IR 2.6146% on VDD (18.3 mV at
@@ -186,7 +186,21 @@ step with no error in 29.7 min (its exit status was not captured), and on a clea
 of 4eb2a75 passed with exit status 0 in 27.7 min. In both, equivalence proved
 ``estampie/6_eco.v`` and ``lane/lane.v`` against the RTL.
 
-@@RELEASE@@
+Release runs
+------------
+
+In the same build, ``signoff run signoff/lane.toml --release -j 4`` and then
+``signoff run signoff/estampie.toml --release -j 6``, each with its own ``--out``, from
+the checkout at 4eb2a75. Its ``signoff/pending`` rows still gave the figures of
+top-int-28; the release bars fail a listed item all the same, and print its row as
+the reason.
+
+- lane-release-5: SIGNOFF PASS at the release bars, 28 passed, ``record`` among them
+  (``signoff/lane-release-5.txt``).
+- top-release-5: SIGNOFF FAIL, 29 passed, ``ir`` failed with the figures of
+  top-signoff-14 (``signoff/estampie-release-5.txt``).
+
+No release is declared on this build.
 
 Not done
 --------

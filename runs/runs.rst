@@ -998,3 +998,23 @@ reasons.
      - clean
      - 6,971
      - ``2026-12-25-clk-reset-config.rst``
+   * - lane-release-5
+     - lane
+     - ``signoff run --release`` in the build of ``make signoff`` at 4eb2a75: SIGNOFF PASS, 28 passed
+     - +15.8
+     - 0
+     - +8.8
+     - no router marker
+     - clean
+     - 5,183
+     - ``2026-12-25-clk-reset-config.rst``
+   * - top-release-5
+     - estampie
+     - ``signoff run --release`` in the same build, on top-int-31: SIGNOFF FAIL, 29 passed, ir failed
+     - +8.8 (SS)
+     - 0
+     - +10.4
+     - 0 router markers
+     - clean
+     - 6,971
+     - ``2026-12-25-clk-reset-config.rst``
