@@ -113,8 +113,8 @@ top-int-30, and ``estampie/6_eco.def`` to that of top-eco-5 and of CI's clean cl
 - top-signoff-14: SIGNOFF OPEN, 28 passed, ``ir`` open alone
   (``signoff/estampie-whole-14.txt``). Setup +8.8 ps at SS, hold +10.4 ps (func, FF),
   shift hold +24.3 ps at SS and +10.8 ps at FF, port skew 20.8, 18.7 and 18.5 ps at SS,
-  TT and FF, clock-pin slew 39.9 ps at TT, equivalence of the routed netlist, no
-  router markers. Power 538.96 mW in the shadow window: the tiles 8 x 34.98 mW, the
+  TT and FF, clock-pin slew 39.9 ps at TT, equivalence of the routed netlist with the
+  synthesized one, no router markers. Power 538.96 mW in the shadow window: the tiles 8 x 34.98 mW, the
   SRAMs 164.8 mW of Liberty power plus the limits' 64 mW, and the rest, the top's own
   cells, about 30 mW. IR 2.6146% on VDD (18.3 mV at ``u_ds0_ram_7``) and 2.4959% on VSS
   (17.5 mV at ``u_ds0_ram_0``), against 2.596% and 2.486% over the whole virus run in
